@@ -1,0 +1,258 @@
+Carbon-LRC specification
+========================
+
+Carbon-LRC classifies TCP retransmissions on one monitored 200GbE link, with
+both directions merged. It takes one 384-bit segment descriptor per cycle at
+850 MHz, keeps the state of 2,048 flows in four identical flow partitions,
+and exports a 64-bit event for every retransmission, classed as fast
+retransmit, timeout or spurious. It is built on ASAP7. The partitions sit on
+the switched rail VDD_FT, and the top on VDD_AON. Ports, records and
+registers are in :doc:`interface`.
+
+Flows and tables
+----------------
+
+A flow is one data direction of a TCP connection. Its hash splits into
+partition (bits 1:0), set (bits 9:2) and tag (bits 31:10). Each partition
+holds 512 flows in two ways of 256 sets. A way has one 256x64 macro for the
+flow entry and two 256x128 macros for the scoreboard.
+
+Flow entry, one 64-bit word:
+
+============== ======= =======================================================
+Field          Bits    Meaning
+============== ======= =======================================================
+tag            21:0    flow_hash[31:10]
+state          23:22   0 INVALID, 1 OPEN, 2 RECOVERY, 3 LOSS
+dupack         25:24   Duplicate ACKs since the last ACK progress, saturating at 3
+last_ack_time  47:26   timestamp[21:0] of the last ACK progress, or of creation
+rto_est        63:48   RTO estimate in units of 64 us, 0 when unknown
+============== ======= =======================================================
+
+Scoreboard, 256 bits, bits 127:0 in the first 256x128 macro of the way:
+
+============== ======== ======================================================
+Field          Bits     Meaning
+============== ======== ======================================================
+cum_ack        31:0     Highest cumulative ACK seen
+high_seq       63:32    One past the highest sequence number sent
+interval k     64+48k   Left edge (24 bits), then right edge (24 bits) at 88+48k
+============== ======== ======================================================
+
+Interval edges are byte offsets from ``cum_ack``, the right edge exclusive.
+The intervals are sorted by left edge, do not overlap or touch, and empty
+intervals (both edges zero) come last. ``SACK_INTERVALS`` in the package sets
+how many are kept (4). The rest of the word is written as zero.
+
+Sequence numbers compare in serial arithmetic: ``a`` is before ``b`` when
+``(a - b) mod 2^32`` is 2^31 or more. Times compare the same way in 22 bits.
+
+Descriptor processing
+---------------------
+
+Every descriptor is processed against the flow table as left by all older
+descriptors of its partition. The rules below are written for one descriptor
+at a time, and the pipeline gives exactly this result.
+
+Lookup. A way hits when its state is not INVALID and its tag equals the
+descriptor's tag. At most one way hits.
+
+Miss.
+
+- With RST set, nothing changes.
+- Otherwise a flow is created. The victim is the first INVALID way (way 0
+  first). If both are valid, it is the way whose ``last_ack_time`` is older:
+  way 1 when ``(t1 - t0) mod 2^22`` is 2^21 or more, else way 0 (a tie
+  gives way 0). The evicted flow is lost without notice.
+- The new entry has the tag, state OPEN, dupack 0, ``last_ack_time`` equal to
+  the timestamp and ``rto_est`` 0. A data descriptor sets ``cum_ack`` to
+  ``seq`` and ``high_seq`` to ``seq + length``, with no intervals. An
+  acknowledgment sets both to ``ack`` and stores its blocks as below.
+- A miss makes no event.
+
+Hit with RST set. The way's state becomes INVALID and nothing else changes.
+No event.
+
+Hit, acknowledgment (direction 1). Let ``d = (ack - cum_ack) mod 2^32``.
+
+- ``d`` of 2^31 or more (an old ACK): nothing changes.
+- ``d`` of 0: if ``length`` is 0, FIN, SYN and RST are clear, and
+  ``high_seq`` differs from ``cum_ack``, then ``dupack`` counts up,
+  saturating at 3. The blocks are merged.
+- ``d`` between 1 and 2^31-1 (ACK progress): ``cum_ack`` becomes ``ack``,
+  ``dupack`` 0, ``last_ack_time`` the timestamp. If ``high_seq`` is before
+  ``ack`` it becomes ``ack``. Each stored interval is rebased by subtracting
+  ``d`` from both edges. An interval whose right edge is at most ``d``, or
+  every interval when ``d`` is 2^24 or more, is dropped, and a left edge below
+  ``d`` becomes 0. If the state is RECOVERY or LOSS and ``high_seq`` is not
+  after ``ack``, the state becomes OPEN. The blocks are then merged.
+- Merging: block i takes part when i is below ``sack_count``, its skip bit is
+  clear, and its left edge is below its right edge. The stored intervals and
+  these blocks are joined into a union, where intervals that overlap or touch
+  become one. The lowest ``SACK_INTERVALS`` intervals of the union are stored
+  in order, and any above them are dropped.
+- An acknowledgment makes no event.
+
+Hit, data (direction 0). Let ``end = seq + length``.
+
+- With ``length`` 0 nothing changes.
+- The segment is a retransmission when ``seq`` is before ``high_seq``.
+  Otherwise ``high_seq`` becomes ``end`` and there is no event.
+- For a retransmission, ``high_seq`` becomes ``end`` if ``end`` is after it,
+  and the segment is classed in this order:
+
+  1. Spurious, when ``end`` is not after ``cum_ack``, or when ``seq`` is not
+     before ``cum_ack`` and some stored interval holds the whole segment
+     (``left <= seq - cum_ack`` and ``end - cum_ack <= right``).
+  2. Timeout, when the state is LOSS.
+  3. Fast retransmit, when the state is RECOVERY, ``dupack`` is 3, some
+     stored interval has its left edge at or above ``end - cum_ack``, or
+     ``rto_est`` is not 0 and ``elapsed / 64`` is below ``rto_est / 2``
+     (integer division).
+  4. Timeout otherwise.
+
+  Here ``elapsed = (timestamp - last_ack_time) mod 2^22`` in microseconds.
+  A fast retransmit sets the state to RECOVERY and a timeout to LOSS. A
+  spurious retransmission leaves it.
+- RTO estimator: a timeout in a flow whose state was not LOSS takes the sample
+  ``s = elapsed / 64``. If ``rto_est`` is 0 it becomes ``s``, else
+  ``rto_est + floor((s - rto_est) / 8)``.
+- The event carries the class, the flow's ``dupack`` before the descriptor,
+  the service, the hash and ``elapsed`` saturated to 20 bits.
+
+Rule 3's last case covers loss probes and time-based loss detection, which
+send well before the sender's retransmission timer expires.
+
+The parser sends acknowledgments carried on data segments as separate
+direction-1 descriptors, and marks D-SACK blocks with their skip bit, so the
+rules above never see either inside a data descriptor.
+
+Partition pipeline
+------------------
+
+A partition issues at most one descriptor every two cycles. Even cycles are
+read slots and odd cycles write slots, so each macro is asked for a read and
+a write in different cycles. Edges are counted from the read.
+
+====== ======= ===============================================================
+Stage  Edge    Work
+====== ======= ===============================================================
+issue  0       The FIFO head drives the address of all six macros, which read at this edge
+lookup 1       Macro data, tag compare on both ways, data of the hit way selected
+compare 2      Bypass, victim choice, rebase to the new ACK, interval compares, retransmission tests
+write  3       Merge and sort, class, entry update; write of the chosen way; write-back and event registers
+====== ======= ===============================================================
+
+The next descriptor of the partition reads at edge 2, before the write at
+edge 3. Its lookup compares its tag against the chosen way and tag of the
+older descriptor, registered at edge 2, in place of the macro's stale tag and
+valid bit. When the sets match, its compare stage takes the entry and
+scoreboard of the way that the older descriptor wrote from the write-back
+register (edge 3) in place of the macro data, and chooses any victim from the
+corrected entries. A descriptor two slots later
+reads the written macro. This one-cycle bypass is the only forwarding of
+table data in the design.
+
+Because the victim is chosen from the table as the older descriptors left it,
+the spacing of descriptors never changes the result.
+
+``part_ingress`` holds six descriptors. Each slot is a credit of the top. It
+issues only on a read slot and only while it holds an event credit. Each
+issued descriptor takes one of four event credits. The credit comes back from
+the top when the event is merged, or at once when the descriptor makes no
+event.
+
+The table clear writes zero to all six macros at every address, one address
+per cycle, in 256 cycles. The partition is busy while it clears, while its
+FIFO holds a descriptor, and while a descriptor is in its pipeline.
+
+Top
+---
+
+- ``desc_ingress`` takes the descriptor into a two-entry skid register, so
+  that ``desc_ready`` comes from a register. In SERVING it steers by
+  ``flow_hash[1:0]``, checks that partition's credit counter, and drives one
+  broadcast register with a valid bit per partition. Out of service it
+  discards and counts.
+- ``power_ctrl`` runs the power sequence of :doc:`interface`, the partition
+  resets, the clock enables, the clamp enable and the table clear.
+- Four ``partition_clamp`` blocks force every partition output to 0 while the
+  partition is isolated. Each bit is an AND gate on the always-on side, in a
+  ``clamp_and`` wrapper that synthesis keeps.
+- ``event_merge`` holds a four-entry event queue per partition and takes one
+  event a cycle in round robin, while the event buffer has room. It inserts
+  the partition number as ``flow_hash[1:0]``.
+- ``service_counters`` keeps three 21-bit counters per service in two 256x64
+  macros (fast in bits 20:0, timeout 41:21, spurious 62:42). Events merged in
+  even cycles update the first macro and events in odd cycles the second,
+  each by a read in one cycle and a write in the next. A read returns the sum
+  of the two halves modulo 2^21. A software read holds the merge for the two
+  cycles that it needs. After ``rst_n`` both macros are cleared in 256 cycles.
+- ``event_fifo`` writes the 64x64 register file and reads it into the
+  ``evt_`` output register. Both of its ports run on ``clk``.
+- ``apb_regs`` is the register port on ``pclk``. Commands, status and counter
+  reads cross to ``clk`` by a four-phase request and acknowledge handshake
+  with held data.
+- Wrappers keep every kit cell and macro out of the functional code:
+  ``sram_256x64``, ``sram_256x128``, ``regfile_64x64``, ``clock_gate``,
+  ``sync_2ff``, ``reset_sync`` and ``clamp_and``.
+- The large top register banks (skid entries, broadcast register, each event
+  queue, merge and output registers) sit behind their own ``clock_gate``,
+  enabled by their write valid.
+
+Latency
+-------
+
+Counting edges after the descriptor is accepted: skid register 0, broadcast
+register 1, partition FIFO 2, read 3, lookup 4, compare 5, write and event
+register 6, top event queue 7, merge 8, register-file write 9, register-file
+read 10, ``evt_`` output register 11. The wait for a read slot adds at most
+one cycle, so an uncontended event leaves within 12 cycles, against the
+limit of 20.
+
+Clocks and resets
+-----------------
+
+``clk`` enters at the south edge below the centre of the spine and roots the
+top tree there. Each partition's clock passes one ``clock_gate`` in the top,
+placed at the partition's clock pin. Its enable is the OR of:
+
+- the controller's RESET and CLEAR phases,
+- a descriptor for the partition in the broadcast register,
+- descriptor credits out,
+- events of the partition in its top queue, and the cycle after an event
+  credit is returned,
+- the partition's busy output,
+- ``scan_en``.
+
+It has no in-service term, so a drained partition stops by itself and a
+partition in reset is clocked. ``pclk`` clocks only ``apb_regs`` and its
+synchronizers.
+
+Functional registers use synchronous resets, because ASAP7's scan flops have
+none. Only the reset synchronizers use the asynchronous-reset flop. The
+partitions are reset by the controller, with a synchronous reset.
+
+Power
+-----
+
+VDD_FT feeds only the four partitions, and VDD_AON the top. VSS is common and
+joined in metal. ``upf/`` holds the UPF for both domains. Its isolation
+strategy is implemented by the clamps in the RTL, since the library has no
+isolation cells.
+
+In test, ``scan_mode`` is held high through shift and capture. It holds
+``pwr_req`` high through a kept OR gate, and holds the clamps open, so that
+neither shifted nor captured data can turn the rail off or isolate a
+partition.
+
+Test
+----
+
+Every register is a scan flop except the synchronizers. A chain stays in one
+clock domain and one power domain. Each partition has two chains on its
+``scan_in[1:0]`` and ``scan_out[1:0]``, which the top joins to its own scan
+ports (partition p chain c on top chain 2p+c), with the partition's
+``scan_out`` through its clamp. The top has three chains on ``clk`` (8 to 10)
+and one on ``pclk`` (11). Flops are swapped after the floorplan and stitched
+by location after the first global placement.
