@@ -34,7 +34,7 @@ module apb_regs (
   logic [31:0] response_q;               // clk
 
   // PCLK SIDE: SYNCHRONIZERS
-  // Both reset to 1: a new request waits for a low acknowledge, and the clk
+  // Both reset to 1, so a new request waits for a low acknowledge and the clk
   // domain counts as running until its reset has been seen.
   logic ack_seen;
   logic core_running;

@@ -45,7 +45,7 @@ module carbon_lrc
   );
 
   // PARTITION SIGNALS
-  // Raw signals come from VDD_FT; only their clamped copies are used here.
+  // Raw signals come from VDD_FT, and only their clamped copies are used here.
   logic [PARTITIONS-1:0]                      part_clk;
   logic [PARTITIONS-1:0]                      gate_enable;
   logic [PARTITIONS-1:0]                      dl_valid;
