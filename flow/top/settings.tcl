@@ -1,0 +1,71 @@
+# DESIGN
+set design carbon_lrc
+set modes {
+  func constraints/carbon_lrc_func.sdc
+  func_off constraints/carbon_lrc_func_off.sdc
+  shift constraints/carbon_lrc_shift.sdc
+}
+set main_mode func
+
+# FLOORPLAN
+# Partition p goes to the place named here; south places take the mirrored copy.
+set partition_master flow_partition
+set partition_places {
+  u_part0 north_west
+  u_part1 south_west
+  u_part2 north_east
+  u_part3 south_east
+}
+set clamp_pattern u_clamp*
+set site asap7sc7p5t
+set row_height 0.27
+set side_margin 6.0          ;# least, east and west of the partitions
+set end_margin 5.0           ;# least, north and south of the partitions
+set channel_width 12.0       ;# most, between the west and east columns
+set spine_height 50.0        ;# least
+set core_inset 1.08
+set grid_step 2.16           ;# common multiple of the row height and the M4 and M5 pitches
+set column_step 0.432        ;# common multiple of the site width and the M5 pitch
+set macro_halo 1.08
+set macro_gap 8.64           ;# pin channel between facing macros
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 20
+
+# PINS
+set pin_layers_horizontal M4
+set pin_layers_vertical M5
+set south_pin_field 64.8     ;# width of the south edge given to pins, centred on clk
+
+# POWER GRID
+set aon_net VDD_AON
+set switched_net VDD_FT
+set ground_net VSS
+set rail_width 0.018
+set strap_m5 {0.12 5.4}      ;# width pitch, standard-cell area only
+set strap_m6 {0.288 5.4}
+set strap_m7 {0.544 10.8}
+set strap_m8 {1.6 25.0}
+set strap_m9 {1.6 25.0}
+set strap_pair_gap 2.4       ;# between the power and ground strap of a pair
+set bump_pitch 50.0
+set bump_size 16.0
+
+# SCAN
+# Chains 0 to 7 are the partitions' own and pass straight through the top.
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_skip {*sync*}
+set scan_enable scan_en
+set scan_chains {
+  {clk VDD_AON scan_in[8] scan_out[8]}
+  {clk VDD_AON scan_in[9] scan_out[9]}
+  {clk VDD_AON scan_in[10] scan_out[10]}
+  {pclk VDD_AON scan_in[11] scan_out[11]}
+}
+set scan_strip 8.0
+set scan_out_inverter INVx2_ASAP7_75t_R
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# PLACEMENT
+set routing_layers M2-M7
+set place_density 0.60
+set timing_driven 1
