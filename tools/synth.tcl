@@ -14,7 +14,7 @@ set_thread_count $::env(SYNTH_THREADS)
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
-set_reset_inputs rst_n
+set_reset_inputs [expr {[info exists ::env(SYNTH_RESETS)] ? $::env(SYNTH_RESETS) : "rst_n"}]
 
 # DESIGN
 set includes {}
