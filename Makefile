@@ -1,0 +1,152 @@
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: ci FORCE
+
+# KIT
+PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM)/lib/NLDM
+LEF_DIR := $(PLATFORM)/lef
+CELL_VT := LVT RVT SLVT
+SLOW_CELL_LIBS := $(foreach vt,$(CELL_VT),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+CELL_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(patsubst %VT,%,$(CELL_VT)),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# A stage runs again only when the content of its inputs changes. Its stamp
+# holds the hashes of those inputs and of its settings, and is rewritten only
+# when they differ, so a newer date alone starts nothing.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# A step's log is kept, and its end is shown when the step fails.
+define logged
+@mkdir -p $(dir $(2))
+@echo "$(notdir $(2:.log=))"
+@$(1) > $(2) 2>&1 || { tail -40 $(2); echo "failed: see $(2)"; exit 1; }
+endef
+
+# PARTITION
+PARTITION := flow_partition
+PARTITION_DIR := build/$(PARTITION)
+PARTITION_SETTINGS := flow/partition/settings.tcl
+PARTITION_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(PARTITION).json"))["files"]))')
+PARTITION_SDC := $(addprefix constraints/$(PARTITION)_,func.sdc func_off.sdc shift.sdc ports.sdc)
+PARTITION_MACROS := fakeram_256x64 fakeram_256x128
+PARTITION_MACRO_LIBS := $(foreach macro,$(PARTITION_MACROS),$(LIB_DIR)/$(macro).lib)
+PARTITION_LIBERTY := $(SLOW_CELL_LIBS) $(PARTITION_MACRO_LIBS)
+PARTITION_LEFS := $(CELL_LEFS) $(foreach macro,$(PARTITION_MACROS),$(LEF_DIR)/$(macro).lef)
+PARTITION_NETLIST := $(PARTITION_DIR)/synth/synth.v
+
+PARTITION_ENV = FLOW_SETTINGS=$(PARTITION_SETTINGS) FLOW_DIR=$(PARTITION_DIR) \
+  FLOW_PLATFORM=$(PLATFORM) FLOW_THREADS=$(THREADS) FLOW_NETLIST=$(PARTITION_NETLIST) \
+  FLOW_LIBERTY="$(strip $(PARTITION_LIBERTY))" FLOW_LEF="$(strip $(PARTITION_LEFS))"
+PARTITION_COMMON := $(PARTITION_SETTINGS) $(PARTITION_SDC) flow/common/checkpoint.tcl tools/tools.mk
+
+# Synthesis at the slow corner with all three thresholds
+$(PARTITION_DIR)/1_synth.stamp: FORCE $(PARTITION_RTL) $(PARTITION_SDC) tools/synth.tcl tools/tools.mk
+	$(call stamp,$(PARTITION_RTL) $(PARTITION_SDC) tools/synth.tcl tools/tools.mk,$(PARTITION_LIBERTY) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
+
+$(PARTITION_NETLIST): $(PARTITION_DIR)/1_synth.stamp
+	@rm -rf $(PARTITION_DIR)/synth
+	$(call logged,SYNTH_TOP=$(PARTITION) SYNTH_SOURCES="$(PARTITION_RTL)" SYNTH_INCLUDES=rtl \
+	  SYNTH_LIBS="$(strip $(SLOW_CELL_LIBS))" SYNTH_MACRO_LIBS="$(strip $(PARTITION_MACRO_LIBS))" \
+	  SYNTH_SDC=constraints/$(PARTITION)_func.sdc SYNTH_SDC_DIRS="constraints /opt/signoff" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_THREADS=$(THREADS) \
+	  SYNTH_OUT=$(PARTITION_DIR)/synth $(SYNTH_RUN),$(PARTITION_DIR)/logs/1_synth.log)
+
+# Layout stages: the script, the checkpoint before and the common settings
+PARTITION_STAGES := 2_floorplan 3_power_grid 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place
+stage_script = $(firstword $(wildcard flow/partition/$(1).tcl flow/common/$(1).tcl))
+stage_name = $(word 2,$(subst _, ,$(1)))$(if $(word 3,$(subst _, ,$(1))),_$(word 3,$(subst _, ,$(1))))
+2_floorplan_input := $(PARTITION_NETLIST)
+3_power_grid_input := $(PARTITION_DIR)/2_floorplan.odb
+4_scan_swap_input := $(PARTITION_DIR)/3_power_grid.odb
+5_global_place_input := $(PARTITION_DIR)/4_scan_swap.odb flow/common/checks.tcl
+6_scan_stitch_input := $(PARTITION_DIR)/5_global_place.odb flow/common/checks.tcl
+7_detail_place_input := $(PARTITION_DIR)/6_scan_stitch.odb
+
+define partition_stage
+$(PARTITION_DIR)/$(1).stamp: FORCE $(call stage_script,$(call stage_name,$(1))) $($(1)_input) $(PARTITION_COMMON)
+	$$(call stamp,$(call stage_script,$(call stage_name,$(1))) $($(1)_input) $(PARTITION_COMMON),$(PARTITION_LIBERTY) $(PARTITION_LEFS))
+
+$(PARTITION_DIR)/$(1).odb: $(PARTITION_DIR)/$(1).stamp
+	$$(call logged,$(PARTITION_ENV) $(LAYOUT_RUN) $(call stage_script,$(call stage_name,$(1))),$(PARTITION_DIR)/logs/$(1).log)
+
+$(PARTITION_DIR)/$(1).def: $(PARTITION_DIR)/$(1).odb ;
+endef
+$(foreach stage,$(PARTITION_STAGES),$(eval $(call partition_stage,$(stage))))
+
+$(PARTITION_DIR)/6_scan_stitch.v: $(PARTITION_DIR)/6_scan_stitch.odb ;
+
+# Equivalence of the stitched netlist with the RTL, scan held off
+$(PARTITION_DIR)/equiv.stamp: FORCE $(PARTITION_DIR)/6_scan_stitch.v $(PARTITION_NETLIST) $(PARTITION_RTL) tools/equiv.sh
+	$(call stamp,$(PARTITION_DIR)/6_scan_stitch.v $(PARTITION_NETLIST) $(PARTITION_RTL) tools/equiv.sh,)
+
+$(PARTITION_DIR)/equiv.pass: $(PARTITION_DIR)/equiv.stamp
+	$(call logged,$(EQUIV_RUN) $(PARTITION_DIR)/equiv $(PARTITION) $(PARTITION_DIR)/6_scan_stitch.v \
+	  $(PARTITION_DIR)/synth/stages "$(strip $(PARTITION_LIBERTY))" $(PARTITION_RTL),$(PARTITION_DIR)/logs/equiv.log)
+	@touch $@
+
+# Early sign-off of the constraints and taps on the stitched placement
+PARTITION_SIGNOFF := signoff/$(PARTITION).toml signoff/$(PARTITION).limits.toml designs/$(PARTITION).json
+$(PARTITION_DIR)/early.stamp: FORCE $(PARTITION_DIR)/6_scan_stitch.def $(PARTITION_SDC) $(PARTITION_SIGNOFF)
+	$(call stamp,$(PARTITION_DIR)/6_scan_stitch.def $(PARTITION_SDC) $(PARTITION_SIGNOFF),)
+
+$(PARTITION_DIR)/early.pass: $(PARTITION_DIR)/early.stamp
+	$(call logged,signoff run signoff/$(PARTITION).toml --early $(PARTITION_DIR)/6_scan_stitch.def,$(PARTITION_DIR)/logs/early.log)
+	@tail -1 $(PARTITION_DIR)/logs/early.log
+	@touch $@
+
+# Floorplan and scan targets on the stitched placement
+$(PARTITION_DIR)/floorplan_check.stamp: FORCE $(PARTITION_DIR)/6_scan_stitch.def scripts/check_floorplan.tcl $(PARTITION_SETTINGS)
+	$(call stamp,$(PARTITION_DIR)/6_scan_stitch.def scripts/check_floorplan.tcl $(PARTITION_SETTINGS),)
+
+$(PARTITION_DIR)/floorplan_check.pass: $(PARTITION_DIR)/floorplan_check.stamp
+	$(call logged,CHECK_DEF=$(PARTITION_DIR)/6_scan_stitch.def CHECK_SETTINGS=$(PARTITION_SETTINGS) \
+	  FLOW_LEF="$(strip $(PARTITION_LEFS))" $(LAYOUT_RUN) scripts/check_floorplan.tcl,$(PARTITION_DIR)/logs/floorplan_check.log)
+	@grep -v '^read\|^\[INFO' $(PARTITION_DIR)/logs/floorplan_check.log
+	@touch $@
+
+# The floorplan check must fail on settings that the layout does not meet.
+FLOORPLAN_BAD := tests/cases/check_floorplan_bad_settings.tcl
+.PHONY: check-floorplan-test
+check-floorplan-test: $(PARTITION_DIR)/6_scan_stitch.def
+	@mkdir -p $(PARTITION_DIR)/logs
+	@if CHECK_DEF=$(PARTITION_DIR)/6_scan_stitch.def CHECK_SETTINGS=$(FLOORPLAN_BAD) \
+	    FLOW_LEF="$(strip $(PARTITION_LEFS))" $(LAYOUT_RUN) scripts/check_floorplan.tcl \
+	    > $(PARTITION_DIR)/logs/floorplan_check_bad.log 2>&1; then \
+	  echo "check-floorplan-test: the check passed bad settings"; exit 1; fi
+	@for fault in 'utilization' 'routing reaches M7' 'not on the north edge' 'channel between'; do \
+	  grep -q "$$fault" $(PARTITION_DIR)/logs/floorplan_check_bad.log || \
+	    { echo "check-floorplan-test: no fault '$$fault' reported"; exit 1; }; done
+	@echo "check-floorplan-test: bad settings failed as expected"
+
+.PHONY: synth-partition floorplan-partition power-grid-partition global-place-partition \
+  stitch-partition place-partition equiv-partition early-partition check-floorplan ci-partition clean-partition
+synth-partition: $(PARTITION_NETLIST)
+floorplan-partition: $(PARTITION_DIR)/2_floorplan.odb
+power-grid-partition: $(PARTITION_DIR)/3_power_grid.odb
+global-place-partition: $(PARTITION_DIR)/5_global_place.odb
+stitch-partition: $(PARTITION_DIR)/6_scan_stitch.odb
+place-partition: $(PARTITION_DIR)/7_detail_place.odb
+equiv-partition: $(PARTITION_DIR)/equiv.pass
+early-partition: $(PARTITION_DIR)/early.pass
+check-floorplan: $(PARTITION_DIR)/floorplan_check.pass
+ci-partition: equiv-partition early-partition check-floorplan check-floorplan-test
+clean-partition:
+	rm -rf $(PARTITION_DIR)
+
+# CONTINUOUS INTEGRATION
+CI_TARGETS += ci-partition
+-include flow/top.mk
+ci: $(CI_TARGETS)
+
+FORCE:

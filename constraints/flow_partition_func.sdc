@@ -1,0 +1,13 @@
+# CLOCK
+create_clock -name clk -period 1176 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# MODE
+# Scan shift is off in functional operation: scan_en is held low.
+set_case_analysis 0 [get_ports scan_en]
+
+# PORTS
+set input_budget 350
+set output_budget 470
+source constraints/flow_partition_ports.sdc

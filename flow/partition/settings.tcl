@@ -1,0 +1,54 @@
+# DESIGN
+set design flow_partition
+set modes {
+  func constraints/flow_partition_func.sdc
+  func_off constraints/flow_partition_func_off.sdc
+  shift constraints/flow_partition_shift.sdc
+}
+set main_mode func
+
+# FLOORPLAN
+set site asap7sc7p5t
+set utilization 0.52
+set utilization_tolerance 0.02
+set core_width 152.28
+set core_height 136.08
+set core_margin {2.16 1.08 0.864 0.864}  ;# bottom top left right
+set macro_halo 1.0
+set pin_channel 15.0
+set macro_gap 2.0
+set macro_order {
+  u_score0_lo.u_macro u_score1_lo.u_macro
+  u_entry0.u_macro u_entry1.u_macro
+  u_score0_hi.u_macro u_score1_hi.u_macro
+}
+set pin_side south
+set pin_layer M5
+set supply_pin_layer M6
+set top_layer M6
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 20
+
+# POWER GRID
+set power_net VDD
+set ground_net VSS
+set rail_width 0.018
+set strap_m5 {0.12 5.4}    ;# width pitch
+set strap_m6 {0.288 5.4}
+
+# SCAN
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_skip {*sync*}
+set scan_enable scan_en
+set scan_chains {
+  {clk VDD scan_in[0] scan_out[0]}
+  {clk VDD scan_in[1] scan_out[1]}
+}
+set scan_strip 8.0
+set scan_out_inverter INVx2_ASAP7_75t_R
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# PLACEMENT
+set routing_layers M2-M6
+set place_density 0.62
+set timing_driven 1
