@@ -124,10 +124,24 @@ check-floorplan-test: $(PARTITION_DIR)/6_scan_stitch.def
 	    FLOW_LEF="$(strip $(PARTITION_LEFS))" $(LAYOUT_RUN) scripts/check_floorplan.tcl \
 	    > $(PARTITION_DIR)/logs/floorplan_check_bad.log 2>&1; then \
 	  echo "check-floorplan-test: the check passed bad settings"; exit 1; fi
-	@for fault in 'utilization' 'routing reaches M7' 'not on the north edge' 'channel between'; do \
+	@for fault in 'utilization' 'routing reaches M7' 'pins are not on the north edge' 'channel between'; do \
 	  grep -q "$$fault" $(PARTITION_DIR)/logs/floorplan_check_bad.log || \
 	    { echo "check-floorplan-test: no fault '$$fault' reported"; exit 1; }; done
 	@echo "check-floorplan-test: bad settings failed as expected"
+
+# The checks of global placement must stop on each planted fault.
+FLOW_FAULTS := unmatched:'constraint matches nothing' unconstrained:'not fully constrained' \
+  overlap:'overlaps' supply:'is unconnected'
+.PHONY: flow-checks-test
+flow-checks-test: $(PARTITION_DIR)/4_scan_swap.odb
+	@mkdir -p $(PARTITION_DIR)/logs
+	@for case in $(FLOW_FAULTS); do \
+	  fault=$${case%%:*}; message=$${case#*:}; log=$(PARTITION_DIR)/logs/flow_fault_$$fault.log; \
+	  if CHECK_FAULT=$$fault $(PARTITION_ENV) $(LAYOUT_RUN) tests/cases/flow_checks_faults.tcl > $$log 2>&1; then \
+	    echo "flow-checks-test: no check stopped on the fault $$fault"; exit 1; fi; \
+	  grep -q "$$message" $$log || { echo "flow-checks-test: fault $$fault stopped without '$$message'"; exit 1; }; \
+	  echo "flow-checks-test: $$fault stopped: $$(grep -m1 -A1 'Error' $$log | tail -1 | sed 's/^ *//')"; \
+	done
 
 .PHONY: synth-partition floorplan-partition power-grid-partition global-place-partition \
   stitch-partition place-partition equiv-partition early-partition check-floorplan ci-partition clean-partition
@@ -140,7 +154,7 @@ place-partition: $(PARTITION_DIR)/7_detail_place.odb
 equiv-partition: $(PARTITION_DIR)/equiv.pass
 early-partition: $(PARTITION_DIR)/early.pass
 check-floorplan: $(PARTITION_DIR)/floorplan_check.pass
-ci-partition: equiv-partition early-partition check-floorplan check-floorplan-test
+ci-partition: equiv-partition early-partition check-floorplan check-floorplan-test flow-checks-test
 clean-partition:
 	rm -rf $(PARTITION_DIR)
 

@@ -139,6 +139,8 @@ if {[llength $row] && [pin_side [lindex $row 0]] eq "west" || [pin_side [lindex 
 # PINS
 # Signal pins on the spine side, on their layer; supply pins on the top grid layer.
 set pin_layers {}
+set off_layer {}
+set off_edge {}
 foreach bterm [$block getBTerms] {
   set kind [$bterm getSigType]
   foreach bpin [$bterm getBPins] {
@@ -152,15 +154,21 @@ foreach bterm [$block getBTerms] {
       }
       dict set pin_layers $layer 1
       if {$layer ne $pin_layer} {
-        fault "pin [$bterm getName] is on $layer, not $pin_layer"
+        lappend off_layer [$bterm getName]
       }
       set on_edge [dict get {south {[$box yMin] == [$die yMin]} north {[$box yMax] == [$die yMax]}
         west {[$box xMin] == [$die xMin]} east {[$box xMax] == [$die xMax]}} $pin_side]
       if {![expr $on_edge]} {
-        fault "pin [$bterm getName] is not on the $pin_side edge"
+        lappend off_edge [$bterm getName]
       }
     }
   }
+}
+if {[llength $off_layer]} {
+  fault "[llength $off_layer] pins are not on $pin_layer: [lrange $off_layer 0 4]"
+}
+if {[llength $off_edge]} {
+  fault "[llength $off_edge] pins are not on the $pin_side edge: [lrange $off_edge 0 4]"
 }
 
 # LAYERS
