@@ -26,7 +26,8 @@ set crossing_bound [expr {min($clk_period, $pclk_period)}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 
-# Hold between asynchronous clocks has no meaning; the handshake keeps the data
+# Hold has no meaning between asynchronous clocks, and the handshake keeps
+# the data stable across the capture
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 

@@ -34,32 +34,50 @@ set_voltage_domain -name CORE -power $aon_net -ground $ground_net -secondary_pow
 # BUMPS
 # A square array at the bump pitch, centred on the die, with power and ground
 # in a checkerboard. A bump whose centre lies over a partition carries the
-# switched rail, every other power bump the always-on rail.
+# switched rail, every other power bump the always-on rail. The top's own
+# power bumps are few, so the checkerboard takes the phase that gives the
+# always-on rail more of them.
 set bump_count [expr {int(floor(($side - $bump_size) / $bump_pitch)) + 1}]
 set bump_first [expr {($side - ($bump_count - 1) * $bump_pitch) / 2}]
-set bumps {}
-for {set i 0} {$i < $bump_count} {incr i} {
-  for {set j 0} {$j < $bump_count} {incr j} {
-    set x [expr {$bump_first + $i * $bump_pitch}]
-    set y [expr {$bump_first + $j * $bump_pitch}]
-    if {($i + $j) % 2} {
-      set net $ground_net
-    } else {
-      set net $aon_net
-      foreach name $partitions {
-        set box [[$block findInst $name] getBBox]
-        if {$x * $dbu > [$box xMin] && $x * $dbu < [$box xMax] && $y * $dbu > [$box yMin] && $y * $dbu < [$box yMax]} {
-          set net $switched_net
-        }
-      }
+
+proc over_partition {x y} {
+  global block dbu partitions
+  foreach name $partitions {
+    set box [[$block findInst $name] getBBox]
+    if {$x * $dbu > [$box xMin] && $x * $dbu < [$box xMax] && $y * $dbu > [$box yMin] && $y * $dbu < [$box yMax]} {
+      return 1
     }
-    lappend bumps [list $net $x $y]
+  }
+  return 0
+}
+
+set best_aon -1
+foreach phase {0 1} {
+  set layout {}
+  for {set i 0} {$i < $bump_count} {incr i} {
+    for {set j 0} {$j < $bump_count} {incr j} {
+      set x [expr {$bump_first + $i * $bump_pitch}]
+      set y [expr {$bump_first + $j * $bump_pitch}]
+      if {($i + $j + $phase) % 2} {
+        set net $ground_net
+      } elseif {[over_partition $x $y]} {
+        set net $switched_net
+      } else {
+        set net $aon_net
+      }
+      lappend layout [list $net $x $y]
+    }
+  }
+  set aon [llength [lsearch -all -index 0 $layout $aon_net]]
+  if {$aon > $best_aon} {
+    set best_aon $aon
+    set bumps $layout
   }
 }
 
 # STRAP POSITIONS
-# Every bump column has a power and a ground strap on M9 under its pad, and
-# every bump row a pair on M8. A second pair lies halfway between bumps.
+# Power and ground straps come in pairs on M8 and M9, and a pair lies under
+# every bump row and column, with more pairs between at the same pitch.
 # Offsets count from the grid's own origin, the core for the standard-cell
 # grid and each partition's corner for its grid.
 lassign $strap_m8 m8_width m8_pitch
@@ -75,7 +93,7 @@ proc pair_offset {origin pitch} {
   return [expr {round($offset * 1000) / 1000.0}]
 }
 
-set link_start [expr {$bump_first + $bump_pitch / 4}]
+set link_start [expr {$bump_first + $m9_pitch / 2}]
 
 proc link_offset {origin} {
   global link_start bump_pitch
@@ -132,7 +150,7 @@ foreach name $partitions {
   set y0 [expr {[$box yMin] / double($dbu)}]
   define_pdn_grid -name grid_$name -macro -instances $name -grid_over_boundary \
     -voltage_domains CORE -starts_with POWER
-  add_pdn_stripe -grid grid_$name -layer M7 -width $m7_width -pitch $m7_pitch -offset 1.0 \
+  add_pdn_stripe -grid grid_$name -layer M7 -width $m7_width -pitch $partition_m7_pitch -offset 1.0 \
     -nets [list $switched_net $ground_net]
   add_pdn_stripe -grid grid_$name -layer M8 -width $m8_width -pitch $m8_pitch -spacing $strap_pair_gap \
     -offset [pair_offset $y0 $m8_pitch] -nets [list $switched_net $ground_net]
@@ -148,7 +166,7 @@ foreach name $partitions {
 }
 
 # SRAM GRID
-# The SRAMs have their supply pins on M4; the core straps on M5 cross them.
+# The SRAMs' supply pins are on M4, where the core's M5 straps cross them
 define_pdn_grid -name srams -macro -cells {fakeram_256x64 fakeregfile_64x64} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -voltage_domains CORE
 add_pdn_connect -grid srams -layers {M4 M5}

@@ -44,8 +44,9 @@ set rail_width 0.018
 set strap_m5 {0.12 5.4}      ;# width pitch, standard-cell area only
 set strap_m6 {0.288 5.4}
 set strap_m7 {0.544 10.8}
-set strap_m8 {1.6 25.0}
-set strap_m9 {1.6 25.0}
+set partition_m7_pitch 5.4   ;# over the partitions, which only crossing signals share
+set strap_m8 {2.0 12.5}
+set strap_m9 {2.0 12.5}
 set strap_pair_gap 2.4       ;# between the power and ground strap of a pair
 set bump_pitch 50.0
 set bump_size 16.0
