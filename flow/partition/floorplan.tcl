@@ -83,7 +83,8 @@ foreach name $macro_order {
 # Every pin is on the south edge, which faces the spine. The descriptor link
 # takes the west part, the clock and control pins the middle, where the
 # partition's tree starts, and the event link the east part, towards the
-# event merge at the east end of the spine.
+# event merge at the east end of the spine. The credit returns sit at the
+# ends nearest their counters: dl_credit west, el_credit east.
 proc ports_matching {patterns} {
   set found {}
   foreach pattern $patterns {
@@ -96,8 +97,9 @@ set pin_groups [list \
   0.010 0.012 [ports_matching {scan_in[0]}] \
   0.020 0.460 [ports_matching {dl_credit dl_valid dl_data[*]}] \
   0.470 0.530 [ports_matching {rst_n clear_start scan_out[0] clk scan_in[1] scan_en busy}] \
-  0.540 0.980 [ports_matching {el_credit el_valid el_data[*]}] \
-  0.988 0.990 [ports_matching {scan_out[1]}]]
+  0.540 0.975 [ports_matching {el_valid el_data[*]}] \
+  0.982 0.984 [ports_matching {el_credit}] \
+  0.990 0.992 [ports_matching {scan_out[1]}]]
 
 suppress_message PPL 70
 set placed {}
@@ -120,5 +122,38 @@ if {[llength $placed] != [llength $all_ports]} {
 # Rows are cut back by the halo around each SRAM, and taps close every row end.
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# AREA
+# Utilization once the flops are scan flops, against the outline of the
+# settings; the outline is sized from this figure at the first synthesis.
+set db [ord::get_db]
+set cells 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set kind [regsub {_ASAP7_75t_[A-Z]+$} [$master getName] {}]
+  if {[dict exists $scan_twins $kind]} {
+    set master [$db findMaster [dict get $scan_twins $kind][string range [$master getName] [string length $kind] end]]
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cells [expr {$cells + $area}]
+  }
+}
+set needed [expr {($cells + $macro_area) / $utilization}]
+file mkdir $::env(FLOW_DIR)/reports
+set report [open $::env(FLOW_DIR)/reports/2_floorplan_area.txt w]
+foreach line [list \
+  [format "cells with scan flops and taps: %.0f um2, macros: %.0f um2" $cells $macro_area] \
+  [format "core: %.2f x %.2f um, utilization %.1f%%" $core_width $core_height \
+    [expr {100 * ($cells + $macro_area) / ($core_width * $core_height)}]] \
+  [format "core at %.0f%%: %.0f um2, %.2f um tall at this width" [expr {100 * $utilization}] $needed \
+    [expr {$needed / $core_width}]]] {
+  puts $line
+  puts $report $line
+}
+close $report
 
 save_checkpoint 2_floorplan
