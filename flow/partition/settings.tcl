@@ -33,7 +33,7 @@ set tap_distance 20
 set power_net VDD
 set ground_net VSS
 set rail_width 0.018
-set strap_m5 {0.12 5.4}    ;# width pitch
+set strap_m5 {0.12 2.7}    ;# width pitch
 set strap_m6 {0.288 5.4}
 
 # SCAN
