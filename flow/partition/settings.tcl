@@ -12,7 +12,7 @@ set site asap7sc7p5t
 set utilization 0.52
 set utilization_tolerance 0.02
 set core_width 152.28
-set core_height 136.08
+set core_height 129.6
 set core_margin {2.16 1.08 0.864 0.864}  ;# bottom top left right
 set macro_halo 1.0
 set pin_channel 15.0
