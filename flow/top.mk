@@ -1,83 +1,94 @@
 # TOP LEVEL
-# The top is built with each partition as a hard macro, from the partition's
-# abstract (LEF) and its slow-corner timing view. Either can be pointed
-# elsewhere on the command line.
+# The top is built with each partition as a hard macro. Until the partition
+# flow writes its routed views, the top takes views of the placed partition.
 TOP := carbon_lrc
 TOP_DIR := build/$(TOP)
-TOP_SYNTH_DIR := $(TOP_DIR)/synth
-TOP_FLOW_DIR := $(TOP_DIR)/flow
 TOP_SETTINGS := flow/top/settings.tcl
-TOP_PARTITION_LEF ?= build/flow_partition/flow_partition.lef
-TOP_PARTITION_LIB ?= build/flow_partition/flow_partition_SS.lib
+TOP_PARTITION_RTL := rtl/flow_partition.sv rtl/part_ingress.sv rtl/flow_lookup.sv \
+  rtl/sack_merge.sv rtl/retx_classify.sv rtl/part_egress.sv rtl/sram_256x128.sv
+TOP_RTL := $(filter-out $(TOP_PARTITION_RTL),\
+  $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(TOP).json"))["files"]))'))
+TOP_SDC := $(addprefix constraints/$(TOP)_,func.sdc func_off.sdc shift.sdc common.sdc)
+TOP_MACROS := fakeram_256x64 fakeregfile_64x64
+TOP_MACRO_LIBS := $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib)
 
-# PLATFORM
-TOP_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
-TOP_LIB_DIR := $(TOP_PLATFORM)/lib/NLDM
-TOP_VT ?= RVT LVT
-TOP_CELL_LIBS := $(foreach vt,$(TOP_VT),\
-  $(wildcard $(TOP_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_*.lib.gz) \
-  $(wildcard $(TOP_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_*.lib.gz) \
-  $(wildcard $(TOP_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_*.lib.gz) \
-  $(wildcard $(TOP_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_*.lib.gz) \
-  $(TOP_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
-TOP_MACRO_LIBS ?= $(TOP_LIB_DIR)/fakeram_256x64.lib $(TOP_LIB_DIR)/fakeregfile_64x64.lib
-TOP_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,$(patsubst %VT,%,$(TOP_VT)),$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(TOP_PLATFORM)/lef/fakeram_256x64.lef $(TOP_PLATFORM)/lef/fakeregfile_64x64.lef
+# PARTITION VIEWS
+TOP_ABSTRACT_DIR := $(TOP_DIR)/abstract
+TOP_PARTITION_LEF ?= $(TOP_ABSTRACT_DIR)/$(PARTITION).lef
+TOP_PARTITION_LIB ?= $(TOP_ABSTRACT_DIR)/$(PARTITION)_slow.lib
 
-# SOURCES
-# Everything of the design but the partition, which is read as its timing view
-TOP_RTL := rtl/carbon_lrc_pkg.sv rtl/sram_256x64.sv rtl/regfile_64x64.sv \
-  rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clamp_and.sv rtl/clamp_or.sv \
-  rtl/desc_ingress.sv rtl/power_ctrl.sv rtl/partition_clamp.sv rtl/event_merge.sv \
-  rtl/service_counters.sv rtl/event_fifo.sv rtl/apb_regs.sv rtl/carbon_lrc.sv
-TOP_SDC := constraints/carbon_lrc_func.sdc constraints/carbon_lrc_func_off.sdc \
-  constraints/carbon_lrc_shift.sdc constraints/carbon_lrc_common.sdc
+$(TOP_ABSTRACT_DIR)/views.stamp: FORCE flow/top/partition_abstract.tcl $(PARTITION_DIR)/7_detail_place.odb $(PARTITION_COMMON)
+	$(call stamp,flow/top/partition_abstract.tcl $(PARTITION_DIR)/7_detail_place.odb $(PARTITION_COMMON),$(PARTITION_LIBERTY))
 
-# STAGE ENVIRONMENT
-TOP_ENV = FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_DIR=$(TOP_FLOW_DIR) FLOW_PLATFORM=$(TOP_PLATFORM) \
-  FLOW_THREADS=$(THREADS) FLOW_NETLIST=$(TOP_SYNTH_DIR)/synth.v \
-  FLOW_LIBERTY="$(strip $(TOP_CELL_LIBS) $(TOP_MACRO_LIBS) $(TOP_PARTITION_LIB))" \
-  FLOW_LEF="$(strip $(TOP_LEFS))" TOP_PARTITION_LEF=$(TOP_PARTITION_LEF)
+$(TOP_ABSTRACT_DIR)/$(PARTITION).lef: $(TOP_ABSTRACT_DIR)/views.stamp
+	$(call logged,ABSTRACT_DIR=$(TOP_ABSTRACT_DIR) $(PARTITION_ENV) $(LAYOUT_RUN) flow/top/partition_abstract.tcl,$(TOP_DIR)/logs/partition_abstract.log)
 
-TOP_STAGE_INPUTS := $(TOP_SETTINGS) flow/common/checkpoint.tcl flow/common/checks.tcl $(TOP_SDC)
+$(TOP_ABSTRACT_DIR)/$(PARTITION)_slow.lib: $(TOP_ABSTRACT_DIR)/$(PARTITION).lef ;
 
-# SYNTHESIS
-$(TOP_SYNTH_DIR)/synth.v: $(TOP_RTL) $(TOP_SDC) $(TOP_PARTITION_LIB) tools/synth.tcl
-	mkdir -p $(TOP_SYNTH_DIR)
-	SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(TOP_RTL)" SYNTH_INCLUDES=rtl \
-	SYNTH_LIBS="$(strip $(TOP_CELL_LIBS))" \
-	SYNTH_MACRO_LIBS="$(strip $(TOP_MACRO_LIBS) $(TOP_PARTITION_LIB))" \
-	SYNTH_SDC=constraints/carbon_lrc_func.sdc SYNTH_SDC_DIRS="/opt/signoff constraints" \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(THREADS) SYNTH_OUT=$(TOP_SYNTH_DIR) \
-	$(SYNTH_RUN) > $(TOP_SYNTH_DIR)/synth.log 2>&1
+TOP_LIBERTY := $(SLOW_CELL_LIBS) $(TOP_MACRO_LIBS) $(TOP_PARTITION_LIB)
+TOP_LEFS := $(CELL_LEFS) $(foreach macro,$(TOP_MACROS),$(LEF_DIR)/$(macro).lef) $(TOP_PARTITION_LEF)
+TOP_NETLIST := $(TOP_DIR)/synth/synth.v
 
-# LAYOUT STAGES
-$(TOP_FLOW_DIR)/2_floorplan.odb: flow/top/floorplan.tcl $(TOP_SYNTH_DIR)/synth.v $(TOP_PARTITION_LEF) $(TOP_STAGE_INPUTS)
-	mkdir -p $(TOP_FLOW_DIR)
-	$(TOP_ENV) $(LAYOUT_RUN) $< > $(TOP_FLOW_DIR)/2_floorplan.log 2>&1
+TOP_ENV = FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_DIR=$(TOP_DIR) \
+  FLOW_PLATFORM=$(PLATFORM) FLOW_THREADS=$(THREADS) FLOW_NETLIST=$(TOP_NETLIST) \
+  FLOW_LIBERTY="$(strip $(TOP_LIBERTY))" FLOW_LEF="$(strip $(TOP_LEFS))"
+TOP_COMMON := $(TOP_SETTINGS) $(TOP_SDC) flow/common/checkpoint.tcl tools/tools.mk
 
-$(TOP_FLOW_DIR)/3_power_grid.odb: flow/top/power_grid.tcl $(TOP_FLOW_DIR)/2_floorplan.odb
-	$(TOP_ENV) $(LAYOUT_RUN) $< > $(TOP_FLOW_DIR)/3_power_grid.log 2>&1
+# Synthesis at the slow corner, each partition read as its timing view
+$(TOP_DIR)/1_synth.stamp: FORCE $(TOP_RTL) $(TOP_SDC) $(TOP_PARTITION_LIB) tools/synth.tcl tools/tools.mk
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(TOP_PARTITION_LIB) tools/synth.tcl tools/tools.mk,$(TOP_LIBERTY) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
 
-$(TOP_FLOW_DIR)/4_scan_swap.odb: flow/common/scan_swap.tcl $(TOP_FLOW_DIR)/3_power_grid.odb
-	$(TOP_ENV) $(LAYOUT_RUN) $< > $(TOP_FLOW_DIR)/4_scan_swap.log 2>&1
+$(TOP_NETLIST): $(TOP_DIR)/1_synth.stamp
+	@rm -rf $(TOP_DIR)/synth
+	$(call logged,SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(TOP_RTL)" SYNTH_INCLUDES=rtl \
+	  SYNTH_LIBS="$(strip $(SLOW_CELL_LIBS))" SYNTH_MACRO_LIBS="$(strip $(TOP_MACRO_LIBS) $(TOP_PARTITION_LIB))" \
+	  SYNTH_RESETS="rst_n presetn" SYNTH_SDC=constraints/$(TOP)_func.sdc SYNTH_SDC_DIRS="constraints /opt/signoff" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_THREADS=$(THREADS) \
+	  SYNTH_OUT=$(TOP_DIR)/synth $(SYNTH_RUN),$(TOP_DIR)/logs/1_synth.log)
 
-$(TOP_FLOW_DIR)/5_global_place.odb: flow/common/global_place.tcl $(TOP_FLOW_DIR)/4_scan_swap.odb
-	$(TOP_ENV) $(LAYOUT_RUN) $< > $(TOP_FLOW_DIR)/5_global_place.log 2>&1
+# Layout stages: the script, the checkpoint before and the common settings
+TOP_STAGES := 2_floorplan 3_power_grid 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place
+top_stage_script = $(firstword $(wildcard flow/top/$(1).tcl flow/common/$(1).tcl))
+top_2_floorplan_input := $(TOP_NETLIST) $(TOP_PARTITION_LEF)
+top_3_power_grid_input := $(TOP_DIR)/2_floorplan.odb
+top_4_scan_swap_input := $(TOP_DIR)/3_power_grid.odb
+top_5_global_place_input := $(TOP_DIR)/4_scan_swap.odb flow/common/checks.tcl
+top_6_scan_stitch_input := $(TOP_DIR)/5_global_place.odb flow/common/checks.tcl
+top_7_detail_place_input := $(TOP_DIR)/6_scan_stitch.odb
 
-$(TOP_FLOW_DIR)/6_scan_stitch.odb: flow/common/scan_stitch.tcl $(TOP_FLOW_DIR)/5_global_place.odb
-	$(TOP_ENV) $(LAYOUT_RUN) $< > $(TOP_FLOW_DIR)/6_scan_stitch.log 2>&1
+define top_stage
+$(TOP_DIR)/$(1).stamp: FORCE $(call top_stage_script,$(call stage_name,$(1))) $(top_$(1)_input) $(TOP_COMMON)
+	$$(call stamp,$(call top_stage_script,$(call stage_name,$(1))) $(top_$(1)_input) $(TOP_COMMON),$(TOP_LIBERTY) $(TOP_LEFS))
 
-$(TOP_FLOW_DIR)/7_detail_place.odb: flow/common/detail_place.tcl $(TOP_FLOW_DIR)/6_scan_stitch.odb
-	$(TOP_ENV) $(LAYOUT_RUN) $< > $(TOP_FLOW_DIR)/7_detail_place.log 2>&1
+$(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).stamp
+	$$(call logged,$(TOP_ENV) $(LAYOUT_RUN) $(call top_stage_script,$(call stage_name,$(1))),$(TOP_DIR)/logs/$(1).log)
 
-# TARGETS
-.PHONY: synth-top floorplan-top power-grid-top global-place-top place-top clean-top
-synth-top: $(TOP_SYNTH_DIR)/synth.v
-floorplan-top: $(TOP_FLOW_DIR)/2_floorplan.odb
-power-grid-top: $(TOP_FLOW_DIR)/3_power_grid.odb
-global-place-top: $(TOP_FLOW_DIR)/5_global_place.odb
-place-top: $(TOP_FLOW_DIR)/7_detail_place.odb
+$(TOP_DIR)/$(1).def: $(TOP_DIR)/$(1).odb ;
+endef
+$(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
+
+# The grid stage writes the bump feed points for the drop analysis
+$(TOP_DIR)/ir_sources.toml: $(TOP_DIR)/3_power_grid.odb ;
+
+# Early sign-off of the constraints and taps on the stitched placement
+TOP_SIGNOFF := signoff/$(TOP).toml signoff/$(TOP).limits.toml designs/$(TOP).json
+$(TOP_DIR)/early.stamp: FORCE $(TOP_DIR)/6_scan_stitch.def $(TOP_SDC) $(TOP_SIGNOFF)
+	$(call stamp,$(TOP_DIR)/6_scan_stitch.def $(TOP_SDC) $(TOP_SIGNOFF),)
+
+$(TOP_DIR)/early.pass: $(TOP_DIR)/early.stamp
+	$(call logged,signoff run signoff/$(TOP).toml --early $(TOP_DIR)/6_scan_stitch.def,$(TOP_DIR)/logs/early.log)
+	@tail -1 $(TOP_DIR)/logs/early.log
+	@touch $@
+
+.PHONY: partition-views synth-top floorplan-top power-grid-top global-place-top stitch-top place-top \
+  early-top clean-top
+partition-views: $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB)
+synth-top: $(TOP_NETLIST)
+floorplan-top: $(TOP_DIR)/2_floorplan.odb
+power-grid-top: $(TOP_DIR)/3_power_grid.odb $(TOP_DIR)/ir_sources.toml
+global-place-top: $(TOP_DIR)/5_global_place.odb
+stitch-top: $(TOP_DIR)/6_scan_stitch.odb
+place-top: $(TOP_DIR)/7_detail_place.odb
+early-top: $(TOP_DIR)/early.pass
 clean-top:
 	rm -rf $(TOP_DIR)

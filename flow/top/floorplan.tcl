@@ -6,7 +6,6 @@ set_thread_count $::env(FLOW_THREADS)
 foreach lef $::env(FLOW_LEF) {
   read_lef $lef
 }
-read_lef $::env(TOP_PARTITION_LEF)
 read_libraries
 read_verilog $::env(FLOW_NETLIST)
 link_design $design
@@ -269,7 +268,7 @@ foreach {name place} $partition_places {
       }
       place_by_pin [lindex $clamps 0] $pin_x $rows
       incr clamp_cells
-    } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk"} {
+    } elseif {[[$iterm getMTerm] getName] eq $partition_clock} {
       foreach driver [$net getITerms] {
         if {[$driver isOutputSignal] && [$driver getInst] ne $part} {
           place_by_pin [$driver getInst] $pin_x $rows

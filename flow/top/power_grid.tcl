@@ -141,9 +141,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # PARTITION GRIDS
 # The partitions end their grid on M6 with pins there. Over each one the top
 # lays switched-rail and ground straps on M7 to M9 and joins them to those pins.
-# Link straps of the switched rail lie midway between the strap pairs. The
-# standard-cell grid carries them on across the spine on M9 and across the
-# channel on M8, so that the four partitions' grids are one net in metal.
+# Link straps of the switched rail lie midway between the strap pairs, one
+# on each layer per bump pitch. The standard-cell grid carries them on over
+# the spine, where the M8 and M9 links cross, so that the four partitions'
+# grids are one net in metal.
 foreach name $partitions {
   set box [[$block findInst $name] getBBox]
   set x0 [expr {[$box xMin] / double($dbu)}]
@@ -166,10 +167,14 @@ foreach name $partitions {
 }
 
 # SRAM GRID
-# The SRAMs' supply pins are on M4, where the core's M5 straps cross them
+# The SRAMs' supply pins are M4 bars across the macro. Their current comes in
+# at one spot, so M5 straps at a finer pitch than the core's take it up.
 define_pdn_grid -name srams -macro -cells {fakeram_256x64 fakeregfile_64x64} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -voltage_domains CORE
+add_pdn_stripe -grid srams -layer M5 -width $m5_width -pitch $sram_m5_pitch -offset 0.3 \
+  -nets [list $aon_net $ground_net]
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 # Untrimmed, the M9 straps reach the bumps at the partition edges
 pdngen -skip_trim

@@ -16,6 +16,7 @@ set partition_places {
   u_part2 north_east
   u_part3 south_east
 }
+set partition_clock clk
 set clamp_pattern u_clamp*
 set site asap7sc7p5t
 set row_height 0.27
@@ -42,6 +43,7 @@ set switched_net VDD_FT
 set ground_net VSS
 set rail_width 0.018
 set strap_m5 {0.12 5.4}      ;# width pitch, standard-cell area only
+set sram_m5_pitch 1.08       ;# over the SRAMs
 set strap_m6 {0.288 5.4}
 set strap_m7 {0.544 10.8}
 set partition_m7_pitch 5.4   ;# over the partitions, which only crossing signals share
