@@ -70,13 +70,14 @@ $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
 # The grid stage writes the bump feed points for the drop analysis
 $(TOP_DIR)/ir_sources.toml: $(TOP_DIR)/3_power_grid.odb ;
 
-# Early sign-off of the constraints and taps on the stitched placement
+# Early sign-off of the constraints on the synthesized netlist, which needs no
+# placement of the top
 TOP_SIGNOFF := signoff/$(TOP).toml signoff/$(TOP).limits.toml designs/$(TOP).json
-$(TOP_DIR)/early.stamp: FORCE $(TOP_DIR)/6_scan_stitch.def $(TOP_SDC) $(TOP_SIGNOFF)
-	$(call stamp,$(TOP_DIR)/6_scan_stitch.def $(TOP_SDC) $(TOP_SIGNOFF),)
+$(TOP_DIR)/early.stamp: FORCE $(TOP_NETLIST) $(TOP_SDC) $(TOP_SIGNOFF)
+	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_SIGNOFF),)
 
 $(TOP_DIR)/early.pass: $(TOP_DIR)/early.stamp
-	$(call logged,signoff run signoff/$(TOP).toml --early $(TOP_DIR)/6_scan_stitch.def,$(TOP_DIR)/logs/early.log)
+	$(call logged,signoff run signoff/$(TOP).toml --early $(TOP_NETLIST),$(TOP_DIR)/logs/early.log)
 	@tail -1 $(TOP_DIR)/logs/early.log
 	@touch $@
 
