@@ -8,7 +8,7 @@ set modes {
 set main_mode func
 
 # FLOORPLAN
-# Partition p goes to the place named here; south places take the mirrored copy.
+# Place of each partition in the 2x2 array
 set partition_master flow_partition
 set partition_places {
   u_part0 north_west
