@@ -3,6 +3,9 @@ proc read_libraries {} {
   foreach lib $::env(FLOW_LIBERTY) {
     read_liberty $lib
   }
+  if {[info exists ::dont_use]} {
+    set_dont_use $::dont_use
+  }
 }
 
 # CHECKPOINTS

@@ -10,6 +10,10 @@ check_supplies
 # The chains are stitched after this placement, so scan inputs wait for that check.
 check_constrained {*/SI}
 
+# PORT BUFFERS
+# Sign-off wants a buffer at every port that switches, placed by the pin.
+buffer_ports
+
 # PLACEMENT
 set_thread_count $::env(FLOW_THREADS)
 set_routing_layers -signal $routing_layers

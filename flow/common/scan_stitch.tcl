@@ -91,8 +91,9 @@ foreach chain $scan_chains {
 
 # STITCH
 # The scan flops have only QN, so every stage inverts. A chain of odd length
-# ends in an inverter and one of even length in a buffer, so that scan_out
-# repeats scan_in exactly as many cycles later as the chain is long.
+# starts with an inverter, so that scan_out repeats scan_in exactly as many
+# cycles later as the chain is long. Every chain ends in a buffer at its
+# scan_out pin.
 proc output_net {inst} {
   set iterm [$inst findITerm QN]
   set net [$iterm getNet]
@@ -135,10 +136,26 @@ proc remove_tie_off {net} {
   }
 }
 
+proc cell_name {prefix port} {
+  return "${prefix}_[regsub -all {[^A-Za-z0-9]} $port _]"
+}
+
 set report [open $::env(FLOW_DIR)/scan_chains.txt w]
 foreach chain $chains {
   lassign $chain domain scan_in scan_out order
-  [[lindex $order 0] findITerm SI] connect [[$block findBTerm $scan_in] getNet]
+  set first [lindex $order 0]
+  set in_net [[$block findBTerm $scan_in] getNet]
+  set odd [expr {[llength $order] % 2}]
+  if {$odd} {
+    set start [odb::dbInst_create $block [$db findMaster $scan_in_inverter] [cell_name scan_start $scan_in]]
+    set start_net [odb::dbNet_create $block [cell_name scan_start $scan_in]]
+    [$start findITerm A] connect $in_net
+    [$start findITerm Y] connect $start_net
+    $start setLocation {*}[$first getLocation]
+    $start setPlacementStatus PLACED
+    set in_net $start_net
+  }
+  [$first findITerm SI] connect $in_net
   set wire 0
   for {set i 1} {$i < [llength $order]} {incr i} {
     set previous [lindex $order [expr {$i - 1}]]
@@ -149,20 +166,20 @@ foreach chain $chains {
 
   set out_net [[$block findBTerm $scan_out] getNet]
   remove_tie_off $out_net
-  set last [lindex $order end]
-  set odd [expr {[llength $order] % 2}]
-  set cell [expr {$odd ? $scan_out_inverter : $scan_out_buffer}]
-  set end [odb::dbInst_create $block [$db findMaster $cell] "scan_end_[regsub -all {[^A-Za-z0-9]} $scan_out _]"]
-  [$end findITerm A] connect [output_net $last]
+  set end [odb::dbInst_create $block [$db findMaster $scan_out_buffer] [cell_name scan_end $scan_out]]
+  [$end findITerm A] connect [output_net [lindex $order end]]
   [$end findITerm Y] connect $out_net
-  $end setLocation {*}[$last getLocation]
+  set core [$block getCoreArea]
+  set pin_x [expr {min(max([port_x $scan_out], [$core xMin]), [$core xMax] - [[$end getMaster] getWidth])}]
+  set pin_y [expr {min(max([port_y $scan_out], [$core yMin]), [$core yMax] - [[$end getMaster] getHeight])}]
+  $end setLocation $pin_x $pin_y
   $end setPlacementStatus PLACED
 
   puts "scan chain $scan_in -> $scan_out: clock [lindex $domain 0], supply [lindex $domain 1],\
-    [llength $order] flops, [expr {$odd ? "inverting end" : "buffered end"}],\
+    [llength $order] flops, [expr {$odd ? "inverter at the start" : "no inverter"}],\
     [format %.0f [expr {$wire / double($dbu)}]] um"
   puts $report "chain $scan_in $scan_out clock [lindex $domain 0] supply [lindex $domain 1]\
-    length [llength $order] end [expr {$odd ? "inverter" : "buffer"}]"
+    length [llength $order] start [expr {$odd ? "inverter" : "none"}]"
   foreach inst $order {
     puts $report "  [$inst getName]"
   }

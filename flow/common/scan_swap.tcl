@@ -29,6 +29,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set twin [$db findMaster [dict get $scan_twins $kind]$threshold]
+  if {$twin eq "NULL"} {
+    error "no scan twin [dict get $scan_twins $kind]$threshold for $name ($master)"
+  }
   set scan [odb::dbInst_create $block $twin "${name}__scan"]
   foreach pin {CLK D QN} {
     [$scan findITerm $pin] connect [[$inst findITerm $pin] getNet]

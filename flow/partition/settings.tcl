@@ -45,10 +45,12 @@ set scan_chains {
   {clk VDD scan_in[1] scan_out[1]}
 }
 set scan_strip 8.0
-set scan_out_inverter INVx2_ASAP7_75t_R
+set scan_in_inverter INVx2_ASAP7_75t_R
 set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # PLACEMENT
+# Layout keeps to the cells that synthesis may use, but for the scan flops.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ*}
 set routing_layers M2-M6
 set place_density 0.62
 set timing_driven 1
