@@ -63,8 +63,8 @@ East         score0_hi (MY),   120.4 to 136.4 high scoreboard halves of both way
              score1_hi (R0)
 ============ ================= ============== =======================================
 
-Macro x positions are given in the core's coordinates by the floorplan script,
-which finds the macros by query and places them in the order of the settings.
+The floorplan script finds the macros by query and places them in the order
+that the settings give.
 
 The pairs follow the data flow. Each channel carries the same bits of both
 ways, so the way select of the lookup stage is a local 2:1 choice at the foot
@@ -102,8 +102,9 @@ el_credit                   151.3           credit return from the event merge
 scan_out[1]                 152.5           end of chain 1
 =========================== =============== ==============================================
 
-The descriptor pins are about 0.2 um apart (four M5 tracks). The supply pins
-are the M6 straps of the grid.
+The descriptor pins are about 0.2 um apart (four M5 tracks). Each signal port
+gets a buffer next to its pin before global placement. The supply pins are the
+M6 straps of the grid.
 
 Power grid
 ~~~~~~~~~~
@@ -175,174 +176,13 @@ two chains run on one clock and one supply. The flops are split by x into two
 halves of equal count. Each chain runs through 8 um wide strips in alternate
 directions, starting at the strip nearest its scan input, and ends near its
 scan output. The scan flops have only an inverted output, so every stage
-inverts. A chain of odd length ends in an inverter and one of even length in a
-buffer, so that scan_out repeats scan_in as many cycles later as the chain is
-long.
+inverts. A chain of odd length starts with an inverter, so that scan_out
+repeats scan_in as many cycles later as the chain is long. Every chain ends in
+a buffer at its scan_out pin.
 
-===== ============= ============= ======= ==========
-Chain Input         Output        Flops   End cell
-===== ============= ============= ======= ==========
-0     scan_in[0]    scan_out[0]   2,144   buffer
-1     scan_in[1]    scan_out[1]   2,145   inverter
-===== ============= ============= ======= ==========
-
-Top level
----------
-
-The top is a square die with the four partitions in a 2x2 array around a
-horizontal spine. The spine runs from the descriptor pins on the west edge to
-the event pins on the east edge, and a narrow channel between the west and
-east columns joins it to the south edge, where the clocks, resets, APB, power
-and scan pins enter. The north partitions are placed as drawn (R0) and the
-south ones mirrored (MX), so every partition's pin edge faces the spine.
-Signals cross the partitions only on M7, the one layer that their abstract
-leaves free, and the top routes on M1 to M7. M8 and M9 carry power only.
-
-The floorplan script reads the partition's outline and pin edge from its LEF,
-so every figure below follows the partition. The figures are those of the
-current partition outline.
-
-Outline
-~~~~~~~
-
-The die is the smallest square that holds two partitions side by side with
-the channel and the east and west margins, and two above each other with the
-spine and the north and south margins. Its side is rounded up to 2.16 um, a
-multiple of the row height (0.27 um) and of the M4 and M5 pitches.
-
-========================================= =============================
-Figure                                    Value
-========================================= =============================
-Partition (from its LEF)                  154.008 x 132.84 um
-Width: 2 x 154.008 + 12 + 2 x 6           332.016 um
-Height: 2 x 132.84 + 50 + 2 x 5           325.68 um
-Die                                       332.64 x 332.64 um
-Core                                      1.08 um inside the die
-West and east margins                     6.480 and 6.696 um
-North and south margins                   5.13 um
-Channel between the columns               11.448 um
-Spine                                     56.70 um
-========================================= =============================
-
-The width binds, so the spine takes the height to spare. Partition x
-positions are multiples of 0.432 um (site width and M5 pitch), so the
-partition pins stay on the top's M5 tracks, and y positions are on the row
-grid. The channel rounds down, to stay within 12 um.
-
-The spine must hold the counter SRAMs and the descriptor pins. A 256x64 SRAM
-is 42 um tall, and with its 1.08 um halo above and below it leaves 5.2 um of
-rows on each side at 56.7 um. The 386 descriptor pins take 37 um of the west
-edge at two M4 tracks (0.096 um) apart, within the 52.7 um of the spine that
-is open to pins. Rows in the margins beside the partitions would be too
-narrow for taps, so they are removed and those margins hold no cells.
-
-Macros and cells
-~~~~~~~~~~~~~~~~
-
-================================ ===================== =========================
-Instance                         Place (um, lower left) Orientation
-================================ ===================== =========================
-u_part0 (north-west)             6.480, 194.670         R0
-u_part1 (south-west)             6.480, 5.130           MX
-u_part2 (north-east)             171.936, 194.670       R0
-u_part3 (south-east)             171.936, 5.130         MX
-u_counters.u_half0 SRAM          266.544, 144.720       MY
-u_counters.u_half1 SRAM          292.032, 144.720       R0
-u_fifo.u_buffer register file    317.520, 153.360       R0
-================================ ===================== =========================
-
-The SRAMs stand at the east end of the spine, centred on it. Their pins are
-on their left edge in R0, so the two counter halves face each other across an
-8.64 um pin channel, and the register file, against the east margin, faces
-the counter logic with the evt output register beside it. The placer puts
-the ingress at the west end next to the descriptor pins, the event merge
-between the east partitions' pin fields and the SRAMs, and the APB port and
-the power controller where the south channel meets the spine.
-
-Each clamp (one AND gate for each partition output) and each partition clock
-gate is placed by script before global placement, in the nearest free sites of
-the rows next to the partition pin that it serves, and fixed there. The
-script finds them through the nets of the partition's pins and stops if an
-output reaches no clamp or more than one. That puts 67 clamps and one clock
-gate along each partition's pin edge, where the clock gate sits under the
-partition's clock pin.
-
-Pins
-~~~~
-
-All top pins are on M4 (east and west edges) and M5 (south edge), two tracks
-apart at least.
-
-=================================== ======== ===================================
-Pins                                Edge     Range (um)
-=================================== ======== ===================================
-desc_valid, desc_ready, desc_data   west     within the spine, 139.97 to 192.67
-evt_valid, evt_ready, evt_data      east     within the spine, 139.97 to 192.67
-clk                                 south    165.82 to 166.82, under the spine's
-                                             centre, where the top tree roots
-apb_*, pclk, presetn                south    133.92 to 165.32, west of clk
-pwr_req, pwr_good, rst_n, scan_*    south    167.32 to 198.72, east of clk
-=================================== ======== ===================================
-
-Power grid
-~~~~~~~~~~
-
-VDD_AON feeds the standard cells and SRAMs of the top, VDD_FT the partitions,
-and VSS is common. The partitions end their grid on M6 with their supply pins
-there. Over each partition the top lays VDD_FT and VSS straps on M7 to M9 and
-joins them to those pins. The standard-cell grid of the spine, channel and
-margins carries VDD_AON and VSS on every layer.
-
-====== =========================== =========== ====================================
-Layer  Use                         Width (um)  Pitch (um)
-====== =========================== =========== ====================================
-M1, M2 rails                       0.018       row pitch
-M5     straps                      0.12        5.4 a pair, 1.08 over the SRAMs
-M6     straps                      0.288       5.4 a pair
-M7     straps                      0.544       10.8 a pair, 5.4 over the partitions
-M8     straps, in pairs            2.0         12.5 a pair, 2.4 um between the two
-M9     straps, in pairs            2.0         12.5 a pair, 2.4 um between the two
-====== =========================== =========== ====================================
-
-The bumps are a 7 x 7 array at 50 um pitch, centred on the die (the first at
-16.32 um), with power and ground in a checkerboard. A power bump whose centre
-lies over a partition carries VDD_FT, and every other power bump VDD_AON.
-Of the two phases of the checkerboard the script takes the one that gives
-VDD_AON more bumps, because the top's own bumps are few: it puts VDD_AON on
-the spine's row and the channel's column, the east end of the spine
-included, where the SRAMs draw 4.5 mW.
-
-======== ======= =============================================
-Net      Bumps   Where
-======== ======= =============================================
-VDD_AON  8       spine row and channel column
-VDD_FT   16      four over each partition
-VSS      25      everywhere
-======== ======= =============================================
-
-An M8 and an M9 pair lies under every bump row and column, so each bump lands
-on the strap of its own net. The piece of that strap under the 16 um pad is
-the net's pin. One VDD_FT strap on M8 and one on M9 in every bump pitch,
-midway between two pairs, runs on over the spine, where the two cross and
-join the four partitions' grids into one net in metal.
-
-The static drop limit is 3% at 1.25 times the workload's power, which is 2.4%
-at the workload's power, and the top's share of that is 1.8%. For the drop
-analysis the script writes three feed points on each bump's strap, 6 um
-apart under the pad, to ``build/carbon_lrc/ir_sources.toml``. We estimated
-the drop on the placed top at 0.63 V, with each partition at 19 mW (its SRAMs
-at their required power), the top's SRAMs at 1.5 mW and the router's default
-activity for the top's cells.
-
-========= ============ ==========================================
-Net       Drop         Worst at
-========= ============ ==========================================
-VDD_AON   0.68%        the register file at the east end
-VDD_FT    0.71%        the north-west partition
-VSS       1.63%        the register file at the east end
-========= ============ ==========================================
-
-On an earlier floorplan, with M8 and M9 pairs every 25 um, M7 every 10.8 um
-over the partitions and no finer M5 over the SRAMs, the same estimate read
-2.3% on VDD_FT and 2.5% on VSS. These figures are estimates; the sign-off run on the routed
-layout with the workload's activity is the measurement.
+===== ============= ============= ======= ===================
+Chain Input         Output        Flops   Inverter at start
+===== ============= ============= ======= ===================
+0     scan_in[0]    scan_out[0]   2,144   no
+1     scan_in[1]    scan_out[1]   2,145   yes
+===== ============= ============= ======= ===================
