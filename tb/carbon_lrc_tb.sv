@@ -133,6 +133,7 @@ module carbon_lrc_tb;
   task automatic finish_run();
     $display("descriptors accepted %0d, discarded %0d, events %0d, latency max %0d cycles",
              accepted, model.discards, events_seen, latency_max);
+    model.path_seen[PATH_MERGE_TRUNCATED] = lrc_model::truncated;
     for (int i = 0; i < PATH_COUNT; i++)
       $display("  %s %0d", path_name(i), model.path_seen[i]);
     if (errors == 0)
@@ -679,6 +680,31 @@ module carbon_lrc_tb;
                      kind, service, r.data, low, high));
   endtask
 
+  // With evt_ready low from the start and everything stalled, the counters
+  // hold at least the events in the full event buffer.
+  task automatic check_stalled_counters();
+    int services [$];
+    bit [31:0] data;
+    int unsigned total;
+    int unsigned made;
+    pool_services(services);
+    total = 0;
+    made = 0;
+    foreach (services[i]) begin
+      for (int k = 0; k < 3; k++) begin
+        apb_read(counter_address(k, services[i]), data);
+        if (data > predicted[k][services[i]])
+          fail($sformatf("counter %0d of service %0d read %0d, above the %0d events made", k,
+                         services[i], data, predicted[k][services[i]]));
+        total += data;
+        made += predicted[k][services[i]];
+      end
+    end
+    $display("counted %0d of %0d events with evt_ready low", total, made);
+    if (total < EVENT_BUFFER_DEPTH)
+      fail($sformatf("only %0d events counted with the event buffer full", total));
+  endtask
+
   task automatic check_discards();
     expect_read(ADDR_DISCARDS, model.discards, "DISCARDS");
   endtask
@@ -730,6 +756,8 @@ module carbon_lrc_tb;
   endtask
 
   task automatic start_up();
+    clear_counts();
+    clear_expectations();
     #0.1;
     rst_n = 0;
     presetn = 0;
@@ -1021,6 +1049,38 @@ module carbon_lrc_tb;
     send(data_desc(x, 32'd200, 16'd50, t + 34), gap);
     send(data_desc(y, 32'd300, 16'd50, t + 35), gap);
 
+    // a tie in last-ACK time gives way 0, and ages compare across the
+    // 22-bit wrap and at half its range
+    send(rst_desc(w, t + 50), gap);
+    send(rst_desc(x, t + 50), gap);
+    send(rst_desc(y, t + 50), gap);
+    send(data_desc(x, 32'd1000, 16'd100, t + 60), gap);
+    send(data_desc(w, 32'd2000, 16'd100, t + 60), gap);
+    send(data_desc(z, 32'd3000, 16'd100, t + 61), gap);
+    send(data_desc(x, 32'd1000, 16'd50, t + 62), gap);
+    send(data_desc(w, 32'd2000, 16'd50, t + 63), gap);
+    send(rst_desc(x, t + 64), gap);
+    send(rst_desc(w, t + 64), gap);
+    send(rst_desc(z, t + 64), gap);
+    send(data_desc(x, 32'd1000, 16'd100, 32'h003F_FFF0), gap);
+    send(data_desc(w, 32'd2000, 16'd100, 32'h0040_0010), gap);
+    send(data_desc(y, 32'd3000, 16'd100, 32'h0040_0020), gap);
+    send(data_desc(x, 32'd1000, 16'd50, 32'h0040_0030), gap);
+    send(data_desc(w, 32'd2000, 16'd50, 32'h0040_0031), gap);
+    send(data_desc(y, 32'd3000, 16'd50, 32'h0040_0032), gap);
+    send(rst_desc(x, t + 70), gap);
+    send(rst_desc(w, t + 70), gap);
+    send(rst_desc(y, t + 70), gap);
+    send(data_desc(x, 32'd1000, 16'd100, 32'h0010_0000), gap);
+    send(data_desc(w, 32'd2000, 16'd100, 32'h0030_0001), gap);
+    send(data_desc(z, 32'd3000, 16'd100, 32'h0030_0002), gap);
+    send(data_desc(x, 32'd1000, 16'd50, 32'h0030_0003), gap);
+    send(data_desc(w, 32'd2000, 16'd50, 32'h0030_0004), gap);
+    send(data_desc(z, 32'd3000, 16'd50, 32'h0030_0005), gap);
+    send(rst_desc(x, t + 80), gap);
+    send(rst_desc(w, t + 80), gap);
+    send(rst_desc(z, t + 80), gap);
+
     // an ACK that ages nothing, then the same flow twice in a row
     send(ack_desc(y, 32'd350, t + 40, 1, 24'd10, 24'd20), gap);
     send(ack_desc(y, 32'd350, t + 41, 1, 24'd20, 24'd30), gap);
@@ -1102,9 +1162,9 @@ module carbon_lrc_tb;
     power_up();
     build_spread_pool(64, 16, 1);
     traffic_kind = TRAFFIC_SPREAD;
-    set_weights(46, 26, 4, 4, 2, 2, 2, 1, 0, 6);
+    set_weights(46, 26, 4, 2, 1, 1, 1, 1, 0, 8);
     time_step = 2;
-    now_us = random32();
+    now_us = {10'(random32()), 22'h3F_F000};
     evt_ready_percent = 100;
     resume_traffic();
     idle_cycles(200);
@@ -1227,7 +1287,7 @@ module carbon_lrc_tb;
     if (accepted - start_count < 64 + 4 * 4 + 4 * 6)
       fail($sformatf("only %0d descriptors taken before desc_ready fell", accepted - start_count));
     $display("held %0d descriptors with evt_ready low", accepted - start_count);
-    check_counter_bounds(1, part_pool[0][0].service);
+    check_stalled_counters();
 
     phase("release and let the backlog go");
     evt_ready_percent = 100;
@@ -1370,6 +1430,8 @@ module carbon_lrc_tb;
     bit [31:0] discards_read;
 
     phase("the rail is still up when the block leaves reset, and falls slowly");
+    clear_counts();
+    clear_expectations();
     rail_good = 1;
     fall_ns = 2500.0;
     rise_ns = 700.0;
@@ -1637,12 +1699,21 @@ module carbon_lrc_tb;
     check_discards();
   endtask
 
-  // The first access after rst_n release: the clk domain is still in reset
+  // An access in the first pclk cycle after rst_n release may still see the
+  // reset; if it is served, its data must be right. One begun once the pclk
+  // side has seen the release is served normally.
   task automatic first_access_after_core_reset();
     apb_result_t r;
     apb_access(0, ADDR_STATUS, 0, r, 1);
-    if (!r.done || !r.error)
-      fail("access in the first cycle after rst_n release ended without pslverr");
+    if (!r.done)
+      fail("access in the first cycle after rst_n release abandoned");
+    else if (!r.error && r.data[2:0] != ST_DOWN_WAIT && r.data[2:0] != ST_OFF)
+      fail($sformatf("STATUS %08h in the first cycle after rst_n release", r.data));
+    wait (!apb_busy);
+    #(4 * pclk_period);
+    apb_access(0, ADDR_STATUS, 0, r);
+    if (!r.done || r.error)
+      fail("access after the pclk side saw the rst_n release ended with pslverr");
   endtask
 
   task automatic run_resets();
@@ -1763,13 +1834,17 @@ module carbon_lrc_tb;
     check_discards();
 
     phase("rst_n swept over an access crossing to clk");
-    for (int k = 0; k < 36; k++) begin
+    for (int k = 0; k < 48; k++) begin
       bit [11:0] addr;
       bit        write;
       write = k % 3 == 1;
       addr = write ? ADDR_CMD : (k % 3 == 0) ? ADDR_STATUS : ADDR_SPUR + 12'(4 * 17);
       fork
-        apb_access(write, addr, CMD_UP, r);
+        begin
+          apb_access(write, addr, CMD_UP, r);
+          if (k % 2 == 1)
+            apb_access(0, ADDR_DISCARDS, 0, first);
+        end
         begin
           #(0.2 + 3.1 * k);
           core_reset_assert();
@@ -1784,6 +1859,28 @@ module carbon_lrc_tb;
       settle_after_core_reset();
       expect_status(ST_OFF, 0, 0, 0, 0, "after rst_n during an access");
       expect_req_steady(0, 300, "command of an access cut by rst_n");
+    end
+
+    phase("presetn during a counter read that waits for the clear");
+    for (int k = 0; k < 3; k++) begin
+      core_reset();
+      #(5 * pclk_period);
+      fork
+        apb_access(0, ADDR_FAST + 12'(4 * k), 0, r);
+        begin
+          #(60.3 + 50.0 * k);
+          apb_reset();
+          apb_access(0, ADDR_ID, 0, first, 1);
+          if (!first.done || first.error || first.data != ID_VALUE)
+            fail("ID access in the first cycle after presetn release failed");
+        end
+      join
+      if (r.done)
+        fail("counter read not abandoned by presetn");
+      apb_access(0, ADDR_FAST + 12'(4 * k), 0, r);
+      if (!r.done || r.error || r.data != 0)
+        fail("counter read after presetn in the clear failed");
+      settle_after_core_reset();
     end
 
     phase("both resets together from traffic with an access under way");

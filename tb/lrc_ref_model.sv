@@ -29,6 +29,17 @@ package lrc_ref_model;
     PATH_FAST,
     PATH_TIMEOUT,
     PATH_SPURIOUS,
+    PATH_SPURIOUS_COVERED,             // inside a stored interval
+    PATH_FAST_DUPACK,                  // the reasons for a fast retransmit
+    PATH_FAST_ABOVE,
+    PATH_FAST_RTO,
+    PATH_FAST_RECOVERY,
+    PATH_TIMEOUT_LOSS,
+    PATH_RTO_UPDATE,                   // an estimate that was not 0
+    PATH_ELAPSED_SATURATED,
+    PATH_VICTIM_TIE,
+    PATH_REBASE_ALL,                   // ACK progress of 2^24 or more
+    PATH_MERGE_TRUNCATED,              // union longer than the list
     PATH_COUNT
   } path_t;
 
@@ -80,6 +91,8 @@ package lrc_ref_model;
     // MERGE
     // Joins the stored intervals and the descriptor's usable blocks into a
     // sorted union and keeps the lowest SACK_INTERVALS of it.
+    static int unsigned truncated = 0;
+
     static function void merge_blocks(ref flow_t f, input bit [DESC_BITS-1:0] d);
       int unsigned lo [$];
       int unsigned hi [$];
@@ -133,6 +146,8 @@ package lrc_ref_model;
         end
       end
 
+      if (ulo.size() > SACK_INTERVALS)
+        truncated++;
       for (int k = 0; k < SACK_INTERVALS; k++) begin
         if (k < ulo.size()) begin
           f.left[k] = ulo[k][23:0];
@@ -234,6 +249,8 @@ package lrc_ref_model;
           age = t1 - t0;
           way = age[21] ? 1 : 0;
           evict = 1;
+          if (age == 0)
+            path_seen[PATH_VICTIM_TIE]++;
         end
 
         f = '0;
@@ -286,6 +303,8 @@ package lrc_ref_model;
           f.last_ack_time = timestamp;
           if (before32(f.high_seq, ack))
             f.high_seq = ack;
+          if (delta >= 32'h0100_0000)
+            path_seen[PATH_REBASE_ALL]++;
           rebase(f, delta);
           if ((f.state == FLOW_RECOVERY || f.state == FLOW_LOSS) && !after32(f.high_seq, ack))
             f.state = FLOW_OPEN;
@@ -335,14 +354,25 @@ package lrc_ref_model;
           end
         end
 
-        if (!after32(seg_end, f.cum_ack) || (!before32(seq, f.cum_ack) && covered))
+        if (!after32(seg_end, f.cum_ack) || (!before32(seq, f.cum_ack) && covered)) begin
           kind = CLASS_SPURIOUS;
-        else if (f.state == FLOW_LOSS)
+          if (after32(seg_end, f.cum_ack))
+            path_seen[PATH_SPURIOUS_COVERED]++;
+        end else if (f.state == FLOW_LOSS) begin
           kind = CLASS_TIMEOUT;
-        else if (f.state == FLOW_RECOVERY || f.dupack == 3 || above
-                 || (f.rto_est != 0 && (elapsed / 64) < (f.rto_est / 2)))
+          path_seen[PATH_TIMEOUT_LOSS]++;
+        end else if (f.state == FLOW_RECOVERY || f.dupack == 3 || above
+                     || (f.rto_est != 0 && (elapsed / 64) < (f.rto_est / 2))) begin
           kind = CLASS_FAST;
-        else
+          if (f.state == FLOW_RECOVERY)
+            path_seen[PATH_FAST_RECOVERY]++;
+          else if (f.dupack == 3)
+            path_seen[PATH_FAST_DUPACK]++;
+          else if (above)
+            path_seen[PATH_FAST_ABOVE]++;
+          else
+            path_seen[PATH_FAST_RTO]++;
+        end else
           kind = CLASS_TIMEOUT;
 
         evt[1:0] = kind;
@@ -350,14 +380,18 @@ package lrc_ref_model;
         evt[11:4] = service;
         evt[43:12] = hash;
         evt[63:44] = (elapsed > 22'h0F_FFFF) ? 20'hF_FFFF : elapsed[19:0];
+        if (elapsed > 22'h0F_FFFF)
+          path_seen[PATH_ELAPSED_SATURATED]++;
 
         // RTO sample from a timeout outside LOSS
         if (kind == CLASS_TIMEOUT && f.state != FLOW_LOSS) begin
           sample = elapsed / 64;
           if (f.rto_est == 0)
             f.rto_est = sample;
-          else
+          else begin
+            path_seen[PATH_RTO_UPDATE]++;
             f.rto_est = 16'(int'(f.rto_est) + ((int'(sample) - int'(f.rto_est)) >>> 3));
+          end
         end
 
         if (after32(seg_end, f.high_seq))

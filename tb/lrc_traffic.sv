@@ -162,6 +162,10 @@ package lrc_traffic;
     // Records a range as received, joining it with what is held.
     function void receive(bit [31:0] lo, bit [31:0] hi);
       int i;
+      if (hi - una > nxt - una)
+        hi = nxt;
+      if (!(lo - una < hi - una))
+        return;
       i = 0;
       while (i < held_lo.size()) begin
         if (!(hi - una < held_lo[i] - una) && !(held_hi[i] - una < lo - una)) begin
@@ -246,15 +250,23 @@ package lrc_traffic;
         n++;
       end
 
+      // padding is data received well above the first hole
       if (four_blocks) begin
         while (n < 4) begin
           bit [31:0] span;
           bit [31:0] lo;
+          bit [15:0] size;
           span = nxt - f.ack;
-          lo = below(span > 32'h00FF_0000 ? 32'h00FF_0000 : span + 1);
+          size = segment_length();
+          if (span > 32'd6000 && span < 32'h00FF_0000)
+            lo = 3000 + below(span - 3000);
+          else
+            lo = 3000 + below(60000);
           f.left[n] = lo[23:0];
-          f.right[n] = lo[23:0] + 24'(segment_length());
+          f.right[n] = lo[23:0] + 24'(size);
           f.skip[n] = 0;
+          if (f.direction && span > 32'd6000 && span < 32'h00FF_0000)
+            receive(f.ack + lo, f.ack + lo + size);
           n++;
         end
       end
