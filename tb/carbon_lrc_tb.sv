@@ -112,6 +112,7 @@ module carbon_lrc_tb;
   int unsigned unsure_accepts = 0;
   bit          ready_high_expected = 0;  // out of service for certain
   bit          events_forbidden = 0;
+  bit          events_ignored = 0;       // scan_mode let unreset partitions through
   bit          record_events = 0;
   bit [63:0]   recorded [$];
 
@@ -459,9 +460,11 @@ module carbon_lrc_tb;
         current_valid = 0;
       end
 
-      if (evt_stalled && (evt_valid !== 1'b1 || evt_data !== evt_held))
+      if (events_ignored)
+        ;
+      else if (evt_stalled && (evt_valid !== 1'b1 || evt_data !== evt_held))
         fail($sformatf("event withdrawn or changed before transfer: held %s", event_text(evt_held)));
-      if (evt_valid === 1'b1 && evt_ready)
+      if (evt_valid === 1'b1 && evt_ready && !events_ignored)
         take_event(evt_data);
       evt_stalled = evt_valid === 1'b1 && !evt_ready;
       evt_held = evt_data;
@@ -1089,6 +1092,44 @@ module carbon_lrc_tb;
     flush_sends();
   endtask
 
+  // Two flows whose hashes differ in one bit, for every bit: each must keep
+  // its own entry, partition and event.
+  task automatic hash_bit_pairs();
+    for (int b = 0; b < 32; b++) begin
+      bit [31:0] base;
+      bit [31:0] other;
+      base = random32();
+      other = base ^ (32'd1 << b);
+      send(data_desc(base, 32'd4000, 16'd1000, now_us, 8'(b)), 0);
+      send(data_desc(other, 32'd9000, 16'd1000, now_us + 1, 8'(b + 64)), 0);
+      send(data_desc(base, 32'd4000, 16'd200, now_us + 2, 8'(b)), 0);
+      send(data_desc(other, 32'd9000, 16'd300, now_us + 3, 8'(b + 64)), 0);
+      send(rst_desc(base, now_us + 4), 0);
+      send(rst_desc(other, now_us + 4), 0);
+      now_us += 10;
+    end
+    flush_sends();
+    drain_events();
+  endtask
+
+  // Two flows in the first and last sets of every partition. Made before a
+  // power-down, probed after the power-up, where they must all miss.
+  task automatic edge_set_flows(bit probe);
+    int sets [6];
+    sets = '{0, 1, 127, 128, 254, 255};
+    for (int p = 0; p < 4; p++) begin
+      foreach (sets[i]) begin
+        for (int w = 0; w < 2; w++) begin
+          bit [31:0] hash;
+          hash = make_hash(p, sets[i], w ? 22'h2A_AAAA : 22'h15_5555);
+          now_us += 1;
+          send(data_desc(hash, 32'd1000, probe ? 16'd500 : 16'd1000, now_us), 0);
+        end
+      end
+    end
+    flush_sends();
+  endtask
+
   task automatic directed_collisions();
     bit [63:0] first [$];
     bit [63:0] second [$];
@@ -1131,7 +1172,7 @@ module carbon_lrc_tb;
   // RUNS
   task automatic run_test();
     real watchdog_us;
-    watchdog_us = 2000.0;
+    watchdog_us = 400.0;
     fork
       begin
         #(watchdog_us * 1000.0);
@@ -1226,6 +1267,7 @@ module carbon_lrc_tb;
     idle_noise = 1;
     now_us = random32();
     directed_collisions();
+    hash_bit_pairs();
 
     build_crowded_pool(4, 3 + run_seed % 3, 24);
     traffic_kind = TRAFFIC_POOL;
@@ -1236,12 +1278,12 @@ module carbon_lrc_tb;
     time_step = 40;
     jump_percent = 3;
     foreach (pool[i])
-      pool[i].jumble = 20;
+      pool[i].jumble = 10 + 10 * (run_seed % 3);
     resume_traffic();
 
     for (int phase = 0; phase < 6; phase++) begin
       evt_ready_percent = (phase % 2 == 1) ? 60 : 100;
-      gap_percent = (phase == 2) ? 0 : 30;
+      gap_percent = (phase == 2) ? 0 : 10 + 10 * (run_seed % 4);
       repeat_percent = (phase == 4) ? 70 : 30;
       idle_cycles(1500);
       check_counter_bounds(below(3), pool[below(pool.size())].service);
@@ -1466,6 +1508,7 @@ module carbon_lrc_tb;
 
     phase("scan_mode holds pwr_req high whatever the state");
     @(negedge clk);
+    events_ignored = 1;
     scan_mode = 1;
     #1.0;
     if (pwr_req !== 1'b1)
@@ -1479,7 +1522,10 @@ module carbon_lrc_tb;
 
     // scan_mode opened the clamps onto partitions never reset, so the
     // top starts again from rst_n
-    core_reset();
+    core_reset_assert();
+    events_ignored = 0;
+    #(rst_min_ns);
+    core_reset_release();
     settle_after_core_reset();
     expect_req_steady(0, 300, "after the scan_mode pulse");
     expect_status(ST_OFF, 0, 0, 0, 0, "after the scan_mode pulse");
@@ -1533,8 +1579,9 @@ module carbon_lrc_tb;
     expect_status(ST_SERVING, 1, 0, 0, 0, "pwr_good back in SERVING");
 
     phase("DRAIN held by full event queues, with a POWER_UP kept");
-    evt_ready_percent = 0;
     drive_enable = 1;
+    edge_set_flows(0);
+    evt_ready_percent = 0;
     send_retransmissions(100);
     flush_sends();
     idle_cycles(100);
@@ -1563,6 +1610,7 @@ module carbon_lrc_tb;
 
     phase("the old flows are gone");
     drive_enable = 1;
+    edge_set_flows(1);
     send_retransmissions(40);
     flush_sends();
     mixed_traffic(800);
@@ -1962,7 +2010,7 @@ module carbon_lrc_tb;
       for (int i = 0; i < 12; i++) begin
         flow_source f;
         bit [7:0] service;
-        service = (i < 8) ? 8'(1 << i) : 8'(i * 85);
+        service = (i < 8) ? 8'(1 << i) : (i == 8) ? 8'd0 : (i == 9) ? 8'd255 : 8'(i * 85);
         f = new_flow(make_hash(p, i * 16 + p, 22'(random32())), service);
         part_pool[p].push_back(f);
       end
@@ -1994,8 +2042,7 @@ module carbon_lrc_tb;
       fail("counter read in the clear did not wait for it");
     settle_after_core_reset();
     pause_traffic();
-    pool_services(services);
-    check_counters(services);
+    check_all_counters();
     check_discards();
   endtask
 
