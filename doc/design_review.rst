@@ -127,6 +127,29 @@ Serious
        POWER_UP wait for the clear.
      - ``apb`` and ``resets`` runs: counters read 0 after ``rst_n``.
 
+   * - M-1
+     - A flow created by a data segment takes ``cum_ack = seq``, so a later
+       retransmission of earlier data is classed as spurious and ACKs below
+       it are ignored. It hits every flow after the power-up clear and after
+       an eviction.
+     - A flow entry bit ``acked``. Until an acknowledgment has been seen, the
+       "end not after cum_ack" rule does not apply, and the first ACK counts
+       as progress. ``rto_est`` gives up its top bit.
+     - ``random`` runs: the directed cases of :doc:`models`.
+   * - M-2
+     - A flow created by an acknowledgment with SACK blocks takes
+       ``high_seq = ack``, so a resent segment that the receiver holds is
+       taken for new data and makes no event.
+     - An acknowledgment raises ``high_seq`` to ``ack`` plus the highest right
+       edge of its blocks.
+     - ``random`` runs: the directed case of :doc:`models`.
+   * - M-3
+     - Written without a set compare, the lookup bypass let a descriptor in
+       one set take the chosen way and tag of an older descriptor in another
+       set with the same tag.
+     - The lookup bypass applies only when the sets are equal.
+     - Pipeline model, and the directed case in the ``random`` runs.
+
 Minor
 -----
 

@@ -105,8 +105,9 @@ Flow control
 ------------
 
 The block drops nothing that it has accepted. When ``evt_ready`` stays low
-the event buffer (64 events), the per-partition queues (4 each) and the
-partition FIFOs (6 descriptors each) fill in turn, and ``desc_ready`` falls.
+the event buffer (64 events, plus the read register of the register file and
+the ``evt_`` register), the per-partition queues (4 each) and the partition
+FIFOs (6 descriptors each) fill in turn, and ``desc_ready`` falls.
 A descriptor for a partition without a free FIFO slot holds the input, also
 for the other partitions. With flows spread evenly over the partitions and
 ``evt_ready`` high, ``desc_ready`` stays high and the block takes one
@@ -219,10 +220,14 @@ request.
 - ``apb_pready`` is low while ``presetn`` is asserted. An access that was in
   progress when ``presetn`` was asserted is abandoned. A command that it
   carried may or may not take effect.
-- An access to the clk domain while ``rst_n`` is asserted, or begun in the
-  cycle after release, ends with ``apb_pslverr`` as soon as the pclk side sees
-  the reset. An access that was waiting when ``rst_n`` was asserted ends in the
-  same way, and its command does not take effect.
+- An access to the clk domain while ``rst_n`` is asserted ends with
+  ``apb_pslverr`` as soon as the pclk side sees the reset. An access that was
+  waiting when ``rst_n`` was asserted ends in the same way, unless its
+  acknowledge was already on its way through the pclk synchronizer (a window
+  of about two pclk cycles). In that case the access ends without error, and
+  the reset undoes whatever its command did.
+- An access begun after the pclk side has seen ``rst_n`` released is served
+  normally.
 - After ``rst_n`` the counters read 0. A counter read given during the counter
   clear waits until the clear ends. POWER_UP is held until the clear ends too.
 - ``rst_n`` alone leaves the pclk domain as it was. ``presetn`` alone leaves the

@@ -26,7 +26,8 @@ tag            21:0    flow_hash[31:10]
 state          23:22   0 INVALID, 1 OPEN, 2 RECOVERY, 3 LOSS
 dupack         25:24   Duplicate ACKs since the last ACK progress, saturating at 3
 last_ack_time  47:26   timestamp[21:0] of the last ACK progress, or of creation
-rto_est        63:48   RTO estimate in units of 64 us, 0 when unknown
+acked          48      An acknowledgment of the flow has been seen
+rto_est        63:49   RTO estimate in units of 64 us, 0 when unknown
 ============== ======= =======================================================
 
 Scoreboard, 256 bits, bits 127:0 in the first 256x128 macro of the way:
@@ -66,8 +67,9 @@ Miss.
   gives way 0). The evicted flow is lost without notice.
 - The new entry has the tag, state OPEN, dupack 0, ``last_ack_time`` equal to
   the timestamp and ``rto_est`` 0. A data descriptor sets ``cum_ack`` to
-  ``seq`` and ``high_seq`` to ``seq + length``, with no intervals. An
-  acknowledgment sets both to ``ack`` and stores its blocks as below.
+  ``seq`` and ``high_seq`` to ``seq + length``, with no intervals and
+  ``acked`` 0. An acknowledgment sets both to ``ack``, sets ``acked`` and
+  stores its blocks as below, raising ``high_seq`` as below.
 - A miss makes no event.
 
 Hit with RST set. The way's state becomes INVALID and nothing else changes.
@@ -75,6 +77,9 @@ No event.
 
 Hit, acknowledgment (direction 1). Let ``d = (ack - cum_ack) mod 2^32``.
 
+- With ``acked`` 0, the acknowledgment counts as ACK progress below, whatever
+  ``d`` is, and sets ``acked``. The flow was created by a data segment, which
+  says nothing of what the receiver holds, and it has no intervals yet.
 - ``d`` of 2^31 or more (an old ACK): nothing changes.
 - ``d`` of 0: if ``length`` is 0, FIN, SYN and RST are clear, and
   ``high_seq`` differs from ``cum_ack``, then ``dupack`` counts up,
@@ -91,6 +96,9 @@ Hit, acknowledgment (direction 1). Let ``d = (ack - cum_ack) mod 2^32``.
   these blocks are joined into a union, where intervals that overlap or touch
   become one. The lowest ``SACK_INTERVALS`` intervals of the union are stored
   in order, and any above them are dropped.
+- When ``ack + r`` is after ``high_seq``, where ``r`` is the highest right
+  edge of the blocks that take part, ``high_seq`` becomes ``ack + r``. The
+  receiver holds those bytes, so they were sent.
 - An acknowledgment makes no event.
 
 Hit, data (direction 0). Let ``end = seq + length``.
@@ -101,7 +109,8 @@ Hit, data (direction 0). Let ``end = seq + length``.
 - For a retransmission, ``high_seq`` becomes ``end`` if ``end`` is after it,
   and the segment is classed in this order:
 
-  1. Spurious, when ``end`` is not after ``cum_ack``, or when ``seq`` is not
+  1. Spurious, when ``acked`` is 1 and ``end`` is not after ``cum_ack``, or
+     when ``seq`` is not
      before ``cum_ack`` and some stored interval holds the whole segment
      (``left <= seq - cum_ack`` and ``end - cum_ack <= right``).
   2. Timeout, when the state is LOSS.
@@ -115,8 +124,8 @@ Hit, data (direction 0). Let ``end = seq + length``.
   A fast retransmit sets the state to RECOVERY and a timeout to LOSS. A
   spurious retransmission leaves it.
 - RTO estimator: a timeout in a flow whose state was not LOSS takes the sample
-  ``s = elapsed / 64``. If ``rto_est`` is 0 it becomes ``s``, else
-  ``rto_est + floor((s - rto_est) / 8)``.
+  ``s = min(elapsed / 64, 2^15 - 1)``. If ``rto_est`` is 0 it becomes ``s``,
+  else ``rto_est + floor((s - rto_est) / 8)``.
 - The event carries the class, the flow's ``dupack`` before the descriptor,
   the service, the hash and ``elapsed`` saturated to 20 bits.
 
@@ -144,14 +153,21 @@ write  3       Merge and sort, class, entry update; write of the chosen way; wri
 ====== ======= ===============================================================
 
 The next descriptor of the partition reads at edge 2, before the write at
-edge 3. Its lookup compares its tag against the chosen way and tag of the
-older descriptor, registered at edge 2, in place of the macro's stale tag and
-valid bit. When the sets match, its compare stage takes the entry and
+edge 3. When its set equals the older descriptor's set, its lookup compares
+its tag against the chosen way, tag and valid bit of the older descriptor,
+registered at edge 2, in place of the macro's stale tag and valid bit for
+that way. When the sets match, its compare stage takes the entry and
 scoreboard of the way that the older descriptor wrote from the write-back
 register (edge 3) in place of the macro data, and chooses any victim from the
 corrected entries. A descriptor two slots later
 reads the written macro. This one-cycle bypass is the only forwarding of
 table data in the design.
+
+- A miss with RST chooses no way, writes nothing and feeds neither bypass.
+- A hit with RST feeds the lookup bypass with its way invalid.
+- Every other descriptor writes its way, also where nothing changes.
+- The write-back register serves the compare stage only when it was loaded
+  at the write slot just before. An empty slot leaves no bypass.
 
 Because the victim is chosen from the table as the older descriptors left it,
 the spacing of descriptors never changes the result.

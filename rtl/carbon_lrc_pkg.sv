@@ -67,7 +67,8 @@ package carbon_lrc_pkg;
   } flow_state_t;
 
   typedef struct packed {
-    logic [15:0]        rto_est;         // 64 us units
+    logic [14:0]        rto_est;         // 64 us units
+    logic               acked;           // an acknowledgment has been seen
     logic [TS_BITS-1:0] last_ack_time;
     logic [1:0]         dupack;
     flow_state_t        state;
