@@ -101,7 +101,7 @@ $(PARTITION_DIR)/early.stamp: FORCE $(PARTITION_DIR)/6_scan_stitch.def $(PARTITI
 	$(call stamp,$(PARTITION_DIR)/6_scan_stitch.def $(PARTITION_SDC) $(PARTITION_SIGNOFF),)
 
 $(PARTITION_DIR)/early.pass: $(PARTITION_DIR)/early.stamp
-	$(call logged,signoff run signoff/$(PARTITION).toml --early $(PARTITION_DIR)/6_scan_stitch.def,$(PARTITION_DIR)/logs/early.log)
+	$(call logged,signoff run -j $(THREADS) signoff/$(PARTITION).toml --early $(PARTITION_DIR)/6_scan_stitch.def,$(PARTITION_DIR)/logs/early.log)
 	@tail -1 $(PARTITION_DIR)/logs/early.log
 	@touch $@
 
