@@ -20,20 +20,20 @@ as the sign-off placement check does.
 ======================================== ==============
 Figure                                   Value
 ======================================== ==============
-Cells at synthesis (trial netlist)       18,410, of which 4,289 flops
-Cell area at synthesis                   2,732 um2
-Cell area with scan flops and taps       3,131 um2
+Cells at synthesis                       18,320, of which 4,289 flops
+Cell area at synthesis                   2,721 um2
+Cell area with scan flops and taps       3,120 um2
 SRAM area (2 of 256x64, 4 of 256x128)    7,022 um2
-Core at 52%                              19,530 um2
+Core at 52%                              19,505 um2
 Core                                     152.28 x 129.60 um
 Die                                      154.008 x 132.84 um
-Utilization after global placement       51.9%
+Utilization after global placement       52.2%
 ======================================== ==============
 
 The SRAMs are 16.72 um wide, so the row takes 100.32 um of macros, two gaps of
 2 um between the backs of neighbouring pairs (one halo each), and three pin
 channels. A core of 152.28 um (2,820 sites) leaves 15.99 um for each channel.
-At that width the area of 19,530 um2 needs 128.2 um of height. We round it up
+At that width the area of 19,505 um2 needs 128.1 um of height. We round it up
 to 129.6 um, a multiple of 2.16 um, which is eight rows and also a whole number
 of M4 track pitches (0.048 um). The SRAM tops are flush with the core's north
 edge, so their M4 pins then land on tracks.
@@ -42,8 +42,9 @@ The die adds 2.16 um below the core for pin access, 1.08 um above it and
 0.864 um at each side, which is 16 sites and 18 M5 track pitches.
 
 The plan's estimate was 0.12 um2 a cell and a core of about 152 by 134 um. The
-trial netlist has fewer cells (18,410) but larger ones (0.15 um2 a cell, a
-quarter of them flops), and the core comes out 4.5 um lower.
+first synthesis of the partition has fewer cells (18,320) but larger ones
+(0.15 um2 a cell, a quarter of them flops), and the core comes out 4.4 um
+lower.
 
 SRAM row
 ~~~~~~~~
@@ -125,7 +126,7 @@ macro, and connect to them by vias. The top feeds the partition from M7 onto
 the M6 straps.
 
 The partition's share of the static drop is 0.6% of 0.7 V, 4.2 mV, at the
-workload's power. We estimated the drop on the placed trial netlist with the
+workload's power. We estimated the drop on the first placed netlist with the
 SRAMs at their required power (2.4 and 1.5 mW) and the router's default
 activity, 42 mW in all, which is about twice what the workload will draw. With
 M5 straps every 5.4 um the worst drop read 1.45%, and every 2.7 um 0.72%,
