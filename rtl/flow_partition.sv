@@ -41,6 +41,7 @@ module flow_partition
   // COMPARE AND WRITE
   scoreboard_t       current_score;
   logic [31:0]       ack_distance;
+  logic              flow_acked;
   logic              compare_valid;
   logic              forward_valid;
   logic [7:0]        forward_set;
@@ -120,6 +121,7 @@ module flow_partition
     .desc_direction  (lookup_desc.direction),
     .desc_reset      (lookup_desc.flags[FLAG_RST]),
     .desc_ack        (lookup_desc.ack),
+    .flow_acked      (flow_acked),
     .desc_sack_count (lookup_desc.sack_count),
     .desc_sack_skip  (lookup_desc.sack_skip),
     .desc_sack       (lookup_desc.sack),
@@ -148,6 +150,7 @@ module flow_partition
     .lookup_bypass_entry (lookup_bypass_entry),
     .current_score       (current_score),
     .ack_distance        (ack_distance),
+    .flow_acked          (flow_acked),
     .compare_valid       (compare_valid),
     .forward_valid       (forward_valid),
     .forward_set         (forward_set),

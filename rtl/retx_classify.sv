@@ -21,6 +21,7 @@ module retx_classify
   input  logic [1:0]          lookup_bypass_entry,
   input  scoreboard_t         current_score,
   input  logic [31:0]         ack_distance,
+  output logic                flow_acked,           // hit way after the bypass
 
   // WRITE STAGE
   output logic                compare_valid,        // write stage occupied
@@ -56,6 +57,7 @@ module retx_classify
   end
 
   assign entry = lookup_way ? way_entry[1] : way_entry[0];
+  assign flow_acked = entry.acked;
 
   // VICTIM
   logic [TS_BITS-1:0] age_difference;
@@ -87,6 +89,8 @@ module retx_classify
   assign zero_length = (desc_length == '0);
 
   // ACKNOWLEDGMENT TESTS
+  // The first acknowledgment of a flow that data created is progress at any
+  // distance, because the cum_ack taken from the data segment is a guess.
   logic [31:0] cum_ack;
   logic [31:0] high_seq;
   logic        high_before_ack;
@@ -99,8 +103,9 @@ module retx_classify
   assign high_seq = current_score.high_seq;
   assign high_before_ack = precedes(high_seq, desc_ack);
   assign high_after_ack = precedes(desc_ack, high_seq);
-  assign progress = ~ack_distance[31] & (ack_distance != '0);
-  assign duplicate = (ack_distance == '0)
+  assign progress = ~entry.acked | (~ack_distance[31] & (ack_distance != '0));
+  assign duplicate = entry.acked
+                   & (ack_distance == '0)
                    & zero_length
                    & ~desc_flags[FLAG_FIN]
                    & ~desc_flags[FLAG_SYN]
@@ -141,7 +146,7 @@ module retx_classify
   end
 
   assign elapsed = desc_timestamp - entry.last_ack_time;
-  assign early = (entry.rto_est != '0) & (elapsed[TS_BITS-1:6] < {1'b0, entry.rto_est[15:1]});
+  assign early = (entry.rto_est != '0) & (elapsed[TS_BITS-1:6] < {2'b0, entry.rto_est[14:1]});
 
   // SCOREBOARD HEAD
   logic [31:0] next_cum_ack;
@@ -171,6 +176,7 @@ module retx_classify
   logic               write_q;
   logic               way_q;
   logic               create_q;
+  logic               direction_q;
   logic               reset_q;
   logic               progress_q;
   logic               duplicate_q;
@@ -201,6 +207,7 @@ module retx_classify
     write_q <= lookup_hit | ~reset_flag;
     way_q <= lookup_hit ? lookup_way : victim;
     create_q <= create;
+    direction_q <= desc_direction;
     reset_q <= lookup_hit & reset_flag;
     progress_q <= ack_hit & progress;
     duplicate_q <= ack_hit & duplicate;
@@ -227,7 +234,7 @@ module retx_classify
   retx_class_t    kind;
   logic           sample;
 
-  assign spurious = ~end_after_cum_q | (~seq_before_cum_q & holds_q);
+  assign spurious = (entry_q.acked & ~end_after_cum_q) | (~seq_before_cum_q & holds_q);
   assign in_loss = (entry_q.state == FLOW_LOSS);
   assign fast = (entry_q.state == FLOW_RECOVERY) | (entry_q.dupack == 2'd3) | beyond_q | early_q;
   assign sample = ~spurious & ~in_loss & ~fast;
@@ -245,15 +252,16 @@ module retx_classify
   end
 
   // RTO ESTIMATE
-  // A timeout sample moves the estimate an eighth of the way, rounding down.
-  logic [15:0]        rto_sample;
-  logic signed [16:0] rto_step;
-  logic [15:0]        rto_eighth;
-  logic [15:0]        rto_next;
+  // A timeout sample, saturated to 15 bits, moves the estimate an eighth of
+  // the way, rounding down.
+  logic [14:0]        rto_sample;
+  logic signed [15:0] rto_step;
+  logic [14:0]        rto_eighth;
+  logic [14:0]        rto_next;
 
-  assign rto_sample = elapsed_q[TS_BITS-1:6];
+  assign rto_sample = elapsed_q[TS_BITS-1] ? '1 : elapsed_q[TS_BITS-2:6];
   assign rto_step = signed'({1'b0, rto_sample}) - signed'({1'b0, entry_q.rto_est});
-  assign rto_eighth = 16'(rto_step >>> 3);
+  assign rto_eighth = 15'(rto_step >>> 3);
   assign rto_next = (entry_q.rto_est == '0) ? rto_sample : entry_q.rto_est + rto_eighth;
 
   // ENTRY UPDATE
@@ -264,12 +272,14 @@ module retx_classify
       write_entry.state = FLOW_OPEN;
       write_entry.dupack = '0;
       write_entry.last_ack_time = timestamp_q;
+      write_entry.acked = direction_q;
       write_entry.rto_est = '0;
     end else if (reset_q) begin
       write_entry.state = FLOW_INVALID;
     end else if (progress_q) begin
       write_entry.dupack = '0;
       write_entry.last_ack_time = timestamp_q;
+      write_entry.acked = 1'b1;
       if (reopen_q) begin
         write_entry.state = FLOW_OPEN;
       end

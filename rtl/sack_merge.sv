@@ -1,4 +1,4 @@
-// Scoreboard bypass, rebase to the new ACK, and union of stored intervals with new SACK blocks.
+// Scoreboard bypass, rebase to the new ACK, union of stored intervals with new SACK blocks, and high_seq raise.
 module sack_merge
   import carbon_lrc_pkg::*;
 (
@@ -11,6 +11,7 @@ module sack_merge
   input  logic              desc_direction,
   input  logic              desc_reset,        // RST flag
   input  logic [31:0]       desc_ack,
+  input  logic              flow_acked,        // hit way has seen an acknowledgment
   input  logic [2:0]        desc_sack_count,
   input  logic [3:0]        desc_sack_skip,
   input  sack_block_t [3:0] desc_sack,
@@ -39,9 +40,11 @@ module sack_merge
   logic take_blocks;
   logic drop_stored;
 
+  // A flow without an acknowledgment stores no intervals, so its first
+  // acknowledgment takes its blocks at any distance and needs no rebase.
   assign old_ack = ack_distance[31];
   assign rebase = lookup_hit & desc_direction & ~desc_reset & ~old_ack;
-  assign take_blocks = desc_direction & ~desc_reset & (~lookup_hit | ~old_ack);
+  assign take_blocks = desc_direction & ~desc_reset & (~lookup_hit | ~old_ack | ~flow_acked);
   assign drop_stored = ~lookup_hit | (rebase & (|ack_distance[30:24]));
 
   // REBASE
@@ -86,13 +89,48 @@ module sack_merge
     assign item_valid[s] = ~drop_stored & (rebase ? (right_base[s] > wrap_offset) : (right != '0));
   end
 
+  logic [3:0] block_usable;
+
   for (genvar b = 0; b < 4; b++) begin : g_block
+    assign block_usable[b] = (3'(b) < desc_sack_count)
+                           & ~desc_sack_skip[b]
+                           & (desc_sack[b].left < desc_sack[b].right);
     assign item_left[STORED+b] = desc_sack[b].left;
     assign item_right[STORED+b] = desc_sack[b].right;
-    assign item_valid[STORED+b] = take_blocks
-                                & (3'(b) < desc_sack_count)
-                                & ~desc_sack_skip[b]
-                                & (desc_sack[b].left < desc_sack[b].right);
+    assign item_valid[STORED+b] = take_blocks & block_usable[b];
+  end
+
+  // HIGHEST BLOCK EDGE
+  // The candidate ack + r uses descriptor fields only. Each block's sum is
+  // formed beside the edge compares that pick the highest, and the write
+  // stage compares the pick with high_seq, so it stays off the bypass path.
+  // Blocks that tie for the highest edge are all picked, with equal sums.
+  logic [31:0] block_sum [4];
+  logic [3:0]  block_highest;
+  logic [31:0] highest_sum;
+  logic [31:0] raise_candidate;
+
+  for (genvar b = 0; b < 4; b++) begin : g_sum
+    assign block_sum[b] = desc_ack + 32'(desc_sack[b].right);
+  end
+
+  always_comb begin
+    highest_sum = '0;
+    for (int b = 0; b < 4; b++) begin
+      block_highest[b] = block_usable[b];
+      for (int c = 0; c < 4; c++) begin
+        if (c != b && block_usable[c] && desc_sack[b].right < desc_sack[c].right) begin
+          block_highest[b] = 1'b0;
+        end
+      end
+      if (block_highest[b]) begin
+        highest_sum = highest_sum | block_sum[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    raise_candidate <= highest_sum;
   end
 
   // EDGE COMPARES
@@ -240,11 +278,16 @@ module sack_merge
     end
   end
 
+  // HIGH SEQ RAISE
+  logic raise;
+
+  assign raise = (|merge_valid[STORED +: 4]) & ((write_high_seq - raise_candidate) >= 32'h8000_0000);
+
   // WRITE DATA
   always_comb begin
     write_score = '0;
     write_score.cum_ack = write_cum_ack;
-    write_score.high_seq = write_high_seq;
+    write_score.high_seq = raise ? raise_candidate : write_high_seq;
     for (int k = 0; k < STORED; k++) begin
       write_score.interval[k] = merged[k];
     end
