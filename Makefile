@@ -158,8 +158,23 @@ ci-partition: equiv-partition early-partition check-floorplan check-floorplan-te
 clean-partition:
 	rm -rf $(PARTITION_DIR)
 
+# FUNCTION
+# The testbench and the design's description, judged by the sign-off command
+SIGNOFF_FUNCTION ?= lock,design,bench
+.PHONY: function model unit-test
+function:
+	signoff run -j $(THREADS) signoff/carbon_lrc.toml --only $(SIGNOFF_FUNCTION)
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model all
+
+# Unit benches of the project's own
+unit-test:
+	tests/unit/run.sh
+
 # CONTINUOUS INTEGRATION
-CI_TARGETS += ci-partition
+CI_TARGETS += function unit-test ci-partition
 -include flow/top.mk
 ci: $(CI_TARGETS)
 

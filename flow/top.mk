@@ -93,3 +93,4 @@ place-top: $(TOP_DIR)/7_detail_place.odb
 early-top: $(TOP_DIR)/early.pass
 clean-top:
 	rm -rf $(TOP_DIR)
+CI_TARGETS += early-top
