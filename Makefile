@@ -173,6 +173,9 @@ model:
 unit-test:
 	tests/unit/run.sh
 
+# OWN CHECKS OF THE FINAL LAYOUTS
+-include scripts/checks.mk
+
 # CONTINUOUS INTEGRATION
 CI_TARGETS += function unit-test ci-partition
 -include flow/top.mk
