@@ -7,6 +7,14 @@ set modes {
 }
 set main_mode func
 
+# CHECKS
+# The timer notes that constants reach pins of the partitions' timing models
+# (STA-3793), whose inside the partition's own run times in each mode.
+set accepted_notes {STA-3793}
+# With VDD_FT off, case analysis shuts the partition clock gates and, through
+# the clamps, the event queue gates, so those registers stop on purpose.
+set stopped_clock_modes {func_off}
+
 # FLOORPLAN
 # Place of each partition in the 2x2 array
 set partition_master flow_partition
@@ -65,10 +73,27 @@ set scan_chains {
   {pclk VDD_AON scan_in[11] scan_out[11]}
 }
 set scan_strip 8.0
-set scan_out_inverter INVx2_ASAP7_75t_R
+set scan_in_inverter INVx2_ASAP7_75t_R
 set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # PLACEMENT
 set routing_layers M2-M7
 set place_density 0.60
 set timing_driven 1
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_max_slew 70        ;# ps at the slow corner, for 60 ps at the typical one
+set sram_masters {fakeram_256x64 fakeregfile_64x64}
+set clock_delay_buffer BUFx4_ASAP7_75t_R   ;# delays the registers' tree behind the partitions' gates
+set clock_delay_limit 16
+
+# REPAIR
+set setup_margin 10
+set hold_margin 6            ;# ps that flat timing across the hierarchy may take
+
+# The top's own reading of the modes after the tree
+source flow/top/modes.tcl
