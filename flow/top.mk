@@ -16,23 +16,40 @@ TOP_MACRO_LIBS := $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib)
 TOP_ABSTRACT_DIR := $(TOP_DIR)/abstract
 TOP_PARTITION_LEF ?= $(TOP_ABSTRACT_DIR)/$(PARTITION).lef
 TOP_PARTITION_LIB ?= $(TOP_ABSTRACT_DIR)/$(PARTITION)_slow.lib
+TOP_PARTITION_LIB_FAST ?= $(TOP_ABSTRACT_DIR)/$(PARTITION)_fast.lib
 
-$(TOP_ABSTRACT_DIR)/views.stamp: FORCE flow/top/partition_abstract.tcl $(PARTITION_DIR)/7_detail_place.odb $(PARTITION_COMMON)
-	$(call stamp,flow/top/partition_abstract.tcl $(PARTITION_DIR)/7_detail_place.odb $(PARTITION_COMMON),$(PARTITION_LIBERTY))
+TOP_ABSTRACT_SOURCE ?= 7_detail_place
+TOP_ABSTRACT_INPUTS := flow/top/partition_abstract.tcl flow/common/corners.tcl \
+  $(PARTITION_DIR)/$(TOP_ABSTRACT_SOURCE).odb $(PARTITION_COMMON)
+
+$(TOP_ABSTRACT_DIR)/views.stamp: FORCE $(TOP_ABSTRACT_INPUTS)
+	$(call stamp,$(TOP_ABSTRACT_INPUTS),$(PARTITION_LIBERTY))
 
 $(TOP_ABSTRACT_DIR)/$(PARTITION).lef: $(TOP_ABSTRACT_DIR)/views.stamp
-	$(call logged,ABSTRACT_DIR=$(TOP_ABSTRACT_DIR) $(PARTITION_ENV) $(LAYOUT_RUN) flow/top/partition_abstract.tcl,$(TOP_DIR)/logs/partition_abstract.log)
+	$(call logged,ABSTRACT_DIR=$(TOP_ABSTRACT_DIR) ABSTRACT_SOURCE=$(TOP_ABSTRACT_SOURCE) ABSTRACT_CORNER=slow $(PARTITION_ENV) \
+	  $(LAYOUT_RUN) flow/top/partition_abstract.tcl,$(TOP_DIR)/logs/partition_abstract.log)
 
 $(TOP_ABSTRACT_DIR)/$(PARTITION)_slow.lib: $(TOP_ABSTRACT_DIR)/$(PARTITION).lef ;
 
+$(TOP_ABSTRACT_DIR)/$(PARTITION)_fast.lib: $(TOP_ABSTRACT_DIR)/$(PARTITION).lef
+	$(call logged,ABSTRACT_DIR=$(TOP_ABSTRACT_DIR) ABSTRACT_SOURCE=$(TOP_ABSTRACT_SOURCE) ABSTRACT_CORNER=fast $(PARTITION_ENV) \
+	  FLOW_LIBERTY="$(strip $(TOP_FAST_CELL_LIBS) $(PARTITION_MACRO_LIBS))" \
+	  $(LAYOUT_RUN) flow/top/partition_abstract.tcl,$(TOP_DIR)/logs/partition_abstract_fast.log)
+
+# CORNERS
+# Setup is timed at the slow corner and hold at the fast one. The SRAM views
+# are typical only and serve both.
+TOP_FAST_CELL_LIBS := $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
 TOP_LIBERTY := $(SLOW_CELL_LIBS) $(TOP_MACRO_LIBS) $(TOP_PARTITION_LIB)
+TOP_FAST_LIBERTY := $(TOP_FAST_CELL_LIBS) $(TOP_MACRO_LIBS) $(TOP_PARTITION_LIB_FAST)
 TOP_LEFS := $(CELL_LEFS) $(foreach macro,$(TOP_MACROS),$(LEF_DIR)/$(macro).lef) $(TOP_PARTITION_LEF)
 TOP_NETLIST := $(TOP_DIR)/synth/synth.v
 
 TOP_ENV = FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_DIR=$(TOP_DIR) \
   FLOW_PLATFORM=$(PLATFORM) FLOW_THREADS=$(THREADS) FLOW_NETLIST=$(TOP_NETLIST) \
-  FLOW_LIBERTY="$(strip $(TOP_LIBERTY))" FLOW_LEF="$(strip $(TOP_LEFS))"
-TOP_COMMON := $(TOP_SETTINGS) $(TOP_SDC) flow/common/checkpoint.tcl tools/tools.mk
+  FLOW_LIBERTY="$(strip $(TOP_LIBERTY))" FLOW_FAST_LIBERTY="$(strip $(TOP_FAST_LIBERTY))" \
+  FLOW_LEF="$(strip $(TOP_LEFS))"
+TOP_COMMON := $(TOP_SETTINGS) flow/top/modes.tcl $(TOP_SDC) flow/common/checkpoint.tcl tools/tools.mk
 
 # Synthesis at the slow corner, each partition read as its timing view
 $(TOP_DIR)/1_synth.stamp: FORCE $(TOP_RTL) $(TOP_SDC) $(TOP_PARTITION_LIB) tools/synth.tcl tools/tools.mk
@@ -47,7 +64,8 @@ $(TOP_NETLIST): $(TOP_DIR)/1_synth.stamp
 	  SYNTH_OUT=$(TOP_DIR)/synth $(SYNTH_RUN),$(TOP_DIR)/logs/1_synth.log)
 
 # Layout stages: the script, the checkpoint before and the common settings
-TOP_STAGES := 2_floorplan 3_power_grid 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place
+TOP_STAGES := 2_floorplan 3_power_grid 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place \
+  8_clock_tree
 top_stage_script = $(firstword $(wildcard flow/top/$(1).tcl flow/common/$(1).tcl))
 top_2_floorplan_input := $(TOP_NETLIST) $(TOP_PARTITION_LEF)
 top_3_power_grid_input := $(TOP_DIR)/2_floorplan.odb
@@ -55,10 +73,11 @@ top_4_scan_swap_input := $(TOP_DIR)/3_power_grid.odb
 top_5_global_place_input := $(TOP_DIR)/4_scan_swap.odb flow/common/checks.tcl
 top_6_scan_stitch_input := $(TOP_DIR)/5_global_place.odb flow/common/checks.tcl
 top_7_detail_place_input := $(TOP_DIR)/6_scan_stitch.odb
+top_8_clock_tree_input := $(TOP_DIR)/7_detail_place.odb flow/common/corners.tcl $(TOP_PARTITION_LIB_FAST)
 
 define top_stage
 $(TOP_DIR)/$(1).stamp: FORCE $(call top_stage_script,$(call stage_name,$(1))) $(top_$(1)_input) $(TOP_COMMON)
-	$$(call stamp,$(call top_stage_script,$(call stage_name,$(1))) $(top_$(1)_input) $(TOP_COMMON),$(TOP_LIBERTY) $(TOP_LEFS))
+	$$(call stamp,$(call top_stage_script,$(call stage_name,$(1))) $(top_$(1)_input) $(TOP_COMMON),$(TOP_LIBERTY) $(TOP_FAST_LIBERTY) $(TOP_LEFS))
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).stamp
 	$$(call logged,$(TOP_ENV) $(LAYOUT_RUN) $(call top_stage_script,$(call stage_name,$(1))),$(TOP_DIR)/logs/$(1).log)
@@ -82,14 +101,15 @@ $(TOP_DIR)/early.pass: $(TOP_DIR)/early.stamp
 	@touch $@
 
 .PHONY: partition-views synth-top floorplan-top power-grid-top global-place-top stitch-top place-top \
-  early-top clean-top
-partition-views: $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB)
+  clock-tree-top early-top clean-top
+partition-views: $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB) $(TOP_PARTITION_LIB_FAST)
 synth-top: $(TOP_NETLIST)
 floorplan-top: $(TOP_DIR)/2_floorplan.odb
 power-grid-top: $(TOP_DIR)/3_power_grid.odb $(TOP_DIR)/ir_sources.toml
 global-place-top: $(TOP_DIR)/5_global_place.odb
 stitch-top: $(TOP_DIR)/6_scan_stitch.odb
 place-top: $(TOP_DIR)/7_detail_place.odb
+clock-tree-top: $(TOP_DIR)/8_clock_tree.odb
 early-top: $(TOP_DIR)/early.pass
 clean-top:
 	rm -rf $(TOP_DIR)

@@ -1,14 +1,26 @@
 source flow/common/checkpoint.tcl
+source flow/common/corners.tcl
 source $::env(FLOW_SETTINGS)
-load_checkpoint 7_detail_place
+set source $::env(ABSTRACT_SOURCE)
+load_checkpoint $source
 read_modes
+if {$source ne "7_detail_place"} {
+  read_modes_after_tree
+}
 set_thread_count $::env(FLOW_THREADS)
 
 # PARTITION VIEWS FOR THE TOP
-# Until the partition's routed views exist, the top is placed against views
-# of its placed database: the outline, pins and blockages, and the timing of
-# its main mode at the slow corner with placement parasitics and ideal clocks.
+# Until the partition's routed views exist, the top is built against views
+# of an earlier partition checkpoint: the outline, pins and blockages, and the
+# timing of its main mode with placement parasitics. A placed partition has
+# ideal clocks, and its clock pin then carries the whole tree's load, so a
+# checkpoint with the tree gives the top's tree a truer sink. Each corner's
+# view is written in a session of its own, with only that corner's libraries
+# read, so that no view takes another corner's delays.
+set corner $::env(ABSTRACT_CORNER)
 file mkdir $::env(ABSTRACT_DIR)
 estimate_parasitics -placement
-write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$design.lef
-write_timing_model -scene $main_mode -library_name ${design}_slow $::env(ABSTRACT_DIR)/${design}_slow.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$design.lef
+}
+write_timing_model -scene $main_mode -library_name ${design}_$corner $::env(ABSTRACT_DIR)/${design}_$corner.lib
