@@ -45,9 +45,15 @@ PARTITION_LIBERTY := $(SLOW_CELL_LIBS) $(PARTITION_MACRO_LIBS)
 PARTITION_LEFS := $(CELL_LEFS) $(foreach macro,$(PARTITION_MACROS),$(LEF_DIR)/$(macro).lef)
 PARTITION_NETLIST := $(PARTITION_DIR)/synth/synth.v
 
+# Setup is timed at the slow corner and hold at the fast one. The SRAM views
+# are typical only and serve every corner.
+PARTITION_CORNER_LIBERTY = $(subst _SS_,_$(1)_,$(PARTITION_LIBERTY))
+PARTITION_FAST_LIBERTY := $(call PARTITION_CORNER_LIBERTY,FF)
+
 PARTITION_ENV = FLOW_SETTINGS=$(PARTITION_SETTINGS) FLOW_DIR=$(PARTITION_DIR) \
   FLOW_PLATFORM=$(PLATFORM) FLOW_THREADS=$(THREADS) FLOW_NETLIST=$(PARTITION_NETLIST) \
-  FLOW_LIBERTY="$(strip $(PARTITION_LIBERTY))" FLOW_LEF="$(strip $(PARTITION_LEFS))"
+  FLOW_LIBERTY="$(strip $(PARTITION_LIBERTY))" FLOW_FAST_LIBERTY="$(strip $(PARTITION_FAST_LIBERTY))" \
+  FLOW_LEF="$(strip $(PARTITION_LEFS))"
 PARTITION_COMMON := $(PARTITION_SETTINGS) $(PARTITION_SDC) flow/common/checkpoint.tcl tools/tools.mk
 
 # Synthesis at the slow corner with all three thresholds
@@ -63,7 +69,8 @@ $(PARTITION_NETLIST): $(PARTITION_DIR)/1_synth.stamp
 	  SYNTH_OUT=$(PARTITION_DIR)/synth $(SYNTH_RUN),$(PARTITION_DIR)/logs/1_synth.log)
 
 # Layout stages: the script, the checkpoint before and the common settings
-PARTITION_STAGES := 2_floorplan 3_power_grid 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place
+PARTITION_STAGES := 2_floorplan 3_power_grid 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place \
+  8_clock_tree 9_global_route 10_detail_route 11_finish 12_eco
 stage_script = $(firstword $(wildcard flow/partition/$(1).tcl flow/common/$(1).tcl))
 stage_name = $(word 2,$(subst _, ,$(1)))$(if $(word 3,$(subst _, ,$(1))),_$(word 3,$(subst _, ,$(1))))
 2_floorplan_input := $(PARTITION_NETLIST)
@@ -72,6 +79,11 @@ stage_name = $(word 2,$(subst _, ,$(1)))$(if $(word 3,$(subst _, ,$(1))),_$(word
 5_global_place_input := $(PARTITION_DIR)/4_scan_swap.odb flow/common/checks.tcl
 6_scan_stitch_input := $(PARTITION_DIR)/5_global_place.odb flow/common/checks.tcl
 7_detail_place_input := $(PARTITION_DIR)/6_scan_stitch.odb
+8_clock_tree_input := $(PARTITION_DIR)/7_detail_place.odb flow/common/corners.tcl
+9_global_route_input := $(PARTITION_DIR)/8_clock_tree.odb flow/common/corners.tcl
+10_detail_route_input := $(PARTITION_DIR)/9_global_route.odb flow/common/corners.tcl
+11_finish_input := $(PARTITION_DIR)/10_detail_route.odb flow/common/corners.tcl
+12_eco_input := $(PARTITION_DIR)/11_finish.odb flow/common/corners.tcl
 
 define partition_stage
 $(PARTITION_DIR)/$(1).stamp: FORCE $(call stage_script,$(call stage_name,$(1))) $($(1)_input) $(PARTITION_COMMON)
@@ -85,6 +97,56 @@ endef
 $(foreach stage,$(PARTITION_STAGES),$(eval $(call partition_stage,$(stage))))
 
 $(PARTITION_DIR)/6_scan_stitch.v: $(PARTITION_DIR)/6_scan_stitch.odb ;
+$(PARTITION_DIR)/12_eco.v: $(PARTITION_DIR)/12_eco.odb ;
+
+# GDS
+# The routed DEF is streamed with the kit's cell layouts. The SRAMs have no
+# layout in the kit and stay empty cells, which sign-off takes as black boxes.
+PYTHON ?= $(PYTHON_EXE)
+PARTITION_GDS := $(PARTITION_DIR)/$(PARTITION).gds
+PARTITION_CELL_GDS := $(foreach vt,$(patsubst %VT,%,$(CELL_VT)),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(PARTITION_GDS): $(PARTITION_DIR)/12_eco.def flow/common/gds_merge.py
+	$(call logged,$(PYTHON) flow/common/gds_merge.py --def $< --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(PARTITION_LEFS) --gds $(PARTITION_CELL_GDS) --empty 'fakeram.*' --out $@,$(PARTITION_DIR)/logs/gds.log)
+
+# Layout picture for the README
+PICTURE_RUN := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+$(PARTITION_DIR)/$(PARTITION).png: $(PARTITION_DIR)/12_eco.def flow/common/layout_image.tcl
+	$(call logged,FLOW_LEF="$(strip $(PARTITION_LEFS))" IMAGE_DEF=$< IMAGE_WIDTH=400 IMAGE_FILE=$@ \
+	  $(PICTURE_RUN) flow/common/layout_image.tcl,$(PARTITION_DIR)/logs/picture.log)
+
+# Views for the top: the abstract with its supply pins free on M6, and a
+# timing view of each corner, each written in a session with that corner alone.
+PARTITION_VIEWS := $(PARTITION_DIR)/views
+PARTITION_VIEW_CORNERS := SS TT FF
+$(PARTITION_VIEWS)/$(PARTITION).lef: $(PARTITION_DIR)/12_eco.odb flow/common/abstract.tcl flow/common/abstract_supply.py
+	$(call logged,ABSTRACT_FILE=$(PARTITION_VIEWS)/$(PARTITION)_blocked.lef $(PARTITION_ENV) \
+	  $(LAYOUT_RUN) flow/common/abstract.tcl,$(PARTITION_DIR)/logs/abstract.log)
+	$(PYTHON) flow/common/abstract_supply.py $(PARTITION_VIEWS)/$(PARTITION)_blocked.lef M6 0.08 $@
+
+$(PARTITION_VIEWS)/$(PARTITION)_%.lib: $(PARTITION_DIR)/12_eco.odb flow/common/timing_view.tcl $(PARTITION_SDC)
+	$(call logged,$(PARTITION_ENV) FLOW_LIBERTY="$(strip $(call PARTITION_CORNER_LIBERTY,$*))" \
+	  VIEW_CORNER=$* VIEW_FILE=$@ $(LAYOUT_RUN) flow/common/timing_view.tcl,$(PARTITION_DIR)/logs/view_$*.log)
+
+PARTITION_VIEW_FILES := $(PARTITION_VIEWS)/$(PARTITION).lef \
+  $(foreach corner,$(PARTITION_VIEW_CORNERS),$(PARTITION_VIEWS)/$(PARTITION)_$(corner).lib)
+
+# SRAM SIGN-OFF VIEWS
+# The kit's macro Liberty carries a clock energy of its own, and the drop
+# analysis adds the specified power to each instance. Sign-off reads copies
+# without the power groups, timing unchanged, written here at build time.
+MACRO_VIEWS := build/macro_views
+MACRO_VIEW_NAMES := fakeram_256x64 fakeram_256x128 fakeregfile_64x64
+$(MACRO_VIEWS)/%.lib: $(LIB_DIR)/%.lib scripts/macro_views.py
+	@mkdir -p $(@D)
+	python3 scripts/macro_views.py $< $@
+
+MACRO_VIEW_FILES := $(foreach macro,$(MACRO_VIEW_NAMES),$(MACRO_VIEWS)/$(macro).lib)
+
+# Sign-off of the routed partition, on the flow's thread count
+.PHONY: signoff-partition
+signoff-partition: $(PARTITION_DIR)/12_eco.def $(PARTITION_GDS) $(PARTITION_NETLIST) $(MACRO_VIEW_FILES)
+	signoff run -j $(THREADS) signoff/$(PARTITION).toml
 
 # Equivalence of the stitched netlist with the RTL, scan held off
 $(PARTITION_DIR)/equiv.stamp: FORCE $(PARTITION_DIR)/6_scan_stitch.v $(PARTITION_NETLIST) $(PARTITION_RTL) tools/equiv.sh
@@ -144,13 +206,23 @@ flow-checks-test: $(PARTITION_DIR)/4_scan_swap.odb
 	done
 
 .PHONY: synth-partition floorplan-partition power-grid-partition global-place-partition \
-  stitch-partition place-partition equiv-partition early-partition check-floorplan ci-partition clean-partition
+  stitch-partition place-partition clock-tree-partition global-route-partition route-partition \
+  finish-partition eco-partition gds-partition views-partition macro-views \
+  equiv-partition early-partition check-floorplan ci-partition clean-partition
 synth-partition: $(PARTITION_NETLIST)
 floorplan-partition: $(PARTITION_DIR)/2_floorplan.odb
 power-grid-partition: $(PARTITION_DIR)/3_power_grid.odb
 global-place-partition: $(PARTITION_DIR)/5_global_place.odb
 stitch-partition: $(PARTITION_DIR)/6_scan_stitch.odb
 place-partition: $(PARTITION_DIR)/7_detail_place.odb
+clock-tree-partition: $(PARTITION_DIR)/8_clock_tree.odb
+global-route-partition: $(PARTITION_DIR)/9_global_route.odb
+route-partition: $(PARTITION_DIR)/10_detail_route.odb
+finish-partition: $(PARTITION_DIR)/11_finish.odb
+eco-partition: $(PARTITION_DIR)/12_eco.odb
+gds-partition: $(PARTITION_GDS) $(PARTITION_DIR)/$(PARTITION).png
+views-partition: $(PARTITION_VIEW_FILES)
+macro-views: $(MACRO_VIEW_FILES)
 equiv-partition: $(PARTITION_DIR)/equiv.pass
 early-partition: $(PARTITION_DIR)/early.pass
 check-floorplan: $(PARTITION_DIR)/floorplan_check.pass

@@ -54,3 +54,24 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ*}
 set routing_layers M2-M6
 set place_density 0.62
 set timing_driven 1
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_max_slew 70     ;# ps at the slow corner, for 60 ps at the typical one
+set sram_clock_pin clk
+
+# REPAIR
+set setup_margin 10
+set hold_margin 6         ;# ps that flat timing across the hierarchy may take
+
+# FINISH
+# Fillers are given in every threshold, since each must match the implant of
+# its neighbours.
+set fill_cells {
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
