@@ -13,10 +13,20 @@ TOP_MACROS := fakeram_256x64 fakeregfile_64x64
 TOP_MACRO_LIBS := $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib)
 
 # PARTITION VIEWS
+# The top is built against the routed partition's abstract and its slow and
+# fast timing views. Views of an earlier partition checkpoint can stand in
+# while the partition is not routed (TOP_PARTITION_VIEWS=abstract).
 TOP_ABSTRACT_DIR := $(TOP_DIR)/abstract
-TOP_PARTITION_LEF ?= $(TOP_ABSTRACT_DIR)/$(PARTITION).lef
-TOP_PARTITION_LIB ?= $(TOP_ABSTRACT_DIR)/$(PARTITION)_slow.lib
-TOP_PARTITION_LIB_FAST ?= $(TOP_ABSTRACT_DIR)/$(PARTITION)_fast.lib
+TOP_PARTITION_VIEWS ?= routed
+ifeq ($(TOP_PARTITION_VIEWS),routed)
+TOP_PARTITION_LEF := $(PARTITION_DIR)/views/$(PARTITION).lef
+TOP_PARTITION_LIB := $(PARTITION_DIR)/views/$(PARTITION)_SS.lib
+TOP_PARTITION_LIB_FAST := $(PARTITION_DIR)/views/$(PARTITION)_FF.lib
+else
+TOP_PARTITION_LEF := $(TOP_ABSTRACT_DIR)/$(PARTITION).lef
+TOP_PARTITION_LIB := $(TOP_ABSTRACT_DIR)/$(PARTITION)_slow.lib
+TOP_PARTITION_LIB_FAST := $(TOP_ABSTRACT_DIR)/$(PARTITION)_fast.lib
+endif
 
 TOP_ABSTRACT_SOURCE ?= 7_detail_place
 TOP_ABSTRACT_INPUTS := flow/top/partition_abstract.tcl flow/common/corners.tcl \
@@ -65,7 +75,7 @@ $(TOP_NETLIST): $(TOP_DIR)/1_synth.stamp
 
 # Layout stages: the script, the checkpoint before and the common settings
 TOP_STAGES := 2_floorplan 3_power_grid 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place \
-  8_clock_tree
+  8_clock_tree 9_global_route 10_detail_route 11_finish 12_eco
 top_stage_script = $(firstword $(wildcard flow/top/$(1).tcl flow/common/$(1).tcl))
 top_2_floorplan_input := $(TOP_NETLIST) $(TOP_PARTITION_LEF)
 top_3_power_grid_input := $(TOP_DIR)/2_floorplan.odb
@@ -74,6 +84,10 @@ top_5_global_place_input := $(TOP_DIR)/4_scan_swap.odb flow/common/checks.tcl
 top_6_scan_stitch_input := $(TOP_DIR)/5_global_place.odb flow/common/checks.tcl
 top_7_detail_place_input := $(TOP_DIR)/6_scan_stitch.odb
 top_8_clock_tree_input := $(TOP_DIR)/7_detail_place.odb flow/common/corners.tcl $(TOP_PARTITION_LIB_FAST)
+top_9_global_route_input := $(TOP_DIR)/8_clock_tree.odb flow/common/corners.tcl
+top_10_detail_route_input := $(TOP_DIR)/9_global_route.odb flow/common/corners.tcl
+top_11_finish_input := $(TOP_DIR)/10_detail_route.odb flow/common/corners.tcl
+top_12_eco_input := $(TOP_DIR)/11_finish.odb flow/common/corners.tcl
 
 define top_stage
 $(TOP_DIR)/$(1).stamp: FORCE $(call top_stage_script,$(call stage_name,$(1))) $(top_$(1)_input) $(TOP_COMMON)
@@ -85,6 +99,28 @@ $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).stamp
 $(TOP_DIR)/$(1).def: $(TOP_DIR)/$(1).odb ;
 endef
 $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
+
+$(TOP_DIR)/12_eco.v: $(TOP_DIR)/12_eco.odb ;
+
+# GDS
+# The routed DEF is streamed with the kit's cell layouts and the partition's
+# own GDS. The SRAMs have no layout in the kit and stay empty cells.
+# The reader finds relative LEF paths from the DEF's folder, so all are
+# given in full.
+TOP_GDS := $(TOP_DIR)/$(TOP).gds
+TOP_PARTITION_GDS := $(TOP_DIR)/$(PARTITION)_cells.gds
+$(TOP_PARTITION_GDS): $(PARTITION_GDS) flow/top/partition_gds.py
+	$(call logged,$(PYTHON) flow/top/partition_gds.py --gds $< --cells $(PARTITION_CELL_GDS) --out $@,$(TOP_DIR)/logs/partition_gds.log)
+
+$(TOP_GDS): $(TOP_DIR)/12_eco.def $(TOP_PARTITION_GDS) flow/common/gds_merge.py
+	$(call logged,$(PYTHON) flow/common/gds_merge.py --def $< --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(abspath $(TOP_LEFS)) --gds $(PARTITION_CELL_GDS) $(TOP_PARTITION_GDS) --empty 'fake.*' \
+	  --out $@,$(TOP_DIR)/logs/gds.log)
+
+# Layout picture for the README
+$(TOP_DIR)/$(TOP).png: $(TOP_DIR)/12_eco.def flow/common/layout_image.tcl
+	$(call logged,FLOW_LEF="$(strip $(TOP_LEFS))" IMAGE_DEF=$< IMAGE_WIDTH=400 IMAGE_FILE=$@ \
+	  $(PICTURE_RUN) flow/common/layout_image.tcl,$(TOP_DIR)/logs/picture.log)
 
 # The grid stage writes the bump feed points for the drop analysis
 $(TOP_DIR)/ir_sources.toml: $(TOP_DIR)/3_power_grid.odb ;
@@ -101,7 +137,7 @@ $(TOP_DIR)/early.pass: $(TOP_DIR)/early.stamp
 	@touch $@
 
 .PHONY: partition-views synth-top floorplan-top power-grid-top global-place-top stitch-top place-top \
-  clock-tree-top early-top clean-top
+  clock-tree-top global-route-top route-top finish-top eco-top gds-top early-top clean-top
 partition-views: $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB) $(TOP_PARTITION_LIB_FAST)
 synth-top: $(TOP_NETLIST)
 floorplan-top: $(TOP_DIR)/2_floorplan.odb
@@ -110,6 +146,11 @@ global-place-top: $(TOP_DIR)/5_global_place.odb
 stitch-top: $(TOP_DIR)/6_scan_stitch.odb
 place-top: $(TOP_DIR)/7_detail_place.odb
 clock-tree-top: $(TOP_DIR)/8_clock_tree.odb
+global-route-top: $(TOP_DIR)/9_global_route.odb
+route-top: $(TOP_DIR)/10_detail_route.odb
+finish-top: $(TOP_DIR)/11_finish.odb
+eco-top: $(TOP_DIR)/12_eco.odb
+gds-top: $(TOP_GDS) $(TOP_DIR)/$(TOP).png
 early-top: $(TOP_DIR)/early.pass
 clean-top:
 	rm -rf $(TOP_DIR)

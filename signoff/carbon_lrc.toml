@@ -3,7 +3,8 @@ design = "designs/carbon_lrc.json"
 
 [files]
 synth = "build/carbon_lrc/synth/synth.v"
-def = "build/carbon_lrc/7_detail_place.def"
+def = "build/carbon_lrc/12_eco.def"
+gds = "build/carbon_lrc/carbon_lrc.gds"
 
 # MODES
 [[mode]]
@@ -19,22 +20,46 @@ name = "shift"
 sdc = ["constraints/carbon_lrc_shift.sdc"]
 
 # MACROS
+# The partition is hardened on its own; the top reads its routed abstract,
+# its timing views of each corner and its GDS.
 [[macro]]
 name = "flow_partition"
-lef = "build/carbon_lrc/abstract/flow_partition.lef"
-lib = { slow = "build/carbon_lrc/abstract/flow_partition_SS.lib" }
+lef = "build/flow_partition/views/flow_partition.lef"
+lib = { slow = "build/flow_partition/views/flow_partition_SS.lib", typical = "build/flow_partition/views/flow_partition_TT.lib", fast = "build/flow_partition/views/flow_partition_FF.lib" }
+gds = "build/flow_partition/flow_partition.gds"
 
+# The kit's SRAM views are typical only. Sign-off reads copies without their
+# power groups (make macro-views), so that the drop analysis counts each SRAM
+# at the specified power alone; their timing is the kit's.
 [[macro]]
 name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "build/macro_views/fakeram_256x64.lib" }
 model = ["models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = { typical = "build/macro_views/fakeram_256x128.lib" }
 model = ["models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "build/macro_views/fakeregfile_64x64.lib" }
 model = ["models/fakeregfile_64x64.sv"]
+
+# POWER
+# The workload run of the bench, in the functional mode with VDD_FT on. The
+# feed points are three on the M9 strap under each bump, as written by
+# flow/top/power_grid.tcl (build/carbon_lrc/ir_sources.toml).
+[power]
+mode = "func"
+corner = "SS"
+workload = "test=workload"
+sources.VDD_AON = [["M9", 14.120, 160.320], ["M9", 14.120, 166.320], ["M9", 14.120, 172.320], ["M9", 114.120, 160.320], ["M9", 114.120, 166.320], ["M9", 114.120, 172.320], ["M9", 164.120, 10.320], ["M9", 164.120, 16.320], ["M9", 164.120, 22.320], ["M9", 164.120, 110.320], ["M9", 164.120, 116.320], ["M9", 164.120, 122.320], ["M9", 164.120, 210.320], ["M9", 164.120, 216.320], ["M9", 164.120, 222.320], ["M9", 164.120, 310.320], ["M9", 164.120, 316.320], ["M9", 164.120, 322.320], ["M9", 214.120, 160.320], ["M9", 214.120, 166.320], ["M9", 214.120, 172.320], ["M9", 314.120, 160.320], ["M9", 314.120, 166.320], ["M9", 314.120, 172.320]]
+sources.VDD_FT = [["M9", 22.570, 60.320], ["M9", 22.570, 66.320], ["M9", 22.570, 72.320], ["M9", 14.120, 60.320], ["M9", 14.120, 66.320], ["M9", 14.120, 72.320], ["M9", 22.570, 260.320], ["M9", 22.570, 266.320], ["M9", 22.570, 272.320], ["M9", 14.120, 260.320], ["M9", 14.120, 266.320], ["M9", 14.120, 272.320], ["M9", 72.570, 10.320], ["M9", 72.570, 16.320], ["M9", 72.570, 22.320], ["M9", 64.120, 10.320], ["M9", 64.120, 16.320], ["M9", 64.120, 22.320], ["M9", 72.570, 110.320], ["M9", 72.570, 116.320], ["M9", 72.570, 122.320], ["M9", 64.120, 110.320], ["M9", 64.120, 116.320], ["M9", 64.120, 122.320], ["M9", 72.570, 210.320], ["M9", 72.570, 216.320], ["M9", 72.570, 222.320], ["M9", 64.120, 210.320], ["M9", 64.120, 216.320], ["M9", 64.120, 222.320], ["M9", 72.570, 310.320], ["M9", 72.570, 316.320], ["M9", 72.570, 322.320], ["M9", 64.120, 310.320], ["M9", 64.120, 316.320], ["M9", 64.120, 322.320], ["M9", 122.570, 60.320], ["M9", 122.570, 66.320], ["M9", 122.570, 72.320], ["M9", 114.120, 60.320], ["M9", 114.120, 66.320], ["M9", 114.120, 72.320], ["M9", 122.570, 260.320], ["M9", 122.570, 266.320], ["M9", 122.570, 272.320], ["M9", 114.120, 260.320], ["M9", 114.120, 266.320], ["M9", 114.120, 272.320], ["M9", 222.570, 60.320], ["M9", 222.570, 66.320], ["M9", 222.570, 72.320], ["M9", 214.120, 60.320], ["M9", 214.120, 66.320], ["M9", 214.120, 72.320], ["M9", 222.570, 260.320], ["M9", 222.570, 266.320], ["M9", 222.570, 272.320], ["M9", 214.120, 260.320], ["M9", 214.120, 266.320], ["M9", 214.120, 272.320], ["M9", 272.570, 10.320], ["M9", 272.570, 16.320], ["M9", 272.570, 22.320], ["M9", 264.120, 10.320], ["M9", 264.120, 16.320], ["M9", 264.120, 22.320], ["M9", 272.570, 110.320], ["M9", 272.570, 116.320], ["M9", 272.570, 122.320], ["M9", 264.120, 110.320], ["M9", 264.120, 116.320], ["M9", 264.120, 122.320], ["M9", 272.570, 210.320], ["M9", 272.570, 216.320], ["M9", 272.570, 222.320], ["M9", 264.120, 210.320], ["M9", 264.120, 216.320], ["M9", 264.120, 222.320], ["M9", 272.570, 310.320], ["M9", 272.570, 316.320], ["M9", 272.570, 322.320], ["M9", 264.120, 310.320], ["M9", 264.120, 316.320], ["M9", 264.120, 322.320], ["M9", 322.570, 60.320], ["M9", 322.570, 66.320], ["M9", 322.570, 72.320], ["M9", 314.120, 60.320], ["M9", 314.120, 66.320], ["M9", 314.120, 72.320], ["M9", 322.570, 260.320], ["M9", 322.570, 266.320], ["M9", 322.570, 272.320], ["M9", 314.120, 260.320], ["M9", 314.120, 266.320], ["M9", 314.120, 272.320]]
+sources.VSS = [["M9", 18.520, 10.320], ["M9", 18.520, 16.320], ["M9", 18.520, 22.320], ["M9", 18.520, 110.320], ["M9", 18.520, 116.320], ["M9", 18.520, 122.320], ["M9", 18.520, 210.320], ["M9", 18.520, 216.320], ["M9", 18.520, 222.320], ["M9", 18.520, 310.320], ["M9", 18.520, 316.320], ["M9", 18.520, 322.320], ["M9", 68.520, 60.320], ["M9", 68.520, 66.320], ["M9", 68.520, 72.320], ["M9", 68.520, 160.320], ["M9", 68.520, 166.320], ["M9", 68.520, 172.320], ["M9", 68.520, 260.320], ["M9", 68.520, 266.320], ["M9", 68.520, 272.320], ["M9", 118.520, 10.320], ["M9", 118.520, 16.320], ["M9", 118.520, 22.320], ["M9", 118.520, 110.320], ["M9", 118.520, 116.320], ["M9", 118.520, 122.320], ["M9", 118.520, 210.320], ["M9", 118.520, 216.320], ["M9", 118.520, 222.320], ["M9", 118.520, 310.320], ["M9", 118.520, 316.320], ["M9", 118.520, 322.320], ["M9", 168.520, 60.320], ["M9", 168.520, 66.320], ["M9", 168.520, 72.320], ["M9", 168.520, 160.320], ["M9", 168.520, 166.320], ["M9", 168.520, 172.320], ["M9", 168.520, 260.320], ["M9", 168.520, 266.320], ["M9", 168.520, 272.320], ["M9", 218.520, 10.320], ["M9", 218.520, 16.320], ["M9", 218.520, 22.320], ["M9", 218.520, 110.320], ["M9", 218.520, 116.320], ["M9", 218.520, 122.320], ["M9", 218.520, 210.320], ["M9", 218.520, 216.320], ["M9", 218.520, 222.320], ["M9", 218.520, 310.320], ["M9", 218.520, 316.320], ["M9", 218.520, 322.320], ["M9", 268.520, 60.320], ["M9", 268.520, 66.320], ["M9", 268.520, 72.320], ["M9", 268.520, 160.320], ["M9", 268.520, 166.320], ["M9", 268.520, 172.320], ["M9", 268.520, 260.320], ["M9", 268.520, 266.320], ["M9", 268.520, 272.320], ["M9", 318.520, 10.320], ["M9", 318.520, 16.320], ["M9", 318.520, 22.320], ["M9", 318.520, 110.320], ["M9", 318.520, 116.320], ["M9", 318.520, 122.320], ["M9", 318.520, 210.320], ["M9", 318.520, 216.320], ["M9", 318.520, 222.320], ["M9", 318.520, 310.320], ["M9", 318.520, 316.320], ["M9", 318.520, 322.320]]
 
 # SCAN
 [[inserted]]
@@ -42,6 +67,28 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched in layout, after synthesis"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["desc_data[361]", "desc_data[362]", "desc_data[363]", "desc_data[364]", "desc_data[365]",
+  "desc_data[366]", "desc_data[367]", "desc_data[368]", "desc_data[369]", "desc_data[370]",
+  "desc_data[371]", "desc_data[372]", "desc_data[373]", "desc_data[374]", "desc_data[375]",
+  "desc_data[376]", "desc_data[377]", "desc_data[378]", "desc_data[379]", "desc_data[380]",
+  "desc_data[381]", "desc_data[382]", "desc_data[383]"]
+reason = "reserved descriptor bits, written as zero and never read"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[135]", "desc_data[136]", "desc_data[137]", "desc_data[138]", "desc_data[139]",
+  "desc_data[140]", "desc_data[141]", "desc_data[142]", "desc_data[143]", "desc_data[144]"]
+reason = "timestamp[31:22]: only the low 22 bits of the arrival time are used"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[148]", "desc_data[149]", "desc_data[150]", "desc_data[151]", "desc_data[152]",
+  "desc_data[153]"]
+reason = "flags[8:3]: only FIN, SYN and RST of the TCP flags are used"
 
 # CROSSINGS
 [[crossing]]

@@ -141,6 +141,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # PARTITION GRIDS
 # The partitions end their grid on M6 with pins there. Over each one the top
 # lays switched-rail and ground straps on M7 to M9 and joins them to those pins.
+# The standard-cell grid stops a halo short of each partition, which holds no
+# rows, so that the partition's signal pins are reached on M5 and M6 clear of
+# the straps.
 # Link straps of the switched rail lie midway between the strap pairs, one
 # on each layer per bump pitch. The standard-cell grid carries them on over
 # the spine, where the M8 and M9 links cross, so that the four partitions'
@@ -150,7 +153,7 @@ foreach name $partitions {
   set x0 [expr {[$box xMin] / double($dbu)}]
   set y0 [expr {[$box yMin] / double($dbu)}]
   define_pdn_grid -name grid_$name -macro -instances $name -grid_over_boundary \
-    -voltage_domains CORE -starts_with POWER
+    -halo $macro_halo -voltage_domains CORE -starts_with POWER
   add_pdn_stripe -grid grid_$name -layer M7 -width $m7_width -pitch $partition_m7_pitch -offset 1.0 \
     -nets [list $switched_net $ground_net]
   add_pdn_stripe -grid grid_$name -layer M8 -width $m8_width -pitch $m8_pitch -spacing $strap_pair_gap \

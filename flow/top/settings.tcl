@@ -97,3 +97,12 @@ set hold_margin 6            ;# ps that flat timing across the hierarchy may tak
 
 # The top's own reading of the modes after the tree
 source flow/top/modes.tcl
+
+# FINISH
+# Fillers are given in every threshold, since each must match the implant of
+# its neighbours.
+set fill_cells {
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
