@@ -873,9 +873,14 @@ module carbon_lrc_tb;
       now_us += 20000 + below(2500000);
   endfunction
 
+  // A data segment that carries an acknowledgment arrives as two
+  // descriptors: its own, and one for the reverse flow.
+  int piggyback_percent = 40;
+
   function automatic void refill();
     flow_source f;
     send_t item;
+    action_t action;
 
     advance_time();
     if (traffic_kind == TRAFFIC_SPREAD) begin
@@ -885,13 +890,20 @@ module carbon_lrc_tb;
       f = last_flow;
     else
       f = pool[below(pool.size())];
+    action = pick_action();
     if (fresh_only)
       item.desc = fresh_desc();
     else
-      item.desc = f.make(pick_action(), now_us);
+      item.desc = f.make(action, now_us);
     item.gap = (gap_percent > 0 && chance(gap_percent)) ? 1 + below(gap_max) : 0;
     send_q.push_back(item);
     last_flow = f;
+    if (!fresh_only && action == ACT_DATA && f.peer != null && f.peer.nxt != f.peer.una
+        && chance(piggyback_percent)) begin
+      item.desc = f.peer.make(ACT_ACK, now_us);
+      item.gap = 0;
+      send_q.push_back(item);
+    end
   endfunction
 
   // Flows spread over every partition, each at its own set.
@@ -905,6 +917,11 @@ module carbon_lrc_tb;
         part_pool[p].push_back(f);
       end
     end
+    for (int p = 0; p < 4; p += 2)
+      for (int i = 0; i < per_partition; i++) begin
+        part_pool[p][i].peer = part_pool[p + 1][i];
+        part_pool[p + 1][i].peer = part_pool[p][i];
+      end
   endtask
 
   // Flows crowded into few sets: several flows a set in every partition.
@@ -920,6 +937,10 @@ module carbon_lrc_tb;
     end
     for (int i = 0; i < loose_flows; i++)
       pool.push_back(new_flow(random32(), 8'(below(256))));
+    for (int i = 0; i + 1 < pool.size(); i += 2) begin
+      pool[i].peer = pool[i + 1];
+      pool[i + 1].peer = pool[i];
+    end
   endtask
 
   // Services used by a pool, for the counter checks
@@ -1130,6 +1151,132 @@ module carbon_lrc_tb;
     flush_sends();
   endtask
 
+  // Events of a directed case, in any order across flows
+  typedef struct {
+    bit [31:0] hash;
+    int        kind;
+  } expected_t;
+
+  task automatic expect_case(string name, expected_t want [$]);
+    bit [63:0] got [$];
+    flush_sends();
+    drain_events();
+    got = recorded;
+    recorded.delete();
+    foreach (want[i]) begin
+      int found;
+      found = -1;
+      foreach (got[j])
+        if (found < 0 && got[j][43:12] == want[i].hash)
+          found = j;
+      if (found < 0)
+        fail($sformatf("%s: no event for flow %08h", name, want[i].hash));
+      else begin
+        if (got[found][1:0] != want[i].kind)
+          fail($sformatf("%s: flow %08h event class %0d, expected %0d", name, want[i].hash,
+                         got[found][1:0], want[i].kind));
+        got.delete(found);
+      end
+    end
+    foreach (got[j])
+      fail($sformatf("%s: extra event %s", name, event_text(got[j])));
+  endtask
+
+  // The directed cases of the protocol models, at the given spacing
+  task automatic model_cases(int part, int set, int gap);
+    bit [31:0] a;
+    bit [31:0] b;
+    bit [31:0] c;
+    bit [31:0] d;
+    bit [31:0] x;
+    bit [31:0] y;
+    bit [31:0] t;
+    bit [31:0] seq;
+    int        other;
+
+    record_events = 1;
+    recorded.delete();
+    t = now_us;
+    seq = 32'hFFFF_F000;
+    a = make_hash(part, set, 22'h0A0A0A);
+    b = make_hash(part, set, 22'h0B0B0B);
+    c = make_hash(part, set, 22'h0C0C0C);
+    x = make_hash(part, set, 22'h1D1D1D);
+    y = make_hash(part, set, 22'h1E1E1E);
+    other = (set + 97) % 256;
+    d = make_hash(part, other, 22'h0A0A0A);
+
+    // M-1: the first segment arrives late
+    send(data_desc(x, seq + 1000, 16'd1000, t), gap);
+    send(data_desc(x, seq, 16'd1000, t + 1), gap);
+    send(rst_desc(x, t + 2), gap);
+    expect_case("M-1 first segment late", '{'{x, CLASS_TIMEOUT}});
+
+    // M-1 after an eviction by two new flows
+    send(data_desc(x, seq, 16'd1000, t + 10), gap);
+    send(data_desc(x, seq + 1000, 16'd1000, t + 11), gap);
+    send(data_desc(y, 32'd5000, 16'd1000, t + 12), gap);
+    send(data_desc(a, 32'd7000, 16'd1000, t + 13), gap);
+    send(data_desc(x, seq + 2000, 16'd1000, t + 14), gap);
+    send(data_desc(x, seq + 1000, 16'd1000, t + 15), gap);
+    send(rst_desc(x, t + 16), gap);
+    send(rst_desc(y, t + 16), gap);
+    send(rst_desc(a, t + 16), gap);
+    expect_case("M-1 after eviction", '{'{x, CLASS_TIMEOUT}});
+
+    // M-2: SACK blocks at creation
+    send(ack_desc(x, seq, t + 20, 1, 24'd1000, 24'd2000), gap);
+    send(data_desc(x, seq + 1000, 16'd1000, t + 21), gap);
+    send(rst_desc(x, t + 22), gap);
+    expect_case("M-2 SACK at creation", '{'{x, CLASS_SPURIOUS}});
+
+    // M-3: the same tag in another set, back to back
+    send(data_desc(b, 32'd3000, 16'd2000, t + 30), gap);
+    send(data_desc(a, 32'd9000, 16'd2000, t + 31), gap);
+    flush_sends();
+    send(ack_desc(d, 32'd40000, t + 32), 0);
+    send(data_desc(a, 32'd9000, 16'd1000, t + 33), 0);
+    send(data_desc(b, 32'd3000, 16'd500, t + 34), gap);
+    send(data_desc(d, 32'd39000, 16'd500, t + 35), gap);
+    send(rst_desc(a, t + 36), gap);
+    send(rst_desc(b, t + 36), gap);
+    send(rst_desc(d, t + 36), gap);
+    expect_case("M-3 same tag, other set", '{'{a, CLASS_TIMEOUT}, '{b, CLASS_TIMEOUT}, '{d, CLASS_SPURIOUS}});
+
+    // a tie in last-ACK time evicts way 0; the evicted flow is probed last,
+    // since its probe is a miss that evicts again
+    send(data_desc(x, 32'd1000, 16'd1000, t + 40), gap);
+    send(data_desc(a, 32'd9000, 16'd1000, t + 41), gap);
+    send(rst_desc(x, t + 42), gap);
+    send(ack_desc(b, 32'd20000, t + 41), gap);
+    send(ack_desc(c, 32'd30000, t + 41), gap);
+    send(data_desc(a, 32'd9000, 16'd500, t + 43), gap);
+    send(data_desc(c, 32'd29000, 16'd500, t + 44), gap);
+    send(data_desc(b, 32'd19000, 16'd500, t + 45), gap);
+    send(rst_desc(a, t + 46), gap);
+    send(rst_desc(b, t + 46), gap);
+    send(rst_desc(c, t + 46), gap);
+    expect_case("victim tie", '{'{a, CLASS_TIMEOUT}, '{c, CLASS_SPURIOUS}});
+
+    // a data hit does not refresh the victim's age
+    send(data_desc(y, 32'd1000, 16'd1000, t + 100), gap);
+    send(data_desc(a, 32'd9000, 16'd1000, t + 50), gap);
+    send(rst_desc(y, t + 101), gap);
+    send(data_desc(x, 32'd5000, 16'd1000, t + 200), gap);
+    send(data_desc(a, 32'd10000, 16'd500, t + 300), gap);
+    send(data_desc(c, 32'd7000, 16'd1000, t + 301), gap);
+    send(data_desc(x, 32'd5000, 16'd500, t + 302), gap);
+    send(data_desc(c, 32'd7000, 16'd500, t + 303), gap);
+    send(data_desc(a, 32'd9000, 16'd500, t + 304), gap);
+    send(rst_desc(a, t + 305), gap);
+    send(rst_desc(x, t + 305), gap);
+    send(rst_desc(c, t + 305), gap);
+    expect_case("victim after a data hit", '{'{x, CLASS_TIMEOUT}, '{c, CLASS_TIMEOUT}});
+
+    record_events = 0;
+    now_us = t + 400;
+  endtask
+
   task automatic directed_collisions();
     bit [63:0] first [$];
     bit [63:0] second [$];
@@ -1203,7 +1350,7 @@ module carbon_lrc_tb;
     power_up();
     build_spread_pool(64, 16, 1);
     traffic_kind = TRAFFIC_SPREAD;
-    set_weights(46, 26, 4, 2, 1, 1, 1, 1, 0, 8);
+    set_weights(46, 26, 4, 1, 2, 2, 1, 1, 0, 8);
     time_step = 2;
     now_us = {10'(random32()), 22'h3F_F000};
     evt_ready_percent = 100;
@@ -1267,6 +1414,8 @@ module carbon_lrc_tb;
     idle_noise = 1;
     now_us = random32();
     directed_collisions();
+    model_cases(0, below(256), 0);
+    model_cases(3, below(256), 4);
     hash_bit_pairs();
 
     build_crowded_pool(4, 3 + run_seed % 3, 24);

@@ -7,7 +7,8 @@ package lrc_ref_model;
     bit [1:0]  state;
     bit [1:0]  dupack;
     bit [21:0] last_ack_time;
-    bit [15:0] rto_est;
+    bit        acked;                   // an acknowledgment has been seen
+    bit [14:0] rto_est;
     bit [31:0] cum_ack;
     bit [31:0] high_seq;
     bit [SACK_INTERVALS-1:0][23:0] left;
@@ -40,6 +41,8 @@ package lrc_ref_model;
     PATH_VICTIM_TIE,
     PATH_REBASE_ALL,                   // ACK progress of 2^24 or more
     PATH_MERGE_TRUNCATED,              // union longer than the list
+    PATH_FIRST_ACK,                    // first acknowledgment of a flow made by data
+    PATH_UNACKED_RETX,                 // retransmission before any acknowledgment
     PATH_COUNT
   } path_t;
 
@@ -93,7 +96,8 @@ package lrc_ref_model;
     // sorted union and keeps the lowest SACK_INTERVALS of it.
     static int unsigned truncated = 0;
 
-    static function void merge_blocks(ref flow_t f, input bit [DESC_BITS-1:0] d);
+    static function void merge_blocks(ref flow_t f, input bit [DESC_BITS-1:0] d,
+                                      output bit [23:0] highest, output bit any);
       int unsigned lo [$];
       int unsigned hi [$];
       int unsigned ulo [$];
@@ -109,6 +113,8 @@ package lrc_ref_model;
         end
       end
 
+      highest = 0;
+      any = 0;
       blocks = d[D_SACK_COUNT +: 3];
       if (blocks > 4)
         blocks = 4;
@@ -118,6 +124,9 @@ package lrc_ref_model;
         if (!d[D_SACK_SKIP + i] && bl < br) begin
           lo.push_back(bl);
           hi.push_back(br);
+          if (!any || br > highest)
+            highest = br;
+          any = 1;
         end
       end
 
@@ -157,6 +166,18 @@ package lrc_ref_model;
           f.right[k] = '0;
         end
       end
+    endfunction
+
+    // Merges the blocks and raises high_seq to the highest byte that the
+    // receiver says it holds.
+    static function void take_blocks(ref flow_t f, input bit [DESC_BITS-1:0] d, input bit [31:0] ack);
+      bit [23:0] highest;
+      bit        any;
+      bit [31:0] reach;
+      merge_blocks(f, d, highest, any);
+      reach = ack + {8'd0, highest};
+      if (any && after32(reach, f.high_seq))
+        f.high_seq = reach;
     endfunction
 
     // Drops what the new cumulative ACK covers and moves the rest down by d.
@@ -262,10 +283,12 @@ package lrc_ref_model;
         if (direction == 0) begin
           f.cum_ack = seq;
           f.high_seq = seq + {16'd0, length};
+          f.acked = 0;
         end else begin
           f.cum_ack = ack;
           f.high_seq = ack;
-          merge_blocks(f, d);
+          f.acked = 1;
+          take_blocks(f, d, ack);
         end
         flows[part][set][way] = f;
         path_seen[evict ? PATH_CREATE_EVICT : PATH_CREATE]++;
@@ -286,11 +309,22 @@ package lrc_ref_model;
 
         f = flows[part][set][way];
         delta = ack - f.cum_ack;
-        if (delta[31]) begin
+        if (!f.acked) begin
+          // the first acknowledgment of a flow made by data is progress
+          path_seen[PATH_FIRST_ACK]++;
+          f.acked = 1;
+          f.cum_ack = ack;
+          f.dupack = 0;
+          f.last_ack_time = timestamp;
+          if (before32(f.high_seq, ack))
+            f.high_seq = ack;
+          rebase(f, delta);
+          if ((f.state == FLOW_RECOVERY || f.state == FLOW_LOSS) && !after32(f.high_seq, ack))
+            f.state = FLOW_OPEN;
+        end else if (delta[31]) begin
           path_seen[PATH_OLD_ACK]++;
           return 0;
-        end
-        if (delta == 0) begin
+        end else if (delta == 0) begin
           if (length == 0 && flags[2:0] == 3'b000 && f.high_seq != f.cum_ack) begin
             if (f.dupack != 3)
               f.dupack++;
@@ -310,7 +344,7 @@ package lrc_ref_model;
             f.state = FLOW_OPEN;
           path_seen[PATH_ACK_PROGRESS]++;
         end
-        merge_blocks(f, d);
+        take_blocks(f, d, ack);
         flows[part][set][way] = f;
         return 0;
       end
@@ -340,6 +374,8 @@ package lrc_ref_model;
           return 0;
         end
 
+        if (!f.acked)
+          path_seen[PATH_UNACKED_RETX]++;
         start_offset = seq - f.cum_ack;
         end_offset = seg_end - f.cum_ack;
         elapsed = timestamp - f.last_ack_time;
@@ -354,9 +390,9 @@ package lrc_ref_model;
           end
         end
 
-        if (!after32(seg_end, f.cum_ack) || (!before32(seq, f.cum_ack) && covered)) begin
+        if ((f.acked && !after32(seg_end, f.cum_ack)) || (!before32(seq, f.cum_ack) && covered)) begin
           kind = CLASS_SPURIOUS;
-          if (after32(seg_end, f.cum_ack))
+          if (after32(seg_end, f.cum_ack) || !f.acked)
             path_seen[PATH_SPURIOUS_COVERED]++;
         end else if (f.state == FLOW_LOSS) begin
           kind = CLASS_TIMEOUT;
@@ -386,11 +422,13 @@ package lrc_ref_model;
         // RTO sample from a timeout outside LOSS
         if (kind == CLASS_TIMEOUT && f.state != FLOW_LOSS) begin
           sample = elapsed / 64;
+          if (sample > 16'h7FFF)
+            sample = 16'h7FFF;
           if (f.rto_est == 0)
-            f.rto_est = sample;
+            f.rto_est = sample[14:0];
           else begin
             path_seen[PATH_RTO_UPDATE]++;
-            f.rto_est = 16'(int'(f.rto_est) + ((int'(sample) - int'(f.rto_est)) >>> 3));
+            f.rto_est = 15'(int'(f.rto_est) + ((int'(sample) - int'(f.rto_est)) >>> 3));
           end
         end
 

@@ -107,12 +107,14 @@ package lrc_traffic;
     bit        four_blocks;              // every descriptor carries four blocks
     int        jumble;                   // percent of odd field values
     action_t   script [$];               // steps of an episode under way
+    flow_source peer;                    // the other direction of the connection
 
     function new(bit [31:0] flow_hash, bit [7:0] flow_service);
       hash = flow_hash;
       service = flow_service;
       four_blocks = 0;
       jumble = 0;
+      peer = null;
       restart();
     endfunction
 
@@ -250,7 +252,9 @@ package lrc_traffic;
         n++;
       end
 
-      // padding is data received well above the first hole
+      // Padding on an acknowledgment is data received inside the window, or
+      // else a marked D-SACK block, since a receiver holds only what was
+      // sent. On a data descriptor the blocks are not read.
       if (four_blocks) begin
         while (n < 4) begin
           bit [31:0] span;
@@ -258,15 +262,18 @@ package lrc_traffic;
           bit [15:0] size;
           span = nxt - f.ack;
           size = segment_length();
-          if (span > 32'd6000 && span < 32'h00FF_0000)
-            lo = 3000 + below(span - 3000);
-          else
-            lo = 3000 + below(60000);
+          f.skip[n] = 0;
+          if (!f.direction) begin
+            lo = below(60000);
+          end else if (span > 32'd3000 + size && span < 32'h00FF_0000) begin
+            lo = 3000 + below(span - 3000 - size + 1);
+            receive(f.ack + lo, f.ack + lo + size);
+          end else begin
+            lo = 32'd0 - 32'(size) - below(20000);
+            f.skip[n] = 1;
+          end
           f.left[n] = lo[23:0];
           f.right[n] = lo[23:0] + 24'(size);
-          f.skip[n] = 0;
-          if (f.direction && span > 32'd6000 && span < 32'h00FF_0000)
-            receive(f.ack + lo, f.ack + lo + size);
           n++;
         end
       end
