@@ -21,10 +21,12 @@ TOP_PARTITION_VIEWS ?= routed
 ifeq ($(TOP_PARTITION_VIEWS),routed)
 TOP_PARTITION_LEF := $(PARTITION_DIR)/views/$(PARTITION).lef
 TOP_PARTITION_LIB := $(PARTITION_DIR)/views/$(PARTITION)_SS.lib
+TOP_PARTITION_LIB_TYPICAL := $(PARTITION_DIR)/views/$(PARTITION)_TT.lib
 TOP_PARTITION_LIB_FAST := $(PARTITION_DIR)/views/$(PARTITION)_FF.lib
 else
 TOP_PARTITION_LEF := $(TOP_ABSTRACT_DIR)/$(PARTITION).lef
 TOP_PARTITION_LIB := $(TOP_ABSTRACT_DIR)/$(PARTITION)_slow.lib
+TOP_PARTITION_LIB_TYPICAL := $(TOP_ABSTRACT_DIR)/$(PARTITION)_typical.lib
 TOP_PARTITION_LIB_FAST := $(TOP_ABSTRACT_DIR)/$(PARTITION)_fast.lib
 endif
 
@@ -41,10 +43,12 @@ $(TOP_ABSTRACT_DIR)/$(PARTITION).lef: $(TOP_ABSTRACT_DIR)/views.stamp
 
 $(TOP_ABSTRACT_DIR)/$(PARTITION)_slow.lib: $(TOP_ABSTRACT_DIR)/$(PARTITION).lef ;
 
-$(TOP_ABSTRACT_DIR)/$(PARTITION)_fast.lib: $(TOP_ABSTRACT_DIR)/$(PARTITION).lef
-	$(call logged,ABSTRACT_DIR=$(TOP_ABSTRACT_DIR) ABSTRACT_SOURCE=$(TOP_ABSTRACT_SOURCE) ABSTRACT_CORNER=fast $(PARTITION_ENV) \
-	  FLOW_LIBERTY="$(strip $(TOP_FAST_CELL_LIBS) $(PARTITION_MACRO_LIBS))" \
-	  $(LAYOUT_RUN) flow/top/partition_abstract.tcl,$(TOP_DIR)/logs/partition_abstract_fast.log)
+TOP_CORNER_fast := FF
+TOP_CORNER_typical := TT
+$(TOP_ABSTRACT_DIR)/$(PARTITION)_%.lib: $(TOP_ABSTRACT_DIR)/$(PARTITION).lef
+	$(call logged,ABSTRACT_DIR=$(TOP_ABSTRACT_DIR) ABSTRACT_SOURCE=$(TOP_ABSTRACT_SOURCE) ABSTRACT_CORNER=$* $(PARTITION_ENV) \
+	  FLOW_LIBERTY="$(strip $(subst _SS_,_$(TOP_CORNER_$*)_,$(SLOW_CELL_LIBS)) $(PARTITION_MACRO_LIBS))" \
+	  $(LAYOUT_RUN) flow/top/partition_abstract.tcl,$(TOP_DIR)/logs/partition_abstract_$*.log)
 
 # CORNERS
 # Setup is timed at the slow corner and hold at the fast one. The SRAM views
@@ -128,17 +132,20 @@ $(TOP_DIR)/ir_sources.toml: $(TOP_DIR)/3_power_grid.odb ;
 # Early sign-off of the constraints on the synthesized netlist, which needs no
 # placement of the top
 TOP_SIGNOFF := signoff/$(TOP).toml signoff/$(TOP).limits.toml designs/$(TOP).json
-$(TOP_DIR)/early.stamp: FORCE $(TOP_NETLIST) $(TOP_SDC) $(TOP_SIGNOFF)
-	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_SIGNOFF),)
+TOP_PARTITION_VIEW_FILES := $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB) $(TOP_PARTITION_LIB_TYPICAL) $(TOP_PARTITION_LIB_FAST)
+$(TOP_DIR)/early.stamp: FORCE $(TOP_NETLIST) $(TOP_SDC) $(TOP_SIGNOFF) $(TOP_PARTITION_VIEW_FILES)
+	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_SIGNOFF) $(TOP_PARTITION_VIEW_FILES),)
 
 $(TOP_DIR)/early.pass: $(TOP_DIR)/early.stamp
-	$(call logged,signoff run signoff/$(TOP).toml --early $(TOP_NETLIST),$(TOP_DIR)/logs/early.log)
+	$(call logged,signoff run signoff/$(TOP).toml --early $(TOP_NETLIST) -D partition_lef=$(TOP_PARTITION_LEF) \
+	  -D partition_slow=$(TOP_PARTITION_LIB) -D partition_typical=$(TOP_PARTITION_LIB_TYPICAL) \
+	  -D partition_fast=$(TOP_PARTITION_LIB_FAST),$(TOP_DIR)/logs/early.log)
 	@tail -1 $(TOP_DIR)/logs/early.log
 	@touch $@
 
 .PHONY: partition-views synth-top floorplan-top power-grid-top global-place-top stitch-top place-top \
   clock-tree-top global-route-top route-top finish-top eco-top gds-top early-top clean-top
-partition-views: $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB) $(TOP_PARTITION_LIB_FAST)
+partition-views: $(TOP_PARTITION_VIEW_FILES)
 synth-top: $(TOP_NETLIST)
 floorplan-top: $(TOP_DIR)/2_floorplan.odb
 power-grid-top: $(TOP_DIR)/3_power_grid.odb $(TOP_DIR)/ir_sources.toml
@@ -154,4 +161,9 @@ gds-top: $(TOP_GDS) $(TOP_DIR)/$(TOP).png
 early-top: $(TOP_DIR)/early.pass
 clean-top:
 	rm -rf $(TOP_DIR)
-CI_TARGETS += early-top
+# CI checks the top's synthesized netlist against views of the placed
+# partition, in a folder of its own, so that it needs no partition routing.
+.PHONY: ci-top
+ci-top:
+	$(MAKE) early-top TOP_PARTITION_VIEWS=abstract TOP_DIR=$(TOP_DIR)/ci
+CI_TARGETS += ci-top

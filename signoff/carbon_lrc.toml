@@ -1,6 +1,14 @@
 include = "signoff/carbon_lrc.limits.toml"
 design = "designs/carbon_lrc.json"
 
+# The routed partition's views; the early run in CI names views of the placed
+# partition instead.
+[vars]
+partition_lef = "build/flow_partition/views/flow_partition.lef"
+partition_slow = "build/flow_partition/views/flow_partition_SS.lib"
+partition_typical = "build/flow_partition/views/flow_partition_TT.lib"
+partition_fast = "build/flow_partition/views/flow_partition_FF.lib"
+
 [files]
 synth = "build/carbon_lrc/synth/synth.v"
 def = "build/carbon_lrc/12_eco.def"
@@ -24,8 +32,8 @@ sdc = ["constraints/carbon_lrc_shift.sdc"]
 # its timing views of each corner and its GDS.
 [[macro]]
 name = "flow_partition"
-lef = "build/flow_partition/views/flow_partition.lef"
-lib = { slow = "build/flow_partition/views/flow_partition_SS.lib", typical = "build/flow_partition/views/flow_partition_TT.lib", fast = "build/flow_partition/views/flow_partition_FF.lib" }
+lef = "$partition_lef"
+lib = { slow = "$partition_slow", typical = "$partition_typical", fast = "$partition_fast" }
 gds = "build/flow_partition/flow_partition.gds"
 
 # The kit's SRAM views are typical only. Sign-off reads copies without their
@@ -90,6 +98,16 @@ names = ["desc_data[148]", "desc_data[149]", "desc_data[150]", "desc_data[151]",
   "desc_data[153]"]
 reason = "flags[8:3]: only FIN, SYN and RST of the TCP flags are used"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]",
+  "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]",
+  "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]",
+  "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]",
+  "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]",
+  "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "CMD is the only writable register and uses bits 1:0 of the write data"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
@@ -107,10 +125,10 @@ from = ["u_apb.request_q", "u_apb.ack_q"]
 reason = "four-phase request and acknowledge between pclk and clk"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["rst_n"]
+scheme = "reset"
+from = ["u_clk_reset.reset_out_n"]
 to = ["u_apb.u_core_reset_sync.*"]
-reason = "the pclk side watches the clk domain's reset to answer with an error"
+reason = "the pclk side watches the clk domain's synchronized reset through a reset_sync of its own, to answer with an error"
 
 [[crossing]]
 scheme = "qualified"
