@@ -148,7 +148,7 @@ foreach chain $chains {
   set odd [expr {[llength $order] % 2}]
   if {$odd} {
     set start [odb::dbInst_create $block [$db findMaster $scan_in_inverter] [cell_name scan_start $scan_in]]
-    set start_net [odb::dbNet_create $block [cell_name scan_start $scan_in]]
+    set start_net [odb::dbNet_create $block [cell_name scan_start_net $scan_in]]
     [$start findITerm A] connect $in_net
     [$start findITerm Y] connect $start_net
     $start setLocation {*}[$first getLocation]
