@@ -162,7 +162,7 @@ PARTITION_SIGNOFF := signoff/$(PARTITION).toml signoff/$(PARTITION).limits.toml 
 $(PARTITION_DIR)/early.stamp: FORCE $(PARTITION_DIR)/6_scan_stitch.def $(PARTITION_SDC) $(PARTITION_SIGNOFF)
 	$(call stamp,$(PARTITION_DIR)/6_scan_stitch.def $(PARTITION_SDC) $(PARTITION_SIGNOFF),)
 
-$(PARTITION_DIR)/early.pass: $(PARTITION_DIR)/early.stamp
+$(PARTITION_DIR)/early.pass: $(PARTITION_DIR)/early.stamp $(MACRO_VIEW_FILES)
 	$(call logged,signoff run -j $(THREADS) signoff/$(PARTITION).toml --early $(PARTITION_DIR)/6_scan_stitch.def,$(PARTITION_DIR)/logs/early.log)
 	@tail -1 $(PARTITION_DIR)/logs/early.log
 	@touch $@

@@ -3,15 +3,34 @@ design = "designs/flow_partition.json"
 
 [files]
 synth = "build/flow_partition/synth/synth.v"
-def = "build/flow_partition/7_detail_place.def"
+def = "build/flow_partition/12_eco.def"
+gds = "build/flow_partition/flow_partition.gds"
 
+# The kit's SRAM views are typical only. Sign-off reads copies without their
+# power groups (make macro-views), so that the drop analysis counts each SRAM
+# at the specified power alone; their timing is the kit's.
 [[macro]]
 name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "build/macro_views/fakeram_256x64.lib" }
 model = ["models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = { typical = "build/macro_views/fakeram_256x128.lib" }
 model = ["models/fakeram_256x128.sv"]
+
+# The top's event buffer, which the bench needs around the partition
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# The partition's activity comes from the top's workload run, in the first
+# copy (the bench's instance in the design description).
+[power]
+mode = "func"
+workload = "test=workload"
 
 [[mode]]
 name = "func"
