@@ -2,11 +2,12 @@ include tools/sim.mk
 
 # INPUTS
 # Each check reads both levels through the variables below, and any of them
-# can be set on make's command line. With CHECK_DATA=placed (the default
-# until the routed databases exist) a check reads each level's detailed
-# placement, with parasitics estimated from it and ideal clocks. With
-# CHECK_DATA=final it reads the sign-off command's views of the routed
-# layouts: the netlist, DEF and SPEF of every corner.
+# can be set on make's command line. CHECK_DATA chooses the layouts:
+# - final: the sign-off command's views of the routed layouts (netlist, DEF
+#   and the SPEF of every corner);
+# - routed: the flow's last stage, extracted here with the kit's rules;
+# - placed: the detailed placement, with the placement estimate of each net
+#   and ideal clocks, until the routed databases exist.
 CHECK_DATA ?= placed
 CHECKS_DIR := build/checks/$(CHECK_DATA)
 CHECK_TOP := carbon_lrc
@@ -25,18 +26,26 @@ check_partition_spef = $(CHECK_PARTITION_VIEWS)/parasitics/$(1).spef
 check_top_spef = $(CHECK_TOP_VIEWS)/parasitics/$(1).spef
 CHECK_CLOCKS ?= propagated
 else
-CHECK_PARTITION_DEF ?= $(PARTITION_DIR)/7_detail_place.def
-CHECK_TOP_DEF ?= $(CHECK_TOP_DIR)/7_detail_place.def
+ifeq ($(CHECK_DATA),routed)
+CHECK_STAGE ?= 12_eco
+CHECK_PARASITICS := extract
+CHECK_CLOCKS ?= propagated
+else
+CHECK_STAGE ?= 7_detail_place
+CHECK_PARASITICS := estimate
+CHECK_CLOCKS ?= ideal
+endif
+CHECK_PARTITION_DEF ?= $(PARTITION_DIR)/$(CHECK_STAGE).def
+CHECK_TOP_DEF ?= $(CHECK_TOP_DIR)/$(CHECK_STAGE).def
 CHECK_PARTITION_NETLIST ?= $(CHECKS_DIR)/views/$(PARTITION).v
 CHECK_TOP_NETLIST ?= $(CHECKS_DIR)/views/$(CHECK_TOP).v
 check_partition_spef = $(CHECKS_DIR)/views/$(PARTITION).spef
 check_top_spef = $(CHECKS_DIR)/views/$(CHECK_TOP).spef
-CHECK_CLOCKS ?= ideal
 endif
 CHECK_PARTITION_CHAINS ?= $(PARTITION_DIR)/scan_chains.txt
 CHECK_TOP_CHAINS ?= $(CHECK_TOP_DIR)/scan_chains.txt
-CHECK_PARTITION_LEF ?= $(CHECK_TOP_DIR)/abstract/$(PARTITION).lef
-CHECK_PARTITION_LIB ?= $(CHECK_TOP_DIR)/abstract/$(PARTITION)_slow.lib
+CHECK_PARTITION_LEF ?= $(PARTITION_DIR)/views/$(PARTITION).lef
+CHECK_PARTITION_LIB ?= $(PARTITION_DIR)/views/$(PARTITION)_SS.lib
 
 # KIT VIEWS
 CHECK_MACRO_LIBS := $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_64x64,$(LIB_DIR)/$(macro).lib)
@@ -72,14 +81,16 @@ define verdicts
   fi; done; exit $$failed
 endef
 
-# PLACED VIEWS
-$(CHECKS_DIR)/views/$(PARTITION).v $(CHECKS_DIR)/views/$(PARTITION).spef &: $(CHECK_PARTITION_DEF) scripts/placed_views.tcl
-	$(call logged,CHECK_LEF="$(CHECK_PARTITION_LEFS)" CHECK_LIBERTY="$(call check_liberty,SS)" CHECK_DEF=$< \
-	  CHECK_PLATFORM=$(PLATFORM) CHECK_OUT=$(CHECKS_DIR)/views/$(PARTITION) $(CHECK_RUN) scripts/placed_views.tcl,$(CHECKS_DIR)/logs/views_$(PARTITION).log)
+# LAYOUT VIEWS
+# A netlist and SPEF of each level, written from the same database
+CHECK_VIEWS_ENV = CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_CORNER_NAME=SS CHECK_PLATFORM=$(PLATFORM)
+$(CHECKS_DIR)/views/$(PARTITION).v $(CHECKS_DIR)/views/$(PARTITION).spef &: $(CHECK_PARTITION_DEF) scripts/layout_views.tcl
+	$(call logged,$(CHECK_VIEWS_ENV) CHECK_LEF="$(CHECK_PARTITION_LEFS)" CHECK_LIBERTY="$(call check_liberty,SS)" CHECK_DEF=$< \
+	  CHECK_OUT=$(CHECKS_DIR)/views/$(PARTITION) $(CHECK_RUN) scripts/layout_views.tcl,$(CHECKS_DIR)/logs/views_$(PARTITION).log)
 
-$(CHECKS_DIR)/views/$(CHECK_TOP).v $(CHECKS_DIR)/views/$(CHECK_TOP).spef &: $(CHECK_TOP_DEF) $(CHECK_PARTITION_LEF) scripts/placed_views.tcl
-	$(call logged,CHECK_LEF="$(CHECK_TOP_LEFS)" CHECK_LIBERTY="$(call check_liberty,SS) $(CHECK_PARTITION_LIB)" CHECK_DEF=$< \
-	  CHECK_PLATFORM=$(PLATFORM) CHECK_OUT=$(CHECKS_DIR)/views/$(CHECK_TOP) $(CHECK_RUN) scripts/placed_views.tcl,$(CHECKS_DIR)/logs/views_$(CHECK_TOP).log)
+$(CHECKS_DIR)/views/$(CHECK_TOP).v $(CHECKS_DIR)/views/$(CHECK_TOP).spef &: $(CHECK_TOP_DEF) $(CHECK_PARTITION_LEF) scripts/layout_views.tcl
+	$(call logged,$(CHECK_VIEWS_ENV) CHECK_LEF="$(CHECK_TOP_LEFS)" CHECK_LIBERTY="$(call check_liberty,SS) $(CHECK_PARTITION_LIB)" \
+	  CHECK_DEF=$< CHECK_OUT=$(CHECKS_DIR)/views/$(CHECK_TOP) $(CHECK_RUN) scripts/layout_views.tcl,$(CHECKS_DIR)/logs/views_$(CHECK_TOP).log)
 
 # SIMULATION VIEWS
 $(CHECK_CELLS): scripts/cell_models.tcl

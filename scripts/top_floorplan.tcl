@@ -21,6 +21,8 @@ proc level_of {layer} {
 # LAYERS
 # Signal wires and pins keep to the level's top layer. Supply wires above it
 # are allowed only where the level has its own supply layers.
+set wire_shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
 proc check_layers {signal_top supply_top} {
   set signal_level [level_of $signal_top]
   set supply_level [level_of $supply_top]
@@ -30,9 +32,10 @@ proc check_layers {signal_top supply_top} {
     set limit [expr {$supply ? $supply_level : $signal_level}]
     set shapes {}
     if {[$net getWire] ne "NULL"} {
-      foreach shape [[$net getWire] getShapes] {
-        if {![$shape isVia]} {
-          lappend shapes [$shape getTechLayer]
+      $::wire_shapes begin [$net getWire]
+      while {[$::wire_shapes next $::shape]} {
+        if {![$::shape isVia]} {
+          lappend shapes [$::shape getTechLayer]
         }
       }
     }
