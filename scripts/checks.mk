@@ -274,7 +274,7 @@ BAD_DIR := $(CHECKS_DIR)/bad
 define expect_failure
 @if grep -qx 'exit status 0' $(1); then echo "$(notdir $(1)): the check passed a bad input"; exit 1; fi
 @grep -q -F -- '$(2)' $(1) || { tail -20 $(1); echo "$(notdir $(1)): failed without '$(2)'"; exit 1; }
-@echo "$(notdir $(basename $(1))) failed as expected: $$(grep -m1 -F -- '$(2)' $(1) | sed 's/^ *//' | cut -c1-160)"
+@echo "$(1) failed as expected: $$(grep -m1 -F -- '$(2)' $(1) | sed 's/^ *//' | cut -c1-160)"
 endef
 
 # A partition chain one flop longer than the report says
@@ -299,10 +299,20 @@ $(BAD_DIR)/scan_request/top.log: $(BAD_DIR)/scan_request/$(CHECK_TOP).v $(BAD_DI
 	$(call checked_run,$(call sim_run,top_scan_tb,rtl/carbon_lrc_pkg.sv $(SCAN_BENCH) tests/scan/top_scan_tb.sv $< \
 	  $(CHECK_PARTITION_NETLIST) $(CHECK_CELLS) $(CHECK_MACRO_MODELS),$(@D),$(CHECKS_DIR)/scan/top.args),$@)
 
+# The test input of the kept OR on the clamp enable tied low
+$(BAD_DIR)/scan_clamp/$(CHECK_TOP).v: $(CHECK_TOP_NETLIST) scripts/bad_input.tcl
+	tclsh scripts/bad_input.tcl tie_pin $< $@ u_power.u_open_or.u_cell B "1'b0"
+
+$(BAD_DIR)/scan_clamp/top.log: $(BAD_DIR)/scan_clamp/$(CHECK_TOP).v $(BAD_DIR)/scan_clamp/netlist_probes.svh \
+    $(CHECKS_DIR)/scan/top.args $(SCAN_BENCH) tests/scan/top_scan_tb.sv $(CHECK_PARTITION_NETLIST) $(CHECK_CELLS)
+	$(call checked_run,$(call sim_run,top_scan_tb,rtl/carbon_lrc_pkg.sv $(SCAN_BENCH) tests/scan/top_scan_tb.sv $< \
+	  $(CHECK_PARTITION_NETLIST) $(CHECK_CELLS) $(CHECK_MACRO_MODELS),$(@D),$(CHECKS_DIR)/scan/top.args),$@)
+
 .PHONY: own-test-scan-shift
-own-test-scan-shift: $(BAD_DIR)/scan_length/partition.log $(BAD_DIR)/scan_request/top.log
+own-test-scan-shift: $(BAD_DIR)/scan_length/partition.log $(BAD_DIR)/scan_request/top.log $(BAD_DIR)/scan_clamp/top.log
 	$(call expect_failure,$(BAD_DIR)/scan_length/partition.log,SCAN FAIL chain 0)
 	$(call expect_failure,$(BAD_DIR)/scan_request/top.log,pwr_req is)
+	$(call expect_failure,$(BAD_DIR)/scan_clamp/top.log,a clamp is shut)
 
 # One clamp whose enable is tied open
 BAD_CLAMP := u_clamp0.gen_bit[1].u_and.u_cell

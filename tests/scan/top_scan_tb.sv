@@ -80,8 +80,8 @@ module top_scan_tb;
       end
       if (clamp_enable !== {CLAMPS{1'b1}}) begin
         faults++;
-        if (faults <= 10) $display("SCAN FAIL at %0.1f ns: %0d clamps closed or unknown", $realtime,
-                                   CLAMPS - $countones(clamp_enable === {CLAMPS{1'b1}} ? clamp_enable : clamp_enable & ~clamp_enable));
+        if (faults <= 10) $display("SCAN FAIL at %0.1f ns: a clamp is shut or its enable unknown (%b)", $realtime,
+                                   clamp_enable);
       end
     end
   end
