@@ -235,7 +235,7 @@ clean-partition:
 SIGNOFF_FUNCTION ?= lock,design,bench
 .PHONY: function model unit-test
 function:
-	signoff run -j $(THREADS) signoff/carbon_lrc.toml --only $(SIGNOFF_FUNCTION)
+	signoff run -j $(THREADS) --out build/signoff/function signoff/carbon_lrc.toml --only $(SIGNOFF_FUNCTION)
 
 # Protocol models, outside CI
 model:
