@@ -374,10 +374,11 @@ $(BAD_DIR)/floorplan/top.log: $(BAD_DIR)/floorplan/$(CHECK_TOP).def $(CHECK_PART
 own-test-floorplan: $(BAD_DIR)/floorplan/top.log
 	$(call expect_failure,$<,not square)
 
-# Constraints that no path meets, and a clock slew limit that no pin meets
+# Shift constraints that no path meets, in the mode that meets its own, and a
+# clock slew limit that no pin meets
 $(BAD_DIR)/flat_timing.log: tests/cases/flat_timing_tight.sdc scripts/flat_timing.tcl scripts/flat_design.tcl $(CHECK_NETLISTS) \
     $(call check_top_spef,SS) $(call check_partition_spef,SS)
-	$(call checked_run,$(call check_flat_env,func,SS,$<) CHECK_REPORT=$(@:.log=.rpt) $(CHECK_RUN) scripts/flat_timing.tcl,$@)
+	$(call checked_run,$(call check_flat_env,shift,SS,$<) CHECK_REPORT=$(@:.log=.rpt) $(CHECK_RUN) scripts/flat_timing.tcl,$@)
 
 $(BAD_DIR)/clock_slew.log: tests/cases/clock_slew_limit.sdc scripts/clock_slew.tcl scripts/flat_design.tcl $(CHECK_NETLISTS) \
     $(call check_top_spef,SS) $(call check_partition_spef,SS)
@@ -385,7 +386,7 @@ $(BAD_DIR)/clock_slew.log: tests/cases/clock_slew_limit.sdc scripts/clock_slew.t
 
 .PHONY: own-test-flat-timing own-test-clock-slew
 own-test-flat-timing: $(BAD_DIR)/flat_timing.log
-	$(call expect_failure,$<,FLAT TIMING FAILED)
+	$(call expect_failure,$<,FLAT TIMING FAILED: shift at SS has negative setup)
 
 own-test-clock-slew: $(BAD_DIR)/clock_slew.log
 	$(call expect_failure,$<,CLOCK SLEW FAILED)

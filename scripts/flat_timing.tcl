@@ -16,8 +16,9 @@ report_checks -path_delay min -group_path_count 10 -format end >> $::env(CHECK_R
 report_checks -path_delay max -fields {slew cap input_pins fanout} >> $::env(CHECK_REPORT)
 report_checks -path_delay min -fields {slew cap input_pins fanout} >> $::env(CHECK_REPORT)
 
-if {$setup < 0 || $hold < 0} {
-  puts "FLAT TIMING FAILED: $mode at $corner has negative slack"
+set negative [lmap {check slack} [list setup $setup hold $hold] { expr {$slack < 0 ? $check : [continue]} }]
+if {[llength $negative]} {
+  puts "FLAT TIMING FAILED: $mode at $corner has negative [join $negative " and "] slack"
   exit 1
 }
 puts "FLAT TIMING PASSED: $mode at $corner"

@@ -1,3 +1,3 @@
-# Functional constraints with a setup uncertainty longer than the clock period, which no path meets
-source constraints/carbon_lrc_func.sdc
-set_clock_uncertainty -setup 2000 [get_clocks clk]
+# Shift constraints with a setup uncertainty longer than the shift period, which no path meets
+source constraints/carbon_lrc_shift.sdc
+set_clock_uncertainty -setup 20000 [all_clocks]
