@@ -91,10 +91,8 @@ if {$mode eq "shift"} {
   set_output_delay {*}$pclk_outside -max 4000 [chain_ports scan_out $pclk_chains]
   set_output_delay {*}$pclk_outside -min 0 [chain_ports scan_out $pclk_chains]
 } else {
-  # With VDD_FT off the partitions' chain outputs are clamped to 0
-  if {$mode eq "func_off"} {
-    set clk_chains {8 9 10}
-  }
+  # Outside test mode the partitions' chain outputs are clamped to 0
+  set clk_chains {8 9 10}
   set_output_delay {*}$clk_outside 0 [chain_ports scan_out $clk_chains]
   set_output_delay {*}$pclk_outside 0 [chain_ports scan_out $pclk_chains]
 

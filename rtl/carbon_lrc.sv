@@ -149,6 +149,7 @@ module carbon_lrc
 
   partition_clamp u_clamp0 (
     .open          (clamp_open),
+    .scan_open     (scan_mode),
     .busy_in       (raw_busy[0]),
     .dl_credit_in  (raw_dl_credit[0]),
     .el_valid_in   (raw_el_valid[0]),
@@ -187,6 +188,7 @@ module carbon_lrc
 
   partition_clamp u_clamp1 (
     .open          (clamp_open),
+    .scan_open     (scan_mode),
     .busy_in       (raw_busy[1]),
     .dl_credit_in  (raw_dl_credit[1]),
     .el_valid_in   (raw_el_valid[1]),
@@ -225,6 +227,7 @@ module carbon_lrc
 
   partition_clamp u_clamp2 (
     .open          (clamp_open),
+    .scan_open     (scan_mode),
     .busy_in       (raw_busy[2]),
     .dl_credit_in  (raw_dl_credit[2]),
     .el_valid_in   (raw_el_valid[2]),
@@ -263,6 +266,7 @@ module carbon_lrc
 
   partition_clamp u_clamp3 (
     .open          (clamp_open),
+    .scan_open     (scan_mode),
     .busy_in       (raw_busy[3]),
     .dl_credit_in  (raw_dl_credit[3]),
     .el_valid_in   (raw_el_valid[3]),

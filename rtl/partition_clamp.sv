@@ -3,6 +3,7 @@ module partition_clamp
   import carbon_lrc_pkg::*;
 (
   input  logic                       open,
+  input  logic                       scan_open,         // scan_mode
   input  logic                       busy_in,
   input  logic                       dl_credit_in,
   input  logic                       el_valid_in,
@@ -18,14 +19,20 @@ module partition_clamp
   localparam int WIDTH = PART_CHAINS + PART_EVENT_BITS + 3;
 
   logic [WIDTH-1:0] raw;
+  logic [WIDTH-1:0] enable;
   logic [WIDTH-1:0] clamped;
 
   assign raw = {scan_out_in, el_data_in, el_valid_in, dl_credit_in, busy_in};
 
+  // The chain outputs pass only in test mode. In functional operation they
+  // come from data registers without reset, which would carry unknowns
+  // through an open clamp.
+  assign enable = {{PART_CHAINS{scan_open}}, {(WIDTH - PART_CHAINS){open}}};
+
   for (genvar i = 0; i < WIDTH; i++) begin : gen_bit
     clamp_and u_and (
       .a (raw[i]),
-      .b (open),
+      .b (enable[i]),
       .y (clamped[i])
     );
   end

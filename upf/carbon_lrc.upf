@@ -47,13 +47,20 @@ set partition_outputs {busy dl_credit el_valid}
 for {set bit 0} {$bit < 62} {incr bit} {
   lappend partition_outputs "el_data\[$bit\]"
 }
-lappend partition_outputs {scan_out[0]} {scan_out[1]}
+
+# The chain outputs, the last two clamp bits, open only in test mode.
+set chain_outputs {{scan_out[0]} {scan_out[1]}}
 
 set clamps {}
+set chain_clamps {}
 for {set part 0} {$part < 4} {incr part} {
   set bit 0
   foreach port $partition_outputs {
     lappend clamps [list "u_clamp$part/gen_bit\[$bit\]/u_and" "u_part$part/$port"]
+    incr bit
+  }
+  foreach port $chain_outputs {
+    lappend chain_clamps [list "u_clamp$part/gen_bit\[$bit\]/u_and" "u_part$part/$port"]
     incr bit
   }
 }
@@ -66,3 +73,12 @@ set_isolation iso_partition_outputs -domain PD_FT \
   -isolation_sense low \
   -location parent \
   -instance $clamps
+
+set_isolation iso_partition_chains -domain PD_FT \
+  -applies_to outputs \
+  -clamp_value 0 \
+  -isolation_supply_set SS_AON \
+  -isolation_signal scan_mode \
+  -isolation_sense low \
+  -location parent \
+  -instance $chain_clamps
