@@ -131,8 +131,11 @@ module off_on_tb;
   end
 
   // MONITOR
-  // Nothing unknown may pass a clamp once the top is out of reset, and every
-  // top output is known after reset.
+  // Nothing unknown may pass a clamp once the top is out of reset. Control
+  // outputs are known after reset, and data outputs while their valid or
+  // ready is high. The top's own chains end on data registers without reset
+  // and pass no clamp, so their outputs are watched only through the clamps
+  // of the partition chains.
   bit watching = 0;
 
   always @(negedge clk) begin
@@ -142,12 +145,12 @@ module off_on_tb;
       end
       unknown_record::note("output desc_ready", $isunknown(desc_ready));
       unknown_record::note("output evt_valid", $isunknown(evt_valid));
-      unknown_record::note("output evt_data", $isunknown(evt_data));
-      unknown_record::note("output apb_prdata", $isunknown(apb_prdata));
+      unknown_record::note("output evt_data", evt_valid === 1'b1 && $isunknown(evt_data));
+      unknown_record::note("output apb_prdata", apb_pready === 1'b1 && $isunknown(apb_prdata));
       unknown_record::note("output apb_pready", $isunknown(apb_pready));
       unknown_record::note("output apb_pslverr", $isunknown(apb_pslverr));
       unknown_record::note("output pwr_req", $isunknown(pwr_req));
-      for (int c = 0; c < SCAN_CHAINS; c++) begin
+      for (int c = 0; c < PARTITIONS * PART_CHAINS; c++) begin
         unknown_record::note($sformatf("output scan_out[%0d]", c), $isunknown(scan_out[c]));
       end
     end
