@@ -1,0 +1,54 @@
+Top sign-off, partial
+=====================
+
+The routed top (``12_eco.def`` and ``carbon_lrc.gds``, against the routed
+partition's views) was judged in three partial runs of the sign-off command.
+No whole run of the top has been made.
+
+========================================= ======= ==============================================
+Checks                                    Result  Figures
+========================================= ======= ==============================================
+slack, electrical, placement, routing,    pass    setup +152.9 ps (func, SS), hold +7.4 ps
+grid                                                (func_off, FF); 0 router markers
+structure, crossings, macros, clocks,     pass    after the fixes below
+sdc, constrained, exceptions
+drc, lvs, ir, power, corners, parasitics  pass    0 DRC violations on 232 of 1,156 windows;
+                                                  drop 0.94% VDD_AON, 0% VDD_FT, 1.76% VSS;
+                                                  6.89 mW on the workload
+antenna                                   N/A     the kit has no antenna rules
+========================================= ======= ==============================================
+
+Setup and hold slack by mode, in ps:
+
+========= ============ ============ ============
+Mode      setup SS     hold FF      hold SS
+========= ============ ============ ============
+func      +152.9       +8.2         +27.6
+func_off  +157.5       +7.4         +28.5
+shift     +487.3       +8.2         +27.6
+========= ============ ============ ============
+
+The first run of the logic checks failed twice:
+
+- ``unread_input: 30 unread inputs not listed``: bits 31:2 of
+  ``apb_pwdata``. CMD is the only writable register and reads bits 1:0, so
+  they are listed under ``[[allow]]`` with the unused descriptor bits.
+- ``unlisted/func: u_clk_reset.reset_out_n (clk) to
+  u_apb.u_core_reset_sync.first (pclk)``. The pclk side watches the clk
+  domain's synchronized reset, not rst_n itself, through a reset
+  synchronizer of its own. The entry now names that source, as a reset
+  crossing.
+
+What the figures leave out
+--------------------------
+
+- The partitions draw no power at the top yet. Their timing views carry no
+  power, and the top counts a hardened block at its own run's power, which
+  the partition's last whole run did not produce. VDD_FT then shows no drop,
+  and the VSS drop of 1.76%, against 1.8%, lacks the partitions' share of the
+  ground current. The drop must be judged again once the partition's run
+  gives its power.
+- Paths through the SRAMs rest on their typical views, and the partitions are
+  timed by their Liberty views, not flat, so the slack is an estimate.
+- bench, coverage, mutants, gatesim, equiv, rtl and levels were not run on
+  the top.
