@@ -45,5 +45,7 @@ ECO             +148.9 ps   +8.6 ps      --         0       15,581
 Setup at the slow corner and hold at the fast one, in the flow's own timing
 (global-route estimates, then extraction). func_off reads the same setup and
 +7.8 ps of hold, shift +484.9 ps and +8.6 ps. The cell count includes 5,029
-taps and no fillers. The ECO stage found nothing to repair. The GDS holds the
+taps and no fillers. The ECO stage found nothing to repair. Rebuilt after the
+chain clamp change, the top again routed with 0 markers, at +132.8 ps of
+setup and +8.3 ps of hold, with 15,658 cells. The GDS holds the
 partition's layout and the kit's cells; the SRAMs stay empty cells.

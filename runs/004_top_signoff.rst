@@ -2,14 +2,17 @@ Top sign-off, partial
 =====================
 
 The routed top (``12_eco.def`` and ``carbon_lrc.gds``, against the routed
-partition's views) was judged in three partial runs of the sign-off command.
-No whole run of the top has been made.
+partition's views) was judged in partial runs of the sign-off command. No
+whole run of the top has been made. The layout was rebuilt after the change
+that opens the partitions' chain clamps only in test mode, and the first and
+second rows below were run again on it; the third row is from the layout
+before that change.
 
 ========================================= ======= ==============================================
 Checks                                    Result  Figures
 ========================================= ======= ==============================================
-slack, electrical, placement, routing,    pass    setup +152.9 ps (func, SS), hold +7.4 ps
-grid                                                (func_off, FF); 0 router markers
+slack, electrical, placement, routing,    pass    setup +141.9 ps (func, SS), hold +8.2 ps
+grid                                                (FF); 0 router markers
 structure, crossings, macros, clocks,     pass    after the fixes below
 sdc, constrained, exceptions
 drc, lvs, ir, power, corners, parasitics  pass    0 DRC violations on 232 of 1,156 windows;
@@ -23,9 +26,9 @@ Setup and hold slack by mode, in ps:
 ========= ============ ============ ============
 Mode      setup SS     hold FF      hold SS
 ========= ============ ============ ============
-func      +152.9       +8.2         +27.6
-func_off  +157.5       +7.4         +28.5
-shift     +487.3       +8.2         +27.6
+func      +141.9       +8.2         --
+func_off  +146.7       +8.2         --
+shift     +364.9       +8.2         --
 ========= ============ ============ ============
 
 The first run of the logic checks failed twice:
