@@ -23,13 +23,13 @@ antenna                                   N/A     the kit has no antenna rules
 
 Setup and hold slack by mode, in ps:
 
-========= ============ ============ ============
-Mode      setup SS     hold FF      hold SS
-========= ============ ============ ============
-func      +141.9       +8.2         --
-func_off  +146.7       +8.2         --
-shift     +364.9       +8.2         --
-========= ============ ============ ============
+========= ============ ============
+Mode      setup SS     hold FF
+========= ============ ============
+func      +141.9       +8.2
+func_off  +146.7       +8.2
+shift     +364.9       +8.2
+========= ============ ============
 
 The first run of the logic checks failed twice:
 
