@@ -14,4 +14,5 @@ Run                                 Stage reached     WNS     TNS   Hold   Overf
 :doc:`002_top_clock_tree`           clock tree        +35.4   0     +7.5   --       --    85,055 um2 (13,568)
 :doc:`003_top_route`                ECO and GDS       +148.9  0     +8.6   0        0     85,199 um2 (15,581)
 :doc:`004_top_signoff`              sign-off, partial +141.9  0     +8.2   0        0     85,202 um2 (15,658)
+:doc:`005_partition_route`          partition ECO     +40.0   0     +8.2   0        0     10,481 um2 (24,809)
 =================================== ================= ======= ===== ====== ======== ===== =================
