@@ -129,6 +129,30 @@ $(TOP_DIR)/$(TOP).png: $(TOP_DIR)/12_eco.def flow/common/layout_image.tcl
 # The grid stage writes the bump feed points for the drop analysis
 $(TOP_DIR)/ir_sources.toml: $(TOP_DIR)/3_power_grid.odb ;
 
+# VIEWS FOR INTEGRATION
+# The abstract with the bump pins free on M9, a timing view of each corner,
+# written in a session with that corner's cells and partition view alone, and
+# the parasitics of each corner.
+TOP_VIEWS := $(TOP_DIR)/views
+TOP_VIEW_CORNERS := SS TT FF
+$(TOP_VIEWS)/$(TOP).lef: $(TOP_DIR)/12_eco.odb flow/common/abstract.tcl flow/common/abstract_supply.py
+	$(call logged,ABSTRACT_FILE=$(TOP_VIEWS)/$(TOP)_blocked.lef $(TOP_ENV) \
+	  $(LAYOUT_RUN) flow/common/abstract.tcl,$(TOP_DIR)/logs/abstract.log)
+	$(PYTHON) flow/common/abstract_supply.py $(TOP_VIEWS)/$(TOP)_blocked.lef M9 0.08 $@
+
+$(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_DIR)/12_eco.odb flow/top/timing_view.tcl $(TOP_SDC) $(PARTITION_VIEWS)/$(PARTITION)_%.lib
+	$(call logged,$(TOP_ENV) FLOW_LIBERTY="$(strip $(subst _SS_,_$*_,$(SLOW_CELL_LIBS)) $(TOP_MACRO_LIBS) \
+	  $(PARTITION_VIEWS)/$(PARTITION)_$*.lib)" VIEW_CORNER=$* VIEW_FILE=$@ \
+	  $(LAYOUT_RUN) flow/top/timing_view.tcl,$(TOP_DIR)/logs/view_$*.log)
+
+TOP_SPEF_FILES := $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).spef)
+$(TOP_SPEF_FILES) &: $(TOP_DIR)/12_eco.odb flow/common/parasitics.tcl
+	$(call logged,$(TOP_ENV) SPEF_DIR=$(TOP_VIEWS) SPEF_CORNERS="$(TOP_VIEW_CORNERS)" \
+	  $(LAYOUT_RUN) flow/common/parasitics.tcl,$(TOP_DIR)/logs/parasitics.log)
+
+TOP_VIEW_FILES := $(TOP_VIEWS)/$(TOP).lef $(TOP_SPEF_FILES) \
+  $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).lib)
+
 # Early sign-off of the constraints on the synthesized netlist, which needs no
 # placement of the top
 TOP_SIGNOFF := signoff/$(TOP).toml signoff/$(TOP).limits.toml designs/$(TOP).json
@@ -144,7 +168,7 @@ $(TOP_DIR)/early.pass: $(TOP_DIR)/early.stamp
 	@touch $@
 
 .PHONY: partition-views synth-top floorplan-top power-grid-top global-place-top stitch-top place-top \
-  clock-tree-top global-route-top route-top finish-top eco-top gds-top early-top clean-top
+  clock-tree-top global-route-top route-top finish-top eco-top gds-top views-top early-top clean-top
 partition-views: $(TOP_PARTITION_VIEW_FILES)
 synth-top: $(TOP_NETLIST)
 floorplan-top: $(TOP_DIR)/2_floorplan.odb
@@ -158,6 +182,7 @@ route-top: $(TOP_DIR)/10_detail_route.odb
 finish-top: $(TOP_DIR)/11_finish.odb
 eco-top: $(TOP_DIR)/12_eco.odb
 gds-top: $(TOP_GDS) $(TOP_DIR)/$(TOP).png
+views-top: $(TOP_VIEW_FILES)
 early-top: $(TOP_DIR)/early.pass
 clean-top:
 	rm -rf $(TOP_DIR)
