@@ -248,6 +248,47 @@ unit-test:
 # OWN CHECKS OF THE FINAL LAYOUTS
 -include scripts/checks.mk
 
+# SIGN-OFF AND HAND-OFF
+# Both levels are built to GDS, ECO stages included, and judged one whole run
+# at a time, the partition first, since the top counts each partition at the
+# power of the partition's own run. Every run goes on past a failed check, and
+# the target fails at the end if any verdict was FAIL.
+.PHONY: signoff signoff-top handoff
+signoff: gds-partition views-partition macro-views gds-top
+	@failed=0; \
+	signoff run -j $(THREADS) signoff/$(PARTITION).toml || failed=1; \
+	signoff run -j $(THREADS) signoff/$(TOP).toml || failed=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_DATA=final || failed=1; \
+	for name in $(PARTITION) $(TOP); do \
+	  echo "$$name: $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+	    build/signoff/$$name/report.json 2>/dev/null || echo 'no report')"; \
+	done; \
+	exit $$failed
+
+signoff-top: gds-top macro-views
+	signoff run -j $(THREADS) signoff/$(TOP).toml
+
+# The views that chip integration takes, copied from each level's last stage
+# and its views. The partition's parasitics are extracted here.
+HANDOFF_DIR := build/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_PARTITION_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(PARTITION)_$(corner).spef)
+$(HANDOFF_PARTITION_SPEF) &: $(PARTITION_DIR)/12_eco.odb flow/common/parasitics.tcl
+	$(call logged,$(PARTITION_ENV) SPEF_DIR=$(HANDOFF_DIR) SPEF_CORNERS="$(HANDOFF_CORNERS)" \
+	  $(LAYOUT_RUN) flow/common/parasitics.tcl,$(HANDOFF_DIR)/logs/parasitics_$(PARTITION).log)
+
+handoff: gds-partition views-partition gds-top views-top $(HANDOFF_PARTITION_SPEF)
+	@mkdir -p $(HANDOFF_DIR)/constraints
+	cp $(TOP_GDS) $(PARTITION_GDS) $(HANDOFF_DIR)/
+	cp $(TOP_VIEWS)/$(TOP).lef $(PARTITION_VIEWS)/$(PARTITION).lef $(HANDOFF_DIR)/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).lib $(TOP_VIEWS)/$(TOP)_$(corner).spef \
+	  $(PARTITION_VIEWS)/$(PARTITION)_$(corner).lib) $(HANDOFF_DIR)/
+	cp $(TOP_DIR)/12_eco.v $(HANDOFF_DIR)/$(TOP).v
+	cp $(PARTITION_DIR)/12_eco.v $(HANDOFF_DIR)/$(PARTITION).v
+	cp $(TOP_SDC) $(PARTITION_SDC) $(HANDOFF_DIR)/constraints/
+	cp upf/$(TOP).upf $(HANDOFF_DIR)/
+	@ls -1 $(HANDOFF_DIR) $(HANDOFF_DIR)/constraints
+
 # CONTINUOUS INTEGRATION
 CI_TARGETS += function unit-test ci-partition
 -include flow/top.mk
