@@ -850,6 +850,7 @@ module carbon_lrc_tb;
     weights[ACT_FLAGGED_ACK] = odd;
     weights[ACT_RANDOM] = odd;
     weights[ACT_FAST_EPISODE] = episode;
+    weights[ACT_FAR_SACK] = odd;
   endfunction
 
   function automatic action_t pick_action();
@@ -1401,6 +1402,10 @@ module carbon_lrc_tb;
       fail($sformatf("latency run saw only %0d events", events_seen));
     if (latency_max > 20)
       fail($sformatf("uncontended latency %0d cycles, above 20", latency_max));
+    // The pipeline is specified to put an uncontended event on evt_ within
+    // 12 cycles of the accept, so it is taken at the 13th edge at the latest.
+    if (latency_max > 13)
+      fail($sformatf("uncontended event left after %0d cycles, later than the pipeline allows", latency_max));
   endtask
 
   // Crowded sets, same-flow runs and varied spacing
@@ -2030,12 +2035,19 @@ module carbon_lrc_tb;
     check_counters(services);
     check_discards();
 
+    // DISCARDS holds a count before each step. A read that ends without
+    // error returns that count or the 0 that the reset leaves.
     phase("rst_n swept over an access crossing to clk");
+    drive_enable = 1;
     for (int k = 0; k < 48; k++) begin
       bit [11:0] addr;
       bit        write;
+      bit [31:0] count;
+      send_discarded(2 + k % 5);
+      count = model.discards;
       write = k % 3 == 1;
-      addr = write ? ADDR_CMD : (k % 3 == 0) ? ADDR_STATUS : ADDR_SPUR + 12'(4 * 17);
+      addr = write ? ADDR_CMD : (k % 3 == 0) ? ADDR_DISCARDS : ADDR_SPUR + 12'(4 * 17);
+      first.done = 0;
       fork
         begin
           apb_access(write, addr, CMD_UP, r);
@@ -2053,9 +2065,66 @@ module carbon_lrc_tb;
       join
       if (r.done && !r.error && r.finish > rst_assert_time + 3.0 * pclk_period)
         fail($sformatf("access to %03h waiting at rst_n ended without pslverr", addr));
+      if (r.done && !r.error && addr == ADDR_DISCARDS && r.data != count && r.data != 0)
+        fail($sformatf("DISCARDS read %0d without pslverr, count %0d: access %0.1f to %0.1f ns, rst_n %0.1f to %0.1f ns",
+                       r.data, count, r.start, r.finish, rst_assert_time, rst_release_time));
+      if (first.done && !first.error && first.data != count && first.data != 0)
+        fail($sformatf("second DISCARDS read %0d without pslverr, count %0d: access %0.1f to %0.1f ns, rst_n %0.1f to %0.1f ns",
+                       first.data, count, first.start, first.finish, rst_assert_time, rst_release_time));
       settle_after_core_reset();
       expect_status(ST_OFF, 0, 0, 0, 0, "after rst_n during an access");
       expect_req_steady(0, 300, "command of an access cut by rst_n");
+    end
+
+    // rst_n comes in the last cycle of one access, whose acknowledge is
+    // already through, and the next access follows without an idle cycle:
+    // it meets the old acknowledge and the reset together.
+    phase("rst_n in the last cycle of an access, with the next one back to back");
+    for (int k = 0; k < 16; k++) begin
+      bit [31:0] count;
+      send_discarded(1 + k % 3);
+      count = model.discards;
+      fork
+        begin
+          apb_access(0, ADDR_DISCARDS, 0, r);
+          apb_access(0, ADDR_DISCARDS, 0, first, 1);
+        end
+        begin
+          @(posedge apb_pready);
+          #(0.3 + 0.55 * k);
+          core_reset_assert();
+          #(rst_min_ns);
+          core_reset_release();
+        end
+      join
+      if (r.done && !r.error && r.finish > rst_assert_time + 3.0 * pclk_period)
+        fail("access waiting at rst_n ended without pslverr");
+      if (r.done && !r.error && r.data != count && r.data != 0)
+        fail($sformatf("DISCARDS read %0d at rst_n, count was %0d", r.data, count));
+      if (!first.done || !first.error)
+        fail("access begun with rst_n asserted ended without pslverr");
+      settle_after_core_reset();
+    end
+
+    // In SERVING with the rail up, STATUS reads 0x0C before rst_n and shows
+    // DOWN_WAIT after it, so a read that ends without error returns one of
+    // those and never 0.
+    phase("rst_n swept over a STATUS read in SERVING");
+    for (int k = 0; k < 16; k++) begin
+      power_up();
+      fork
+        apb_access(0, ADDR_STATUS, 0, r);
+        begin
+          #(12.3 + 1.3 * k);
+          core_reset_assert();
+          #(rst_min_ns);
+          core_reset_release();
+        end
+      join
+      if (r.done && !r.error && r.data != 32'h0000_000C && r.data[2:0] != ST_DOWN_WAIT)
+        fail($sformatf("STATUS read %08h without pslverr: access %0.1f to %0.1f ns, rst_n from %0.1f ns",
+                       r.data, r.start, r.finish, rst_assert_time));
+      settle_after_core_reset();
     end
 
     phase("presetn during a counter read that waits for the clear");

@@ -90,6 +90,7 @@ package lrc_traffic;
     ACT_RANDOM,        // any field values
     ACT_FAST_EPISODE,  // duplicate ACKs, then the lost segment again
     ACT_ACK_ALL,       // everything sent is acknowledged
+    ACT_FAR_SACK,      // a range received 8 MB or more above the ACK
     ACT_COUNT
   } action_t;
 
@@ -279,6 +280,16 @@ package lrc_traffic;
       end
       f.sack_count = 3'(n);
 
+      // edges a few bytes off the held ranges
+      if (jumble > 0 && chance(jumble)) begin
+        for (int i = 0; i < n; i++) begin
+          if (!f.skip[i] && chance(50)) begin
+            f.left[i] = f.left[i] + 24'(below(15)) - 24'd7;
+            f.right[i] = f.right[i] + 24'(below(15)) - 24'd7;
+          end
+        end
+      end
+
       // a count above 4, or blocks beyond the count that must be ignored
       if (jumble > 0 && chance(jumble)) begin
         if (chance(50))
@@ -343,6 +354,17 @@ package lrc_traffic;
 
         ACT_ACK_ALL: begin
           advance(nxt);
+          f.direction = 1;
+          f.ack = una;
+          fill_blocks(f);
+        end
+
+        ACT_FAR_SACK: begin
+          bit [31:0] lo;
+          lo = una + 32'h0080_0000 + below(32'h0070_0000);
+          if (lo + 32'd20000 - una > nxt - una)
+            nxt = lo + 32'd20000;
+          receive(lo, lo + segment_length());
           f.direction = 1;
           f.ack = una;
           fill_blocks(f);
