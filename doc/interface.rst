@@ -224,8 +224,9 @@ request.
   ``apb_pslverr`` as soon as the pclk side sees the reset. An access that was
   waiting when ``rst_n`` was asserted ends in the same way, unless its
   acknowledge was already on its way through the pclk synchronizer (a window
-  of about two pclk cycles). In that case the access ends without error, and
-  the reset undoes whatever its command did.
+  of about two pclk cycles). In that case the access ends without error. A
+  read returns the value taken before the reset, and the reset undoes
+  whatever a command did.
 - An access begun after the pclk side has seen ``rst_n`` released is served
   normally.
 - After ``rst_n`` the counters read 0. A counter read given during the counter

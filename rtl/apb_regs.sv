@@ -175,6 +175,9 @@ module apb_regs (
   );
 
   // CLK SIDE: SERVICE
+  // The response has no reset. An acknowledge already in the pclk
+  // synchronizer when rst_n is asserted still completes the access, which must
+  // then read the value taken before the reset.
   // A request withdrawn before its acknowledge comes only from a pclk reset.
   // A waiting counter read is then dropped with it.
   typedef enum logic [1:0] {
@@ -207,7 +210,6 @@ module apb_regs (
       count_request_q <= 1'b0;
       count_service_q <= 8'd0;
       count_field_q <= 2'd0;
-      response_q <= 32'd0;
     end else begin
       armed <= armed | ~request_seen;
       cmd_up_q <= start & cmd_write & held_cmd[0];
