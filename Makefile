@@ -232,10 +232,11 @@ clean-partition:
 
 # FUNCTION
 # The testbench and the design's description, judged by the sign-off command
-SIGNOFF_FUNCTION ?= lock,design,bench
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
+FUNCTION_JOBS ?= 12
 .PHONY: function model unit-test
 function:
-	signoff run -j $(THREADS) --out build/signoff/function signoff/carbon_lrc.toml --only $(SIGNOFF_FUNCTION)
+	signoff run -j $(FUNCTION_JOBS) --out build/signoff/function signoff/carbon_lrc.toml --only $(SIGNOFF_FUNCTION)
 
 # Protocol models, outside CI
 model:
