@@ -16,3 +16,7 @@ Run                                 Stage reached     WNS     TNS   Hold   Overf
 :doc:`004_top_signoff`              sign-off, partial +141.9  0     +8.2   0        0     85,202 um2 (15,658)
 :doc:`005_partition_route`          partition ECO     +40.0   0     +8.2   0        0     10,481 um2 (24,809)
 =================================== ================= ======= ===== ====== ======== ===== =================
+
+The pictures ``carbon_lrc.png`` and ``flow_partition.png`` are copies of the
+layout pictures that the finish stage of each level writes (``make gds-top``
+and ``make gds-partition``).
