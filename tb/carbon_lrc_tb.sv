@@ -113,6 +113,7 @@ module carbon_lrc_tb;
   bit          ready_high_expected = 0;  // out of service for certain
   bit          events_forbidden = 0;
   bit          events_ignored = 0;       // scan_mode let unreset partitions through
+  bit          isolated = 0;             // OFF or DOWN_WAIT for certain
   bit          record_events = 0;
   bit [63:0]   recorded [$];
 
@@ -316,6 +317,7 @@ module carbon_lrc_tb;
   bit                 idle_noise = 0;     // junk on desc_data while not valid
   int                 evt_ready_percent = 100;
   bit                 fresh_only = 0;     // only new flows, which change nothing seen later
+  bit                 scan_noise = 0;     // scan_in toggles while scan_en is low
 
   always @(negedge clk) begin
     if (traffic_on && send_q.size() < 8)
@@ -341,6 +343,8 @@ module carbon_lrc_tb;
       desc_data = current_desc;
     else if (idle_noise)
       desc_data = {12{random32()}};
+    if (scan_noise)
+      scan_in = SCAN_CHAINS'(random32());
     evt_ready = (evt_ready_percent >= 100) ? 1'b1 : (evt_ready_percent <= 0) ? 1'b0 : chance(evt_ready_percent);
   end
 
@@ -471,6 +475,11 @@ module carbon_lrc_tb;
 
       if (ready_high_expected && desc_ready !== 1'b1)
         fail("desc_ready low while out of service");
+
+      // the partition chains leave through the clamps
+      if (isolated && scan_mode == 0 && scan_out[2 * PARTITIONS - 1:0] !== '0)
+        fail($sformatf("partition scan_out %b not forced to zero while isolated",
+                       scan_out[2 * PARTITIONS - 1:0]));
       if (events_forbidden && evt_valid !== 1'b0)
         fail("evt_valid high with no event expected");
       ready_low_run = desc_ready ? 0 : ready_low_run + 1;
@@ -543,6 +552,8 @@ module carbon_lrc_tb;
       @(negedge pclk);
     apb_busy = 1;
     r.start = $realtime;
+    if (write && addr == ADDR_CMD && wdata[0])
+      isolated = 0;
     apb_psel = 1;
     apb_penable = 0;
     apb_pwrite = write;
@@ -720,6 +731,7 @@ module carbon_lrc_tb;
     safe_moment();
     rst_n = 0;
     rst_assert_time = $realtime;
+    isolated = 0;
     service_on = 0;
     service_unsure = 0;
     ready_high_expected = 0;
@@ -756,6 +768,7 @@ module carbon_lrc_tb;
     #(CLEAR_CYCLES * clk_period + 20.0);
     wait_state(ST_OFF);
     ready_high_expected = 1;
+    isolated = 1;
   endtask
 
   task automatic start_up();
@@ -782,6 +795,7 @@ module carbon_lrc_tb;
     bit was_on;
     was_on = traffic_on;
     pause_traffic();
+    isolated = 0;
     ready_high_expected = 1;
     apb_write(ADDR_CMD, CMD_UP);
     wait_state(ST_SERVING, 2000);
@@ -802,6 +816,7 @@ module carbon_lrc_tb;
     if (pwr_req !== 1'b0)
       fail("pwr_req high in OFF");
     ready_high_expected = 1;
+    isolated = 1;
   endtask
 
   // TRAFFIC
@@ -1413,6 +1428,8 @@ module carbon_lrc_tb;
     int services [$];
     real rate;
 
+    scan_noise = 1;
+
     start_up();
     power_up();
     evt_ready_percent = 100;
@@ -1454,6 +1471,8 @@ module carbon_lrc_tb;
   task automatic run_backpressure();
     int unsigned start_count;
     real rate;
+
+    scan_noise = 1;
 
     start_up();
     power_up();
@@ -1624,6 +1643,8 @@ module carbon_lrc_tb;
     int unsigned low_count;
     int unsigned high_count;
     bit [31:0] discards_read;
+
+    scan_noise = 1;
 
     phase("the rail is still up when the block leaves reset, and falls slowly");
     clear_counts();
@@ -1925,6 +1946,8 @@ module carbon_lrc_tb;
     int services [$];
     realtime up_time;
 
+    scan_noise = 1;
+
     start_up();
 
     phase("pclk side during rst_n: ID answers, clk registers fail");
@@ -2190,6 +2213,8 @@ module carbon_lrc_tb;
     int services [$];
     bit [11:0] bad_reads [$];
     bit [11:0] read_only [$];
+
+    scan_noise = 1;
 
     start_up();
 

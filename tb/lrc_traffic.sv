@@ -290,6 +290,17 @@ package lrc_traffic;
         end
       end
 
+      // a block that repeats the one before it, a few bytes off
+      if (jumble > 0 && chance(jumble)) begin
+        for (int i = 1; i < n; i++) begin
+          if (!f.skip[i - 1] && chance(40)) begin
+            f.left[i] = f.left[i - 1] + 24'(below(9)) - 24'd4;
+            f.right[i] = f.right[i - 1] + 24'(below(9)) - 24'd4;
+            f.skip[i] = 0;
+          end
+        end
+      end
+
       // a count above 4, or blocks beyond the count that must be ignored
       if (jumble > 0 && chance(jumble)) begin
         if (chance(50))
