@@ -15,6 +15,7 @@ Run                                 Stage reached     WNS     TNS   Hold   Overf
 :doc:`003_top_route`                ECO and GDS       +148.9  0     +8.6   0        0     85,199 um2 (15,581)
 :doc:`004_top_signoff`              sign-off, partial +141.9  0     +8.2   0        0     85,202 um2 (15,658)
 :doc:`005_partition_route`          partition ECO     +40.0   0     +8.2   0        0     10,481 um2 (24,809)
+:doc:`006_partition_signoff`        sign-off, whole   +52.1   0     +9.5   0        0     10,481 um2 (24,809)
 =================================== ================= ======= ===== ====== ======== ===== =================
 
 The pictures ``carbon_lrc.png`` and ``flow_partition.png`` are copies of the
