@@ -93,12 +93,10 @@ if {$mode eq "shift"} {
 } else {
   # Outside test mode the partitions' chain outputs are clamped to 0
   set clk_chains {8 9 10}
+  # The top's own chain outputs are timed within one period, with no
+  # exception, since their paths exist only once the chains are stitched.
   set_output_delay {*}$clk_outside 0 [chain_ports scan_out $clk_chains]
   set_output_delay {*}$pclk_outside 0 [chain_ports scan_out $pclk_chains]
-
-  # Outside shift the chain outputs carry register values that nothing
-  # samples. The tester reads them only in shift, where they are timed.
-  set_false_path -to [concat [chain_ports scan_out $clk_chains] [chain_ports scan_out $pclk_chains]]
 }
 
 # ASYNCHRONOUS PORTS
