@@ -59,15 +59,15 @@ model = ["models/fakeregfile_64x64.sv"]
 
 # POWER
 # The workload run of the bench, in the functional mode with VDD_FT on. The
-# feed points are three on the M9 strap under each bump, as written by
+# feed points are three on each M9 strap under a bump, as written by
 # flow/top/power_grid.tcl (build/carbon_lrc/ir_sources.toml).
 [power]
 mode = "func"
 corner = "SS"
 workload = "test=workload"
-sources.VDD_AON = [["M9", 14.120, 160.320], ["M9", 14.120, 166.320], ["M9", 14.120, 172.320], ["M9", 114.120, 160.320], ["M9", 114.120, 166.320], ["M9", 114.120, 172.320], ["M9", 164.120, 10.320], ["M9", 164.120, 16.320], ["M9", 164.120, 22.320], ["M9", 164.120, 110.320], ["M9", 164.120, 116.320], ["M9", 164.120, 122.320], ["M9", 164.120, 210.320], ["M9", 164.120, 216.320], ["M9", 164.120, 222.320], ["M9", 164.120, 310.320], ["M9", 164.120, 316.320], ["M9", 164.120, 322.320], ["M9", 214.120, 160.320], ["M9", 214.120, 166.320], ["M9", 214.120, 172.320], ["M9", 314.120, 160.320], ["M9", 314.120, 166.320], ["M9", 314.120, 172.320]]
-sources.VDD_FT = [["M9", 22.570, 60.320], ["M9", 22.570, 66.320], ["M9", 22.570, 72.320], ["M9", 14.120, 60.320], ["M9", 14.120, 66.320], ["M9", 14.120, 72.320], ["M9", 22.570, 260.320], ["M9", 22.570, 266.320], ["M9", 22.570, 272.320], ["M9", 14.120, 260.320], ["M9", 14.120, 266.320], ["M9", 14.120, 272.320], ["M9", 72.570, 10.320], ["M9", 72.570, 16.320], ["M9", 72.570, 22.320], ["M9", 64.120, 10.320], ["M9", 64.120, 16.320], ["M9", 64.120, 22.320], ["M9", 72.570, 110.320], ["M9", 72.570, 116.320], ["M9", 72.570, 122.320], ["M9", 64.120, 110.320], ["M9", 64.120, 116.320], ["M9", 64.120, 122.320], ["M9", 72.570, 210.320], ["M9", 72.570, 216.320], ["M9", 72.570, 222.320], ["M9", 64.120, 210.320], ["M9", 64.120, 216.320], ["M9", 64.120, 222.320], ["M9", 72.570, 310.320], ["M9", 72.570, 316.320], ["M9", 72.570, 322.320], ["M9", 64.120, 310.320], ["M9", 64.120, 316.320], ["M9", 64.120, 322.320], ["M9", 122.570, 60.320], ["M9", 122.570, 66.320], ["M9", 122.570, 72.320], ["M9", 114.120, 60.320], ["M9", 114.120, 66.320], ["M9", 114.120, 72.320], ["M9", 122.570, 260.320], ["M9", 122.570, 266.320], ["M9", 122.570, 272.320], ["M9", 114.120, 260.320], ["M9", 114.120, 266.320], ["M9", 114.120, 272.320], ["M9", 222.570, 60.320], ["M9", 222.570, 66.320], ["M9", 222.570, 72.320], ["M9", 214.120, 60.320], ["M9", 214.120, 66.320], ["M9", 214.120, 72.320], ["M9", 222.570, 260.320], ["M9", 222.570, 266.320], ["M9", 222.570, 272.320], ["M9", 214.120, 260.320], ["M9", 214.120, 266.320], ["M9", 214.120, 272.320], ["M9", 272.570, 10.320], ["M9", 272.570, 16.320], ["M9", 272.570, 22.320], ["M9", 264.120, 10.320], ["M9", 264.120, 16.320], ["M9", 264.120, 22.320], ["M9", 272.570, 110.320], ["M9", 272.570, 116.320], ["M9", 272.570, 122.320], ["M9", 264.120, 110.320], ["M9", 264.120, 116.320], ["M9", 264.120, 122.320], ["M9", 272.570, 210.320], ["M9", 272.570, 216.320], ["M9", 272.570, 222.320], ["M9", 264.120, 210.320], ["M9", 264.120, 216.320], ["M9", 264.120, 222.320], ["M9", 272.570, 310.320], ["M9", 272.570, 316.320], ["M9", 272.570, 322.320], ["M9", 264.120, 310.320], ["M9", 264.120, 316.320], ["M9", 264.120, 322.320], ["M9", 322.570, 60.320], ["M9", 322.570, 66.320], ["M9", 322.570, 72.320], ["M9", 314.120, 60.320], ["M9", 314.120, 66.320], ["M9", 314.120, 72.320], ["M9", 322.570, 260.320], ["M9", 322.570, 266.320], ["M9", 322.570, 272.320], ["M9", 314.120, 260.320], ["M9", 314.120, 266.320], ["M9", 314.120, 272.320]]
-sources.VSS = [["M9", 18.520, 10.320], ["M9", 18.520, 16.320], ["M9", 18.520, 22.320], ["M9", 18.520, 110.320], ["M9", 18.520, 116.320], ["M9", 18.520, 122.320], ["M9", 18.520, 210.320], ["M9", 18.520, 216.320], ["M9", 18.520, 222.320], ["M9", 18.520, 310.320], ["M9", 18.520, 316.320], ["M9", 18.520, 322.320], ["M9", 68.520, 60.320], ["M9", 68.520, 66.320], ["M9", 68.520, 72.320], ["M9", 68.520, 160.320], ["M9", 68.520, 166.320], ["M9", 68.520, 172.320], ["M9", 68.520, 260.320], ["M9", 68.520, 266.320], ["M9", 68.520, 272.320], ["M9", 118.520, 10.320], ["M9", 118.520, 16.320], ["M9", 118.520, 22.320], ["M9", 118.520, 110.320], ["M9", 118.520, 116.320], ["M9", 118.520, 122.320], ["M9", 118.520, 210.320], ["M9", 118.520, 216.320], ["M9", 118.520, 222.320], ["M9", 118.520, 310.320], ["M9", 118.520, 316.320], ["M9", 118.520, 322.320], ["M9", 168.520, 60.320], ["M9", 168.520, 66.320], ["M9", 168.520, 72.320], ["M9", 168.520, 160.320], ["M9", 168.520, 166.320], ["M9", 168.520, 172.320], ["M9", 168.520, 260.320], ["M9", 168.520, 266.320], ["M9", 168.520, 272.320], ["M9", 218.520, 10.320], ["M9", 218.520, 16.320], ["M9", 218.520, 22.320], ["M9", 218.520, 110.320], ["M9", 218.520, 116.320], ["M9", 218.520, 122.320], ["M9", 218.520, 210.320], ["M9", 218.520, 216.320], ["M9", 218.520, 222.320], ["M9", 218.520, 310.320], ["M9", 218.520, 316.320], ["M9", 218.520, 322.320], ["M9", 268.520, 60.320], ["M9", 268.520, 66.320], ["M9", 268.520, 72.320], ["M9", 268.520, 160.320], ["M9", 268.520, 166.320], ["M9", 268.520, 172.320], ["M9", 268.520, 260.320], ["M9", 268.520, 266.320], ["M9", 268.520, 272.320], ["M9", 318.520, 10.320], ["M9", 318.520, 16.320], ["M9", 318.520, 22.320], ["M9", 318.520, 110.320], ["M9", 318.520, 116.320], ["M9", 318.520, 122.320], ["M9", 318.520, 210.320], ["M9", 318.520, 216.320], ["M9", 318.520, 222.320], ["M9", 318.520, 310.320], ["M9", 318.520, 316.320], ["M9", 318.520, 322.320]]
+sources.VDD_AON = [["M9", 21.963, 160.320], ["M9", 21.963, 166.320], ["M9", 21.963, 172.320], ["M9", 14.820, 160.320], ["M9", 14.820, 166.320], ["M9", 14.820, 172.320], ["M9", 121.963, 160.320], ["M9", 121.963, 166.320], ["M9", 121.963, 172.320], ["M9", 114.820, 160.320], ["M9", 114.820, 166.320], ["M9", 114.820, 172.320], ["M9", 164.820, 10.320], ["M9", 164.820, 16.320], ["M9", 164.820, 22.320], ["M9", 164.820, 110.320], ["M9", 164.820, 116.320], ["M9", 164.820, 122.320], ["M9", 164.820, 210.320], ["M9", 164.820, 216.320], ["M9", 164.820, 222.320], ["M9", 164.820, 310.320], ["M9", 164.820, 316.320], ["M9", 164.820, 322.320], ["M9", 221.963, 160.320], ["M9", 221.963, 166.320], ["M9", 221.963, 172.320], ["M9", 214.820, 160.320], ["M9", 214.820, 166.320], ["M9", 214.820, 172.320], ["M9", 321.963, 160.320], ["M9", 321.963, 166.320], ["M9", 321.963, 172.320], ["M9", 314.820, 160.320], ["M9", 314.820, 166.320], ["M9", 314.820, 172.320]]
+sources.VDD_FT = [["M9", 21.963, 60.320], ["M9", 21.963, 66.320], ["M9", 21.963, 72.320], ["M9", 14.820, 60.320], ["M9", 14.820, 66.320], ["M9", 14.820, 72.320], ["M9", 21.963, 260.320], ["M9", 21.963, 266.320], ["M9", 21.963, 272.320], ["M9", 14.820, 260.320], ["M9", 14.820, 266.320], ["M9", 14.820, 272.320], ["M9", 71.963, 10.320], ["M9", 71.963, 16.320], ["M9", 71.963, 22.320], ["M9", 64.820, 10.320], ["M9", 64.820, 16.320], ["M9", 64.820, 22.320], ["M9", 71.963, 110.320], ["M9", 71.963, 116.320], ["M9", 71.963, 122.320], ["M9", 64.820, 110.320], ["M9", 64.820, 116.320], ["M9", 64.820, 122.320], ["M9", 71.963, 210.320], ["M9", 71.963, 216.320], ["M9", 71.963, 222.320], ["M9", 64.820, 210.320], ["M9", 64.820, 216.320], ["M9", 64.820, 222.320], ["M9", 71.963, 310.320], ["M9", 71.963, 316.320], ["M9", 71.963, 322.320], ["M9", 64.820, 310.320], ["M9", 64.820, 316.320], ["M9", 64.820, 322.320], ["M9", 121.963, 60.320], ["M9", 121.963, 66.320], ["M9", 121.963, 72.320], ["M9", 114.820, 60.320], ["M9", 114.820, 66.320], ["M9", 114.820, 72.320], ["M9", 121.963, 260.320], ["M9", 121.963, 266.320], ["M9", 121.963, 272.320], ["M9", 114.820, 260.320], ["M9", 114.820, 266.320], ["M9", 114.820, 272.320], ["M9", 221.963, 60.320], ["M9", 221.963, 66.320], ["M9", 221.963, 72.320], ["M9", 214.820, 60.320], ["M9", 214.820, 66.320], ["M9", 214.820, 72.320], ["M9", 221.963, 260.320], ["M9", 221.963, 266.320], ["M9", 221.963, 272.320], ["M9", 214.820, 260.320], ["M9", 214.820, 266.320], ["M9", 214.820, 272.320], ["M9", 271.963, 10.320], ["M9", 271.963, 16.320], ["M9", 271.963, 22.320], ["M9", 264.820, 10.320], ["M9", 264.820, 16.320], ["M9", 264.820, 22.320], ["M9", 271.963, 110.320], ["M9", 271.963, 116.320], ["M9", 271.963, 122.320], ["M9", 264.820, 110.320], ["M9", 264.820, 116.320], ["M9", 264.820, 122.320], ["M9", 271.963, 210.320], ["M9", 271.963, 216.320], ["M9", 271.963, 222.320], ["M9", 264.820, 210.320], ["M9", 264.820, 216.320], ["M9", 264.820, 222.320], ["M9", 271.963, 310.320], ["M9", 271.963, 316.320], ["M9", 271.963, 322.320], ["M9", 264.820, 310.320], ["M9", 264.820, 316.320], ["M9", 264.820, 322.320], ["M9", 314.820, 60.320], ["M9", 314.820, 66.320], ["M9", 314.820, 72.320], ["M9", 314.820, 260.320], ["M9", 314.820, 266.320], ["M9", 314.820, 272.320]]
+sources.VSS = [["M9", 10.678, 10.320], ["M9", 10.678, 16.320], ["M9", 10.678, 22.320], ["M9", 17.820, 10.320], ["M9", 17.820, 16.320], ["M9", 17.820, 22.320], ["M9", 10.678, 110.320], ["M9", 10.678, 116.320], ["M9", 10.678, 122.320], ["M9", 17.820, 110.320], ["M9", 17.820, 116.320], ["M9", 17.820, 122.320], ["M9", 10.678, 210.320], ["M9", 10.678, 216.320], ["M9", 10.678, 222.320], ["M9", 17.820, 210.320], ["M9", 17.820, 216.320], ["M9", 17.820, 222.320], ["M9", 10.678, 310.320], ["M9", 10.678, 316.320], ["M9", 10.678, 322.320], ["M9", 17.820, 310.320], ["M9", 17.820, 316.320], ["M9", 17.820, 322.320], ["M9", 60.678, 60.320], ["M9", 60.678, 66.320], ["M9", 60.678, 72.320], ["M9", 67.820, 60.320], ["M9", 67.820, 66.320], ["M9", 67.820, 72.320], ["M9", 60.678, 160.320], ["M9", 60.678, 166.320], ["M9", 60.678, 172.320], ["M9", 67.820, 160.320], ["M9", 67.820, 166.320], ["M9", 67.820, 172.320], ["M9", 60.678, 260.320], ["M9", 60.678, 266.320], ["M9", 60.678, 272.320], ["M9", 67.820, 260.320], ["M9", 67.820, 266.320], ["M9", 67.820, 272.320], ["M9", 110.678, 10.320], ["M9", 110.678, 16.320], ["M9", 110.678, 22.320], ["M9", 117.820, 10.320], ["M9", 117.820, 16.320], ["M9", 117.820, 22.320], ["M9", 110.678, 110.320], ["M9", 110.678, 116.320], ["M9", 110.678, 122.320], ["M9", 117.820, 110.320], ["M9", 117.820, 116.320], ["M9", 117.820, 122.320], ["M9", 110.678, 210.320], ["M9", 110.678, 216.320], ["M9", 110.678, 222.320], ["M9", 117.820, 210.320], ["M9", 117.820, 216.320], ["M9", 117.820, 222.320], ["M9", 110.678, 310.320], ["M9", 110.678, 316.320], ["M9", 110.678, 322.320], ["M9", 117.820, 310.320], ["M9", 117.820, 316.320], ["M9", 117.820, 322.320], ["M9", 167.820, 60.320], ["M9", 167.820, 66.320], ["M9", 167.820, 72.320], ["M9", 160.678, 160.320], ["M9", 160.678, 166.320], ["M9", 160.678, 172.320], ["M9", 167.820, 160.320], ["M9", 167.820, 166.320], ["M9", 167.820, 172.320], ["M9", 167.820, 260.320], ["M9", 167.820, 266.320], ["M9", 167.820, 272.320], ["M9", 210.678, 10.320], ["M9", 210.678, 16.320], ["M9", 210.678, 22.320], ["M9", 217.820, 10.320], ["M9", 217.820, 16.320], ["M9", 217.820, 22.320], ["M9", 210.678, 110.320], ["M9", 210.678, 116.320], ["M9", 210.678, 122.320], ["M9", 217.820, 110.320], ["M9", 217.820, 116.320], ["M9", 217.820, 122.320], ["M9", 210.678, 210.320], ["M9", 210.678, 216.320], ["M9", 210.678, 222.320], ["M9", 217.820, 210.320], ["M9", 217.820, 216.320], ["M9", 217.820, 222.320], ["M9", 210.678, 310.320], ["M9", 210.678, 316.320], ["M9", 210.678, 322.320], ["M9", 217.820, 310.320], ["M9", 217.820, 316.320], ["M9", 217.820, 322.320], ["M9", 260.678, 60.320], ["M9", 260.678, 66.320], ["M9", 260.678, 72.320], ["M9", 267.820, 60.320], ["M9", 267.820, 66.320], ["M9", 267.820, 72.320], ["M9", 260.678, 160.320], ["M9", 260.678, 166.320], ["M9", 260.678, 172.320], ["M9", 267.820, 160.320], ["M9", 267.820, 166.320], ["M9", 267.820, 172.320], ["M9", 260.678, 260.320], ["M9", 260.678, 266.320], ["M9", 260.678, 272.320], ["M9", 267.820, 260.320], ["M9", 267.820, 266.320], ["M9", 267.820, 272.320], ["M9", 310.678, 10.320], ["M9", 310.678, 16.320], ["M9", 310.678, 22.320], ["M9", 317.820, 10.320], ["M9", 317.820, 16.320], ["M9", 317.820, 22.320], ["M9", 310.678, 110.320], ["M9", 310.678, 116.320], ["M9", 310.678, 122.320], ["M9", 317.820, 110.320], ["M9", 317.820, 116.320], ["M9", 317.820, 122.320], ["M9", 310.678, 210.320], ["M9", 310.678, 216.320], ["M9", 310.678, 222.320], ["M9", 317.820, 210.320], ["M9", 317.820, 216.320], ["M9", 317.820, 222.320], ["M9", 310.678, 310.320], ["M9", 310.678, 316.320], ["M9", 310.678, 322.320], ["M9", 317.820, 310.320], ["M9", 317.820, 316.320], ["M9", 317.820, 322.320]]
 
 # SCAN
 [[inserted]]

@@ -76,32 +76,36 @@ foreach phase {0 1} {
 }
 
 # STRAP POSITIONS
-# Power and ground straps come in pairs on M8 and M9, and a pair lies under
-# every bump row and column, with more pairs between at the same pitch.
-# Offsets count from the grid's own origin, the core for the standard-cell
-# grid and each partition's corner for its grid.
+# M8 and M9 carry power and ground straps in pairs, one pair in each slot of
+# the bump pitch, with the first pair centred under each bump row and column,
+# so that a bump's pad covers a strap of its net in two pairs. The middle slot
+# holds a switched-rail link strap instead.
 lassign $strap_m8 m8_width m8_pitch
 lassign $strap_m9 m9_width m9_pitch
-set pair_start [expr {$bump_first - ($strap_pair_gap + $m9_width) / 2}]
+set slots [expr {round($bump_pitch / $m9_pitch)}]
+set link_slot [expr {$slots / 2}]
 
-proc pair_offset {origin pitch} {
-  global pair_start
-  set offset [expr {fmod($pair_start - $origin, $pitch)}]
-  if {$offset < 0} {
-    set offset [expr {$offset + $pitch}]
+# Each slot repeats at the bump pitch over the grid's extent, from low to
+# high across the straps, and offsets count from low. A pair that would cross
+# the edge of the extent is left out, since the grid builder narrows it there
+# below the spacing that its neighbour needs.
+proc add_strap_slots {grid layer width pitch low high power} {
+  global bump_first bump_pitch strap_pair_gap ground_net switched_net slots link_slot
+  set reach [expr {$width + $strap_pair_gap / 2}]
+  for {set slot 0} {$slot < $slots} {incr slot} {
+    set centre [expr {$bump_first + $slot * $pitch}]
+    set first [expr {$centre - $bump_pitch * floor(($centre - $low - $reach) / $bump_pitch)}]
+    set count [expr {int(floor(($high - $reach - $first) / $bump_pitch)) + 1}]
+    if {$count < 1} continue
+    if {$slot == $link_slot} {
+      add_pdn_stripe -grid $grid -layer $layer -width $width -pitch $bump_pitch \
+        -offset [format %.3f [expr {$first - $low}]] -number_of_straps $count -nets $switched_net
+    } else {
+      add_pdn_stripe -grid $grid -layer $layer -width $width -pitch $bump_pitch -spacing $strap_pair_gap \
+        -offset [format %.3f [expr {$first - ($strap_pair_gap + $width) / 2 - $low}]] -number_of_straps $count \
+        -nets [list $power $ground_net]
+    }
   }
-  return [expr {round($offset * 1000) / 1000.0}]
-}
-
-set link_start [expr {$bump_first + $m9_pitch / 2}]
-
-proc link_offset {origin} {
-  global link_start bump_pitch
-  set offset [expr {fmod($link_start - $origin, $bump_pitch)}]
-  if {$offset < 0} {
-    set offset [expr {$offset + $bump_pitch}]
-  }
-  return [expr {round($offset * 1000) / 1000.0}]
 }
 
 # STANDARD-CELL GRID
@@ -120,15 +124,23 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset 0.300 -nets [list $aon_net $ground_net]
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset 0.513 -nets [list $aon_net $ground_net]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset 1.0 -nets [list $aon_net $ground_net]
-add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -spacing $strap_pair_gap \
-  -offset [pair_offset $core_y $m8_pitch] -nets [list $aon_net $ground_net]
-add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -spacing $strap_pair_gap \
-  -offset [pair_offset $core_x $m9_pitch] -nets [list $aon_net $ground_net]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+add_strap_slots core M8 $m8_width $m8_pitch $core_y $core_top $aon_net
+add_strap_slots core M9 $m9_width $m9_pitch $core_x $core_right $aon_net
 
-add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $bump_pitch \
-  -offset [link_offset $core_y] -nets $switched_net
-add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch \
-  -offset [link_offset $core_x] -nets $switched_net
+# The margins between the core edge and the partitions' halos are too narrow
+# for a slot pair. Each gets a narrower pair of its own, since the grid builder
+# would otherwise add two straps there closer than their spacing.
+lassign $strap_margin margin_width margin_gap
+set margin_span [expr {2 * $margin_width + $margin_gap}]
+foreach {layer low high} [list M8 $core_y $core_top M9 $core_x $core_right] {
+  set extent [expr {$high - $low}]
+  foreach offset [list [expr {$margin_width / 2}] [expr {$extent - $margin_span}]] {
+    add_pdn_stripe -grid core -layer $layer -width $margin_width -spacing $margin_gap -pitch $extent \
+      -offset [format %.3f $offset] -number_of_straps 1 -nets [list $aon_net $ground_net]
+  }
+}
 
 # The deck's via spacing needs wider cut pitches above M5 than pdngen's own
 add_pdn_connect -grid core -layers {M1 M2}
@@ -144,26 +156,21 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The standard-cell grid stops a halo short of each partition, which holds no
 # rows, so that the partition's signal pins are reached on M5 and M6 clear of
 # the straps.
-# Link straps of the switched rail lie midway between the strap pairs, one
-# on each layer per bump pitch. The standard-cell grid carries them on over
-# the spine, where the M8 and M9 links cross, so that the four partitions'
-# grids are one net in metal.
+# The switched rail's link straps run on through the standard-cell grid over
+# the spine and the channel, so that the four partitions' grids are one net
+# in metal.
 foreach name $partitions {
   set box [[$block findInst $name] getBBox]
   set x0 [expr {[$box xMin] / double($dbu)}]
   set y0 [expr {[$box yMin] / double($dbu)}]
+  set x1 [expr {[$box xMax] / double($dbu)}]
+  set y1 [expr {[$box yMax] / double($dbu)}]
   define_pdn_grid -name grid_$name -macro -instances $name -grid_over_boundary \
     -halo $macro_halo -voltage_domains CORE -starts_with POWER
   add_pdn_stripe -grid grid_$name -layer M7 -width $m7_width -pitch $partition_m7_pitch -offset 1.0 \
     -nets [list $switched_net $ground_net]
-  add_pdn_stripe -grid grid_$name -layer M8 -width $m8_width -pitch $m8_pitch -spacing $strap_pair_gap \
-    -offset [pair_offset $y0 $m8_pitch] -nets [list $switched_net $ground_net]
-  add_pdn_stripe -grid grid_$name -layer M9 -width $m9_width -pitch $m9_pitch -spacing $strap_pair_gap \
-    -offset [pair_offset $x0 $m9_pitch] -nets [list $switched_net $ground_net]
-  add_pdn_stripe -grid grid_$name -layer M8 -width $m8_width -pitch $bump_pitch \
-    -offset [link_offset $y0] -nets $switched_net
-  add_pdn_stripe -grid grid_$name -layer M9 -width $m9_width -pitch $bump_pitch \
-    -offset [link_offset $x0] -nets $switched_net
+  add_strap_slots grid_$name M8 $m8_width $m8_pitch $y0 $y1 $switched_net
+  add_strap_slots grid_$name M9 $m9_width $m9_pitch $x0 $x1 $switched_net
   add_pdn_connect -grid grid_$name -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid grid_$name -layers {M7 M8} -cut_pitch 0.078
   add_pdn_connect -grid grid_$name -layers {M8 M9} -cut_pitch 0.114
@@ -182,10 +189,52 @@ add_pdn_connect -grid srams -layers {M5 M6}
 # Untrimmed, the M9 straps reach the bumps at the partition edges
 pdngen -skip_trim
 
+# STRAPS ACROSS THE HALOS
+# The grids stop short of each other at the partition halos, which leaves the
+# spine's ground fed only by the three ground bumps within it. Each M8 and M9
+# strap of the ground or the switched rail that a halo cuts is joined again
+# across the gap. These layers carry no signals, so only the gap is filled.
+set halo_gap [expr {round(3 * $macro_halo * $dbu)}]
+set joined 0
+foreach layer_name {M8 M9} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+  foreach net_name [list $ground_net $switched_net] {
+    set net [$block findNet $net_name]
+    set pieces {}
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [$sbox getTechLayer] ne $layer} continue
+        if {$vertical} {
+          lappend pieces [list [$sbox xMin] [$sbox xMax] [$sbox yMin] [$sbox yMax]]
+        } else {
+          lappend pieces [list [$sbox yMin] [$sbox yMax] [$sbox xMin] [$sbox xMax]]
+        }
+      }
+    }
+    set wire [odb::dbSWire_create $net ROUTED]
+    foreach low $pieces {
+      foreach high $pieces {
+        lassign $low side_a side_b low_start low_end
+        lassign $high high_a high_b high_start high_end
+        if {$high_a != $side_a || $high_b != $side_b} continue
+        if {$high_start <= $low_end || $high_start - $low_end > $halo_gap} continue
+        if {$vertical} {
+          odb::dbSBox_create $wire $layer $side_a $low_end $side_b $high_start STRIPE
+        } else {
+          odb::dbSBox_create $wire $layer $low_end $side_a $high_start $side_b STRIPE
+        }
+        incr joined
+      }
+    }
+  }
+}
+puts "grid: $joined strap gaps at the partition halos joined"
+
 # BUMP PINS
-# Each bump lands on the M9 strap of its own net under its pad. That piece
-# of strap is the net's pin, and three points along it are the feed points
-# for the drop analysis.
+# Each bump lands on the M9 straps of its own net that lie wholly under its
+# pad. Those pieces of strap are the net's pins, and three points along each
+# are the feed points for the drop analysis.
 set m9 [[ord::get_db_tech] findLayer M9]
 set half [expr {$bump_size / 2}]
 set sources [dict create]
@@ -204,7 +253,8 @@ foreach bump $bumps {
     foreach sbox [$swire getWires] {
       if {[$sbox isVia] || [$sbox getTechLayer] ne $m9} continue
       set strap_x [expr {([$sbox xMin] + [$sbox xMax]) / 2.0 / $dbu}]
-      if {abs($strap_x - $x) > $half} continue
+      set strap_half [expr {([$sbox xMax] - [$sbox xMin]) / 2.0 / $dbu}]
+      if {abs($strap_x - $x) + $strap_half > $half} continue
       set low [expr {max([$sbox yMin], round(($y - $half) * $dbu))}]
       set high [expr {min([$sbox yMax], round(($y + $half) * $dbu))}]
       if {$high - $low < $bump_size * $dbu / 2} continue
@@ -225,7 +275,7 @@ foreach bump $bumps {
 # IR SOURCES
 # Written for the sign-off configuration's [power] table.
 set toml [open $::env(FLOW_DIR)/ir_sources.toml w]
-puts $toml "# Bump feed points of the top, three on each bump's M9 strap; written by flow/top/power_grid.tcl"
+puts $toml "# Bump feed points of the top, three on each M9 strap under a bump; written by flow/top/power_grid.tcl"
 foreach net_name [lsort [dict keys $sources]] {
   set points [lmap point [dict get $sources $net_name] { format {["%s", %s, %s]} {*}$point }]
   puts $toml "sources.$net_name = \[[join $points {, }]\]"

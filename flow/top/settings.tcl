@@ -55,9 +55,10 @@ set sram_m5_pitch 1.08       ;# over the SRAMs
 set strap_m6 {0.288 5.4}
 set strap_m7 {0.544 10.8}
 set partition_m7_pitch 5.4   ;# over the partitions, which only crossing signals share
-set strap_m8 {2.0 12.5}
-set strap_m9 {2.0 12.5}
-set strap_pair_gap 2.4       ;# between the power and ground strap of a pair
+set strap_m8 {2.0 7.143}     ;# the layer's widest strap, seven slots per bump pitch
+set strap_m9 {2.0 7.143}
+set strap_pair_gap 1.0       ;# the spacing of wide straps, 2.14 between pairs
+set strap_margin {0.5 1.0}   ;# width gap, one pair along each core edge
 set bump_pitch 50.0
 set bump_size 16.0
 
