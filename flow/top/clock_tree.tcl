@@ -272,7 +272,29 @@ check_placement -verbose
 # repaired at the slow corner and hold at the fast one.
 read_modes_after_tree
 estimate_parasitics -placement
-repair_design
+
+# PORT BUFFERS
+# Timing-driven placement can take out the buffer of an input with slack to
+# spare, such as presetn, which feeds only its reset synchronizer. Every input
+# that reaches logic directly gets a buffer by its pin again, which later
+# repairs must keep.
+set dbu [$block getDbUnitsPerMicron]
+foreach port [get_ports -filter "direction == input"] {
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
+    if {![get_property [get_property [get_property $pin instance] liberty_cell] is_buffer]} {
+      lappend loads $pin
+    }
+  }
+  if {![llength $loads]} continue
+  set box [[$block findBTerm [get_full_name $port]] getBBox]
+  set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+  set buffer [insert_buffer -buffer_cell $port_buffer -load_pins $loads -location $location -buffer_name port_buffer]
+  set_dont_touch $buffer
+  puts "port buffer [get_full_name $buffer] on [get_full_name $port]"
+}
+
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

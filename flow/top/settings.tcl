@@ -95,6 +95,8 @@ set clock_delay_limit 16
 # REPAIR
 set setup_margin 10
 set hold_margin 6            ;# ps that flat timing across the hierarchy may take
+set slew_margin 10           ;# percent, for the via resistance that the flow's extraction leaves out
+set port_buffer BUFx2_ASAP7_75t_R
 
 # The top's own reading of the modes after the tree
 source flow/top/modes.tcl
