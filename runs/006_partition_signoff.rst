@@ -37,8 +37,15 @@ which read an APB register without ``pslverr`` while ``rst_n`` was asserted::
           without pslverr: access 99733.4 to 99778.4 ns, rst_n from 99748.7 ns
 
 That is the top's APB response register, fixed in the RTL after this run
-was built. The partition's RTL and layout are not involved, and the rows in
-``signoff/pending`` carry it until a whole run on the fixed RTL.
+was built. The partition's RTL and layout are not involved. A fourth run of
+bench, gatesim, coverage and mutants alone on the fixed RTL passed all four
+(mutants: two survivors, in ``sack_merge`` and ``part_egress``), and failed
+only on the pending rows of these checks, which were then removed::
+
+  FAIL  bench        15 of 16 items passed, 1904 s
+          fail pending/*: nothing fails under the pending row flow_partition:bench: remove the row
+
+With the third run for every other check, no check of the partition fails.
 
 ================== ============================== =============================
 Check              Figure                         Limit
