@@ -10,11 +10,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM views are typical only, and the partition view is an abstract of
-# its own layout, so both take twice the standard derate
-set abstract_instances [get_cells -filter "ref_name =~ fake* || ref_name == flow_partition" *]
-set_timing_derate -early 0.90 -cell_delay $abstract_instances
-set_timing_derate -late 1.10 -cell_delay $abstract_instances
+# The SRAM views are typical only, so they take twice the standard derate.
+# The partition has views at every corner and keeps the standard one, which
+# also holds inside it when the levels are timed flat.
+set typical_only [get_cells -filter "ref_name =~ fake*" *]
+set_timing_derate -early 0.90 -cell_delay $typical_only
+set_timing_derate -late 1.10 -cell_delay $typical_only
 
 # CLK AND PCLK CROSSINGS
 # The two clocks are asynchronous. Commands, status and counter reads cross

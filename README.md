@@ -37,7 +37,7 @@ from the runs named in each row. What is still open stands in
 | Layers | partition M1-M6, top M1-M7, power M8-M9 | met | P1, T1 |
 | DRC and LVS | no marker beyond a stock block's | partition clean; top clean on the layout before the chain clamp change | P1, T1 |
 | Off-on four-state run | nothing unknown through a clamp | open, see pending | O1 |
-| Flat timing across levels | slack >= 0 | open: -21.2 ps setup, -6.8 ps hold | O1 |
+| Flat timing across levels | slack >= 0 | setup +34.7 ps; hold open at -2.4 ps (FF) | O2 |
 
 Runs: P1 is the partition's whole sign-off run at commit 0d874c8, recorded in
 [runs/006_partition_signoff.rst](runs/006_partition_signoff.rst) (FAIL on the
@@ -48,8 +48,9 @@ layout rebuilt at commit 48d1440 ([runs/004_top_signoff.rst](runs/004_top_signof
 T2 is the top's `--only power,ir` run on the routed top at commit 042b85c, with
 each partition at the power of its own whole run. F1 is the testbench through the sign-off command at commit 042b85c. S1 is the
 top's synthesis at 042b85c. O1 is the own checks on the routed layouts as
-extracted by the project, at commit ce8b2fa. The top's whole sign-off run has
-not been made.
+extracted by the project, at commit ce8b2fa. O2 is the flat-timing check on the same routed layouts
+after the derate change of the partition instances. The top's whole sign-off
+run has not been made.
 
 ## Building
 
