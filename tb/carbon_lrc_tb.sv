@@ -1167,6 +1167,56 @@ module carbon_lrc_tb;
     flush_sends();
   endtask
 
+  function automatic bit [DESC_BITS-1:0] sack_desc(bit [31:0] hash, bit [31:0] ack, bit [31:0] ts,
+                                                   bit [3:0][23:0] left, bit [3:0][23:0] right,
+                                                   bit [3:0] skip);
+    fields_t f;
+    f.hash = hash;
+    f.direction = 1;
+    f.seq = 0;
+    f.ack = ack;
+    f.length = 0;
+    f.timestamp = ts;
+    f.flags = TCP_ACK;
+    f.sack_count = 3'd4;
+    f.service = 8'd77;
+    f.left = left;
+    f.right = right;
+    f.skip = skip;
+    return pack(f);
+  endfunction
+
+  // Interval edges that a sorted merge must keep apart: the last two blocks
+  // end a few bytes apart around a one-byte gap, and an interval lies 8 MB
+  // above the ACK. Each is probed where a wrong edge changes the class.
+  task automatic interval_edges();
+    record_events = 1;
+    recorded.delete();
+    for (int p = 0; p < 4; p++) begin
+      bit [31:0] near;
+      bit [31:0] far;
+      bit [31:0] ack;
+      near = make_hash(p, below(256), 22'(random32()));
+      far = make_hash(p, below(256), 22'(random32()));
+      ack = random32();
+      // blocks 3 and 2 are 4106 to 4112 and 4113 to 4115 (patterns list block 3 first)
+      send(sack_desc(near, ack, now_us, '{24'd4106, 24'd4113, 24'd0, 24'd0},
+                     '{24'd4112, 24'd4115, 24'd0, 24'd0}, 4'b0011), 0);
+      send(data_desc(near, ack + 4112, 16'd1, now_us + 1), 0);
+      send(data_desc(near, ack + 4113, 16'd2, now_us + 2), 0);
+      send(sack_desc(far, ack, now_us, '{24'h7F_FF00, 24'h80_2000, 24'd0, 24'h80_0000},
+                     '{24'h80_0100, 24'h80_3000, 24'd0, 24'h80_0100}, 4'b0010), 0);
+      send(data_desc(far, ack + 32'h0080_0010, 16'h20, now_us + 3), 0);
+      send(data_desc(far, ack + 32'h0080_1000, 16'h20, now_us + 4), 0);
+      send(rst_desc(near, now_us + 5), 0);
+      send(rst_desc(far, now_us + 5), 0);
+      now_us += 10;
+      expect_case("interval edges", '{'{near, CLASS_FAST}, '{near, CLASS_SPURIOUS}, '{far, CLASS_SPURIOUS},
+                                       '{far, CLASS_FAST}});
+    end
+    record_events = 0;
+  endtask
+
   // Events of a directed case, in any order across flows
   typedef struct {
     bit [31:0] hash;
@@ -1438,6 +1488,7 @@ module carbon_lrc_tb;
     directed_collisions();
     model_cases(0, below(256), 0);
     model_cases(3, below(256), 4);
+    interval_edges();
     hash_bit_pairs();
 
     build_crowded_pool(4, 3 + run_seed % 3, 24);
