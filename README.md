@@ -31,7 +31,7 @@ from the runs named in each row. What is still open stands in
 | Cells | partition <= 50,000, top <= 24,000 | partition 18,798, top 5,442 (80,634 in all) | P1, S1 |
 | SLVT share | <= 35% | partition 4.7%, top 8.4%, all 5.1% | O1 |
 | Idle power, standard cells at SS | <= 15% of full load | 3.2% (1.09 of 33.7 mW) | O1 |
-| Static IR drop, at the workload's power | partition 0.6%, top 1.8% | partition 0.15%; top VDD_AON 0.83%, VDD_FT 0.93%, VSS 1.77%, and VSS 0.94% with the grid of 0af0bfd | P1, T2 |
+| Static IR drop, at the workload's power | partition 0.6%, top 1.8% | partition 0.15%; top VDD_AON 0.62%, VDD_FT 0.78%, VSS 0.94% | P1, T2 |
 | Outline | square, partitions at 52% | 332.64 x 332.64 um; partition core 152.28 x 129.60 um at 52.2% placed, 53.1% routed | P1, O1 |
 | Channel between partitions | <= 12 um | 11.45 um | O1 |
 | Layers | partition M1-M6, top M1-M7, power M8-M9 | met | P1, T1 |
@@ -45,8 +45,9 @@ top bench's resets run only, fixed since in 042b85c; bench, gatesim,
 coverage and mutants then passed on the fixed RTL). T1 is the top's sign-off run with
 `--only slack,electrical,placement,routing,grid,structure,crossings` on the
 layout rebuilt at commit 48d1440 ([runs/004_top_signoff.rst](runs/004_top_signoff.rst)).
-T2 is the top's `--only power,ir` run on the routed top at commit 042b85c, with
-each partition at the power of its own whole run. F1 is the testbench through the sign-off command at commit 042b85c. S1 is the
+T2 is the top's `--only power,ir` run on the routed top with the grid of
+commit 0af0bfd, with each partition at the power of its own whole run
+([runs/007_top_ir.rst](runs/007_top_ir.rst); 1.77% on VSS with the first grid). F1 is the testbench through the sign-off command at commit 042b85c. S1 is the
 top's synthesis at 042b85c. O1 is the own checks on the routed layouts as
 extracted by the project, at commit ce8b2fa. O2 is the flat-timing check on the same routed layouts
 after the derate change of the partition instances. The top's whole sign-off
