@@ -1213,6 +1213,19 @@ module carbon_lrc_tb;
       now_us += 10;
       expect_case("interval edges", '{'{near, CLASS_FAST}, '{near, CLASS_SPURIOUS}, '{far, CLASS_SPURIOUS},
                                        '{far, CLASS_FAST}});
+
+      // four stored intervals above 8 MB, merged again by a second ACK whose
+      // low block pushes the highest one out of the list
+      send(sack_desc(far, ack, now_us, '{24'h83_0000, 24'h82_0000, 24'h81_0000, 24'h80_0000},
+                     '{24'h83_0100, 24'h82_0100, 24'h81_0100, 24'h80_0100}, 4'b0000), 0);
+      send(sack_desc(far, ack, now_us + 1, '{24'd0, 24'd0, 24'd0, 24'h10}, '{24'd0, 24'd0, 24'd0, 24'h20},
+                     4'b1110), 0);
+      for (int k = 0; k < 4; k++)
+        send(data_desc(far, ack + 32'h0080_0010 + 32'h0001_0000 * k, 16'h20, now_us + 2 + k), 0);
+      send(rst_desc(far, now_us + 8), 0);
+      now_us += 10;
+      expect_case("stored intervals above 8 MB", '{'{far, CLASS_SPURIOUS}, '{far, CLASS_SPURIOUS},
+                                                    '{far, CLASS_SPURIOUS}, '{far, CLASS_TIMEOUT}});
     end
     record_events = 0;
   endtask
