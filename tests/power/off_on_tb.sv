@@ -104,14 +104,55 @@ module off_on_tb;
   end
 
   // ISOLATION
-  // While any clamp is shut, or its enable is unknown, VDD_FT counts as off
-  // and every output of every partition is unknown.
+  // While any data clamp is shut, or its enable is unknown, VDD_FT counts as
+  // off and every output of every partition is unknown. The clamps of the
+  // chain outputs open only in test mode, so they stay shut here whether the
+  // partitions are on or off, and are watched but not counted.
+  localparam int CLAMP_WIDTH = PART_CHAINS + PART_EVENT_BITS + 3;
+
+  // The bit index in a name such as u_clamp0.gen_bit[65].u_and.u_cell
+  function automatic int clamp_bit(string name);
+    int open_at;
+    int value;
+    open_at = -1;
+    for (int i = 0; i + 8 <= name.len(); i++) begin
+      if (name.substr(i, i + 7) == "gen_bit[") begin
+        open_at = i + 8;
+        break;
+      end
+    end
+    if (open_at < 0) begin
+      $fatal(1, "clamp %s has no gen_bit index", name);
+    end
+    value = 0;
+    for (int i = open_at; i < name.len() && name[i] != "]"; i++) begin
+      if (name[i] < "0" || name[i] > "9") begin
+        $fatal(1, "clamp %s has no gen_bit index", name);
+      end
+      value = value * 10 + (name[i] - "0");
+    end
+    return value;
+  endfunction
+
+  logic [CLAMPS-1:0] data_clamp;
+  int unsigned       data_clamps = 0;
+
+  initial begin
+    for (int i = 0; i < CLAMPS; i++) begin
+      data_clamp[i] = clamp_bit(CLAMP_NAMES[i]) < CLAMP_WIDTH - PART_CHAINS;
+      data_clamps += data_clamp[i];
+    end
+    if (data_clamps != CLAMPS - PARTITIONS * PART_CHAINS) begin
+      $fatal(1, "%0d data clamps among %0d, expected %0d", data_clamps, CLAMPS, CLAMPS - PARTITIONS * PART_CHAINS);
+    end
+  end
+
   int unsigned isolations = 0;
   int unsigned releases = 0;
   bit          isolated = 0;
 
   always @(clamp_enable) begin
-    if (clamp_enable === {CLAMPS{1'b1}}) begin
+    if ((clamp_enable | ~data_clamp) === {CLAMPS{1'b1}}) begin
       if (isolated) begin
         release_partitions();
         isolated = 0;
