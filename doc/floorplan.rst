@@ -33,7 +33,7 @@ Utilization after global placement       52.2%
 The SRAMs are 16.72 um wide, so the row takes 100.32 um of macros, two gaps of
 2 um between the backs of neighbouring pairs (one halo each), and three pin
 channels. A core of 152.28 um (2,820 sites) leaves 15.99 um for each channel.
-At that width the area of 19,505 um2 needs 128.1 um of height. We round it up
+At that width the area of 19,505 um2 needs 128.1 um of height, rounded up
 to 129.6 um, a multiple of 2.16 um, which is eight rows and also a whole number
 of M4 track pitches (0.048 um). The SRAM tops are flush with the core's north
 edge, so their M4 pins then land on tracks.
@@ -126,7 +126,7 @@ macro, and connect to them by vias. The top feeds the partition from M7 onto
 the M6 straps.
 
 The partition's share of the static drop is 0.6% of 0.7 V, 4.2 mV, at the
-workload's power. We estimated the drop on the first placed netlist with the
+workload's power. The drop was estimated on the first placed netlist with the
 SRAMs at their required power (2.4 and 1.5 mW) and the router's default
 activity, 42 mW in all, which is about twice what the workload will draw. With
 M5 straps every 5.4 um the worst drop read 1.45%, and every 2.7 um 0.72%,

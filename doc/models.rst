@@ -34,7 +34,7 @@ descriptor processing states it. Every pair of flow state (a miss counts as
 INVALID) and descriptor kind (data, acknowledgment, RST) is named in it, and
 any other pair is an error.
 
-We place the monitor at the sender's end of the link. Data segments pass the
+The model places the monitor at the sender's end of the link. Data segments pass the
 classifier in the order sent, and acknowledgments pass it after the network
 has reordered, dropped or duplicated them. The sender sends four segments in
 order and may resend any segment already sent, alone or joined with the next.
@@ -176,7 +176,7 @@ tie. Set 0 holds A in way 1 at time 0, new flows B and C arrive back to back
 at time 0, and B takes way 0. The serial rule evicts way 0 (B) on the tie,
 while counting B's way as most recent evicts A.
 
-We also saw three hand-made faults fail once: without the write-back register
+Three hand-made faults each failed once: without the write-back register
 in the compare stage, without the lookup bypass, and with the event credit of
 a descriptor without event never returned. The last one was found both by the
 conservation invariant and, with that invariant removed, by the deadlock
@@ -200,7 +200,7 @@ spurious, and acknowledgments below it are ignored as old.
    receiver lacks byte 15.
 
 Any flow in progress can meet this after the table clear of power-up, and
-any flow after an eviction. We propose one bit per flow that records whether
+any flow after an eviction. The proposal is one bit per flow that records whether
 an acknowledgment has been seen. Until it is set, the first spurious case
 (``end`` not after ``cum_ack``) does not apply, and the first acknowledgment
 is taken as ACK progress whatever its ``ack``. The model checks this rule. The flow entry
@@ -219,7 +219,7 @@ data and makes no event.
 3. Segment 15 is resent. It is not before ``high_seq``, so it makes no event,
    though the stored interval shows that the receiver holds it.
 
-We propose that after every merge ``high_seq`` is raised to ``cum_ack`` plus
+The proposal is that after every merge ``high_seq`` is raised to ``cum_ack`` plus
 the highest stored right edge when it is before that. The receiver can only
 hold what was sent. The model checks this rule.
 

@@ -17,8 +17,8 @@ latency of 160 to 168 ps and 67 ps of largest register slew.
 The six SRAM clock pins leave the net for the build. Each then gets a buffer
 of its own at its pin, driven by the net that feeds the nearest leaf buffer.
 The wire to the pins clocks the SRAMs 50 to 75 ps after the registers
-(``report_arrival``: 209 to 240 ps at the SRAMs). We kept that skew after
-reading the paths by class at the tree:
+(``report_arrival``: 209 to 240 ps at the SRAMs). That skew stays, for the
+reasons that the paths by class at the tree give:
 
 ====================== ============ ==========
 Paths                  setup        hold (FF)

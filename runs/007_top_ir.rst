@@ -3,9 +3,9 @@ Top static drop with the partitions' power
 
 The partition's whole run gives each partition 16.92 mW on the top's
 workload, and the top counts every hardened block at the power of its own
-run. We ran ``signoff run signoff/carbon_lrc.toml --only power,ir`` on the
-routed top, whose M8 and M9 carried one power and ground pair every 12.5 um,
-with 74.61 mW in all::
+run. The run ``signoff run signoff/carbon_lrc.toml --only power,ir`` went
+over the routed top, whose M8 and M9 carried one power and ground pair every
+12.5 um, with 74.61 mW in all::
 
   drop/VDD_AON 0.82698 % (at most 1.8), 5.21 mV at clkbuf_leaf_4_clk (285.444, 148.23)
   drop/VDD_FT 0.93143 % (at most 1.8), 5.87 mV at u_part3 (248.94, 69.66)
@@ -17,10 +17,10 @@ Cause
 -----
 
 The drop analysis draws a partition's current from one node tied to the
-middle of each of its 24 M6 supply pins. We wrote the ground network of the
-same session as a SPICE deck, solved its operating point in ngspice with the
-partitions' currents and the 75 feed points, and followed the steepest path
-from ``u_part2`` to a bump:
+middle of each of its 24 M6 supply pins. The ground network of the same
+session, written as a SPICE deck and solved for its operating point in
+ngspice with the partitions' currents and the 75 feed points, gives the
+steepest path from ``u_part2`` to a bump:
 
 ================================== ========== ==========
 Piece of the path                  Before     After
