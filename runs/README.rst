@@ -16,7 +16,8 @@ Run                                 Stage reached     WNS     TNS   Hold   Overf
 :doc:`004_top_signoff`              sign-off, partial +141.9  0     +8.2   0        0     85,202 um2 (15,658)
 :doc:`005_partition_route`          partition ECO     +40.0   0     +8.2   0        0     10,481 um2 (24,809)
 :doc:`006_partition_signoff`        sign-off, whole   +52.1   0     +9.5   0        0     10,481 um2 (24,809)
-:doc:`007_top_ir`                  sign-off, partial +85.3   0     +10.9  0        0     85,207 um2 (15,787)
+:doc:`007_top_ir`                   sign-off, partial +85.3   0     +10.9  0        0     85,207 um2 (15,787)
+:doc:`008_top_eco_own_checks`       top ECO           +76.0   0     +13.3  0        0     85,250 um2 (16,518)
 =================================== ================= ======= ===== ====== ======== ===== =================
 
 The pictures ``carbon_lrc.png`` and ``flow_partition.png`` are copies of the
