@@ -33,7 +33,7 @@ Utilization after global placement       52.2%
 The SRAMs are 16.72 um wide, so the row takes 100.32 um of macros, two gaps of
 2 um between the backs of neighbouring pairs (one halo each), and three pin
 channels. A core of 152.28 um (2,820 sites) leaves 15.99 um for each channel.
-At that width the area of 19,505 um2 needs 128.1 um of height, rounded up
+At that width the area of 19,505 um2 needs 128.1 um of height. We round it up
 to 129.6 um, a multiple of 2.16 um, which is eight rows and also a whole number
 of M4 track pitches (0.048 um). The SRAM tops are flush with the core's north
 edge, so their M4 pins then land on tracks.

@@ -34,7 +34,7 @@ descriptor processing states it. Every pair of flow state (a miss counts as
 INVALID) and descriptor kind (data, acknowledgment, RST) is named in it, and
 any other pair is an error.
 
-The model places the monitor at the sender's end of the link. Data segments pass the
+We place the monitor at the sender's end of the link. Data segments pass the
 classifier in the order sent, and acknowledgments pass it after the network
 has reordered, dropped or duplicated them. The sender sends four segments in
 order and may resend any segment already sent, alone or joined with the next.
@@ -200,7 +200,7 @@ spurious, and acknowledgments below it are ignored as old.
    receiver lacks byte 15.
 
 Any flow in progress can meet this after the table clear of power-up, and
-any flow after an eviction. The proposal is one bit per flow that records whether
+any flow after an eviction. We propose one bit per flow that records whether
 an acknowledgment has been seen. Until it is set, the first spurious case
 (``end`` not after ``cum_ack``) does not apply, and the first acknowledgment
 is taken as ACK progress whatever its ``ack``. The model checks this rule. The flow entry
@@ -219,7 +219,7 @@ data and makes no event.
 3. Segment 15 is resent. It is not before ``high_seq``, so it makes no event,
    though the stored interval shows that the receiver holds it.
 
-The proposal is that after every merge ``high_seq`` is raised to ``cum_ack`` plus
+We propose that after every merge ``high_seq`` is raised to ``cum_ack`` plus
 the highest stored right edge when it is before that. The receiver can only
 hold what was sent. The model checks this rule.
 
