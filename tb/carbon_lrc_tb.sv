@@ -1226,6 +1226,18 @@ module carbon_lrc_tb;
       now_us += 10;
       expect_case("stored intervals above 8 MB", '{'{far, CLASS_SPURIOUS}, '{far, CLASS_SPURIOUS},
                                                     '{far, CLASS_SPURIOUS}, '{far, CLASS_TIMEOUT}});
+
+      // block 1 of a second ACK lies above the highest of four stored
+      // intervals, so it is the one truncated and the highest stays
+      send(sack_desc(far, ack, now_us, '{24'h4000, 24'h3000, 24'h2000, 24'h1000},
+                     '{24'h4100, 24'h3100, 24'h2100, 24'h1100}, 4'b0000), 0);
+      send(sack_desc(far, ack, now_us + 1, '{24'd0, 24'd0, 24'h5000, 24'd0}, '{24'd0, 24'd0, 24'h5100, 24'd0},
+                     4'b1101), 0);
+      send(data_desc(far, ack + 32'h4010, 16'h20, now_us + 2), 0);
+      send(data_desc(far, ack + 32'h5010, 16'h20, now_us + 3), 0);
+      send(rst_desc(far, now_us + 4), 0);
+      now_us += 10;
+      expect_case("block above the stored intervals", '{'{far, CLASS_SPURIOUS}, '{far, CLASS_TIMEOUT}});
     end
     record_events = 0;
   endtask
