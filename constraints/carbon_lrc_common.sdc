@@ -94,10 +94,12 @@ if {$mode eq "shift"} {
 } else {
   # Outside test mode the partitions' chain outputs are clamped to 0
   set clk_chains {8 9 10}
-  # The top's own chain outputs are timed within one period, with no
-  # exception, since their paths exist only once the chains are stitched.
-  set_output_delay {*}$clk_outside 0 [chain_ports scan_out $clk_chains]
-  set_output_delay {*}$pclk_outside 0 [chain_ports scan_out $pclk_chains]
+  # The top's own chain outputs keep 40% of the period outside, as the other
+  # ports do, since their paths exist only once the chains are stitched.
+  set_output_delay {*}$clk_outside -max 470 [chain_ports scan_out $clk_chains]
+  set_output_delay {*}$clk_outside -min 0 [chain_ports scan_out $clk_chains]
+  set_output_delay {*}$pclk_outside -max 4000 [chain_ports scan_out $pclk_chains]
+  set_output_delay {*}$pclk_outside -min 0 [chain_ports scan_out $pclk_chains]
 }
 
 # ASYNCHRONOUS PORTS

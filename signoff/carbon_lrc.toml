@@ -76,6 +76,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched in layout, after synthesis"
 
+# Outside test mode the top's chain outputs keep 40% of the period outside
+# (chain 11 on pclk has 4 ns), and the partitions' chain outputs are clamped
+# to 0.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "func_off"]
+output_ns = [0.0, 0.47]
+
 # UNREAD INPUTS
 [[allow]]
 what = "unread_input"
