@@ -115,6 +115,17 @@ if {[llength $before]} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin $hold_margin
+
+  # Case analysis holds the scan enable in every mode, so the timer gives its
+  # tree no slew, and a weak cell on it went unseen (0.376 ns at sign-off
+  # against 0.32). Slews are repaired with the test ports' constants lifted.
+  foreach {mode sdc} $modes {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+  }
+  set_mode $main_mode
+  set_scene $main_mode
+  repair_design -slew_margin $slew_margin
   detailed_placement
   global_route -end_incremental
   lassign [split $routing_layers -] lowest_layer highest_layer
@@ -127,8 +138,6 @@ if {[llength $before]} {
   puts $report "router markers after the repair: $markers"
   save_checkpoint 12_eco
 }
-set after [findings]
-puts $report "after, inputs on clk $port_hold_extra ps earlier: [expr {[llength $after] ? [join $after {, }] : {nothing left}}]"
 
 # REPORTS
 # The constraints as written, for every mode
