@@ -50,6 +50,7 @@ Ports     Outside budget  Notes
 desc_*    470 ps          West edge, registered at the pins
 evt_*     590 ps          East edge, driven from registers
 apb_*     4 ns            South edge, on ``pclk``
+scan_out  470 ps, 4 ns    Outside test mode, chains 8 to 10 and chain 11
 all       4 ns            In scan shift, at 100 MHz
 ========= =============== ==================================================
 

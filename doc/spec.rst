@@ -272,3 +272,25 @@ ports (partition p chain c on top chain 2p+c), with the partition's
 ``scan_out`` through its clamp. The top has three chains on ``clk`` (8 to 10)
 and one on ``pclk`` (11). Flops are swapped after the floorplan and stitched
 by location after the first global placement.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit db4f735 on. Both levels have been through the
+whole flow and every check, the partition's sign-off passes, and the own
+checks on the routed layouts pass. A later change to ``rtl/`` needs a reason
+from a report, a review finding or a failing test, named in its commit.
+
+================================= =============================================
+Item                              Value at the freeze
+================================= =============================================
+Partition cells, synthesis        18,801 (SACK_INTERVALS = 4)
+Partition cells, routed           21,843 logic cells
+Top cells, synthesis              5,458, the partitions as macros
+Top cells, routed                 12,095 logic cells
+Partition outline                 core 152.28 x 129.60 um at 52.2% after
+                                  placement (53.1% routed), die 154.008 x
+                                  132.84 um
+Die                               332.64 x 332.64 um (110,650 um2), spine
+                                  56.7 um, channels 11.448 um
+================================= =============================================
