@@ -3,7 +3,7 @@ carbon_lrc,bench_descriptors_per_cycle,1
 carbon_lrc,bench_uncontended_latency_cycles,13
 carbon_lrc,bench_window_end_ns,5982.3
 carbon_lrc,bench_window_start_ns,1278.3
-carbon_lrc,cell_area_um2,1665.69
+carbon_lrc,cell_area_um2,1666.1
 carbon_lrc,core_area_um2,109217
 carbon_lrc,die_area_um2,110649
 carbon_lrc,excepted_endpoints,532
@@ -11,11 +11,11 @@ carbon_lrc,exceptions,22
 carbon_lrc,hold_slack_ns,0.008303
 carbon_lrc,max_delays_ns,11.176
 carbon_lrc,period_ns,1.176
-carbon_lrc,power_mw,74.6303
+carbon_lrc,power_mw,74.6304
 carbon_lrc,setup_slack_ns,0.084136
 carbon_lrc,synth_cells,5451
 carbon_lrc,timed_endpoints,16395
-carbon_lrc,wire_length_um,201187
+carbon_lrc,wire_length_um,201208
 flow_partition,bench_descriptors_per_cycle,1
 flow_partition,bench_uncontended_latency_cycles,13
 flow_partition,bench_window_end_ns,5982.3
