@@ -276,9 +276,9 @@ by location after the first global placement.
 RTL freeze
 ----------
 
-The RTL is frozen from commit db4f735 on. Both levels have been through the
-whole flow and every check, the partition's sign-off passes, and the own
-checks on the routed layouts pass. A later change to ``rtl/`` needs a reason
+The RTL is frozen as it stands since commit 042b85c, its last change. Both
+levels have been through the whole flow and every check, the sign-off of each
+level passes, and the own checks on the routed layouts pass. A later change to ``rtl/`` needs a reason
 from a report, a review finding or a failing test, named in its commit.
 
 ================================= =============================================
@@ -286,8 +286,8 @@ Item                              Value at the freeze
 ================================= =============================================
 Partition cells, synthesis        18,801 (SACK_INTERVALS = 4)
 Partition cells, routed           21,843 logic cells
-Top cells, synthesis              5,458, the partitions as macros
-Top cells, routed                 12,095 logic cells
+Top cells, synthesis              5,451, the partitions as macros
+Top cells, routed                 12,101 logic cells
 Partition outline                 core 152.28 x 129.60 um at 52.2% after
                                   placement (53.1% routed), die 154.008 x
                                   132.84 um
