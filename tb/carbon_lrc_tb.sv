@@ -2047,6 +2047,41 @@ module carbon_lrc_tb;
     settle_after_core_reset();
     expect_req_steady(0, 300, "POWER_UP given during rst_n");
 
+    // A counter read given in the clear cannot be acknowledged before the
+    // clear ends, so rst_n at any of these offsets meets its request still
+    // waiting on the clk side, and the access must end with pslverr.
+    phase("rst_n during a counter read waiting in the clear");
+    for (int k = 0; k < 4; k++) begin
+      bit [11:0] addr;
+      realtime   asserted;
+      addr = counter_address(k % 3, 5 + 40 * k);
+      core_reset();
+      #(6 * pclk_period);
+      asserted = 0;
+      fork
+        apb_access(0, addr, 0, r);
+        begin
+          wait (apb_penable === 1'b1);
+          #(0.4 + (1 + 3 * k) * pclk_period);
+          if (apb_busy) begin
+            core_reset_assert();
+            asserted = rst_assert_time;
+            #(rst_min_ns);
+            core_reset_release();
+          end
+        end
+      join
+      if (asserted == 0)
+        fail($sformatf("counter read of %03h ended in the clear before rst_n", addr));
+      else if (!r.done || !r.error)
+        fail($sformatf("counter read of %03h waiting at rst_n ended without pslverr: access %0.1f to %0.1f ns, rst_n %0.1f ns",
+                       addr, r.start, r.finish, asserted));
+      settle_after_core_reset();
+      apb_access(0, addr, 0, r);
+      if (!r.done || r.error || r.data != 0)
+        fail($sformatf("counter read of %03h after rst_n during a read failed", addr));
+    end
+
     phase("a counter read in the clear waits for it, and POWER_UP is held");
     core_reset();
     #(6 * pclk_period);
