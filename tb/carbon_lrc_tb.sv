@@ -1238,6 +1238,17 @@ module carbon_lrc_tb;
       send(rst_desc(far, now_us + 4), 0);
       now_us += 10;
       expect_case("block above the stored intervals", '{'{far, CLASS_SPURIOUS}, '{far, CLASS_TIMEOUT}});
+
+      // block 1 of a second ACK starts three bytes below the highest of four
+      // stored intervals and ends inside it, so that interval grows down
+      send(sack_desc(far, ack, now_us, '{24'h4000, 24'h3000, 24'h2000, 24'h1000},
+                     '{24'h4100, 24'h3100, 24'h2100, 24'h1100}, 4'b0000), 0);
+      send(sack_desc(far, ack, now_us + 1, '{24'd0, 24'd0, 24'h3ffd, 24'd0}, '{24'd0, 24'd0, 24'h4080, 24'd0},
+                     4'b1101), 0);
+      send(data_desc(far, ack + 32'h3ffd, 16'h3, now_us + 2), 0);
+      send(rst_desc(far, now_us + 3), 0);
+      now_us += 10;
+      expect_case("block just below the highest stored interval", '{'{far, CLASS_SPURIOUS}});
     end
     record_events = 0;
   endtask
