@@ -146,7 +146,7 @@ MACRO_VIEW_FILES := $(foreach macro,$(MACRO_VIEW_NAMES),$(MACRO_VIEWS)/$(macro).
 # Sign-off of the routed partition, on the flow's thread count
 .PHONY: signoff-partition
 signoff-partition: $(PARTITION_DIR)/12_eco.def $(PARTITION_GDS) $(PARTITION_NETLIST) $(MACRO_VIEW_FILES)
-	signoff run -j $(THREADS) signoff/$(PARTITION).toml
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(PARTITION).toml
 
 # Equivalence of the stitched netlist with the RTL, scan held off
 $(PARTITION_DIR)/equiv.stamp: FORCE $(PARTITION_DIR)/6_scan_stitch.v $(PARTITION_NETLIST) $(PARTITION_RTL) tools/equiv.sh
@@ -255,10 +255,13 @@ unit-test:
 # power of the partition's own run. Every run goes on past a failed check, and
 # the target fails at the end if any verdict was FAIL.
 .PHONY: signoff signoff-top handoff
+# The layouts repeat exactly at the flow's thread count, and the sign-off runs
+# take their own core count.
+SIGNOFF_JOBS ?= $(THREADS)
 signoff: gds-partition views-partition macro-views gds-top
 	@failed=0; \
-	signoff run -j $(THREADS) signoff/$(PARTITION).toml || failed=1; \
-	signoff run -j $(THREADS) signoff/$(TOP).toml || failed=1; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(PARTITION).toml || failed=1; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml || failed=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_DATA=final || failed=1; \
 	for name in $(PARTITION) $(TOP); do \
 	  echo "$$name: $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
@@ -267,7 +270,7 @@ signoff: gds-partition views-partition macro-views gds-top
 	exit $$failed
 
 signoff-top: gds-top macro-views
-	signoff run -j $(THREADS) signoff/$(TOP).toml
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml
 
 # The views that chip integration takes, copied from each level's last stage
 # and its views. The partition's parasitics are extracted here.
