@@ -50,13 +50,14 @@ Notes that the command gives with its passes, and that stand as they are:
 
 Mutant survivors:
 
-- ``rtl/sack_merge.sv:169``, bit 2 of a constant in the compare of stored
-  interval 3 with SACK block 1, which makes the block's left edge look 2^26
-  lower. A directed case of the bench (commit db4f735) now stores four
-  intervals, sends one block above the highest, and probes both. On a copy of
-  the RTL with this fault the random run with seed 1 ends in ``BENCH FAIL with
-  16 errors`` (the stored interval's probe reads fast for spurious, the
-  block's spurious for timeout), and on the RTL it passes.
+- ``rtl/sack_merge.sv:169``, bit 2 of the block's offset in the compare of
+  stored interval 3 with SACK block 1, which moves the block's left edge up
+  by 4 bytes in that compare. A first directed case (commit db4f735) put the
+  block above the highest stored interval and did not catch it. A second one
+  (commit dfcf81b) starts block 1 three bytes below the highest stored
+  interval and probes those three bytes; on a copy of the RTL with the fault
+  the random run with seed 1 fails there (class 1 for 3), and the sign-off
+  run of :doc:`011_clean_signoff` catches all 30 mutants of this draw.
 - ``rtl/part_egress.sv:22``, ``event_valid`` stuck at 1 as the load enable of
   ``el_data``. The top reads ``el_data`` only in the cycle where ``el_valid``
   is high, which is the cycle after a load in both versions. By reasoning over

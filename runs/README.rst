@@ -20,6 +20,7 @@ Run                                 Stage reached     WNS     TNS   Hold   Overf
 :doc:`008_top_eco_own_checks`       top ECO           +76.0   0     +13.3  0        0     85,250 um2 (16,518)
 :doc:`009_partition_signoff`        sign-off, whole   +52.1   0     +9.5   0        0     10,481 um2 (24,809)
 :doc:`010_top_signoff`              sign-off, whole   +84.1   0     +8.3   0        0     85,285 um2 (17,137)
+:doc:`011_clean_signoff`            clean checkout    +84.1   0     +8.3   0        0     85,285 um2 (17,137)
 =================================== ================= ======= ===== ====== ======== ===== =================
 
 The pictures ``carbon_lrc.png`` and ``flow_partition.png`` are copies of the
