@@ -80,3 +80,9 @@ max = 20
 
 [[goal]]
 figure = "all_levels_cells"
+
+# Outline at RTL freeze: the smallest square that holds the four partitions
+# at 52% utilization, the spine and the channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 110700

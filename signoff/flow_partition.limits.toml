@@ -30,3 +30,8 @@ top_supply_layer = "M6"
 [power]
 corner = "SS"
 macro_mw = { fakeram_256x64 = 1.5, fakeram_256x128 = 2.4 }
+
+# Outline at RTL freeze: the partition at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 20500
