@@ -273,25 +273,79 @@ signoff-top: gds-top macro-views
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml
 
 # The views that chip integration takes, copied from each level's last stage
-# and its views. The partition's parasitics are extracted here.
+# and its views. The partition's parasitics and the netlists of both levels
+# are written here from the routed databases. The top's names are set here
+# because flow/top.mk is read after this section.
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_TOP := carbon_lrc
+HANDOFF_TOP_DIR := build/$(HANDOFF_TOP)
+HANDOFF_PARTITION_COPIES := 4
 HANDOFF_PARTITION_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(PARTITION)_$(corner).spef)
 $(HANDOFF_PARTITION_SPEF) &: $(PARTITION_DIR)/12_eco.odb flow/common/parasitics.tcl
 	$(call logged,$(PARTITION_ENV) SPEF_DIR=$(HANDOFF_DIR) SPEF_CORNERS="$(HANDOFF_CORNERS)" \
 	  $(LAYOUT_RUN) flow/common/parasitics.tcl,$(HANDOFF_DIR)/logs/parasitics_$(PARTITION).log)
 
-handoff: gds-partition views-partition gds-top views-top $(HANDOFF_PARTITION_SPEF)
-	@mkdir -p $(HANDOFF_DIR)/constraints
+# NETLISTS
+# Each level once without fillers, taps and supply pins, for timing and
+# simulation, and once with all of them, for LVS and supply-aware simulation.
+HANDOFF_PARTITION_NETLISTS := $(HANDOFF_DIR)/$(PARTITION).v $(HANDOFF_DIR)/$(PARTITION)_pg.v
+$(HANDOFF_PARTITION_NETLISTS) &: $(PARTITION_DIR)/12_eco.odb scripts/handoff_netlists.tcl
+	$(call logged,FLOW_DIR=$(PARTITION_DIR) NETLIST_OUT=$(HANDOFF_DIR)/$(PARTITION) \
+	  $(LAYOUT_RUN) scripts/handoff_netlists.tcl,$(HANDOFF_DIR)/logs/netlists_$(PARTITION).log)
+
+HANDOFF_TOP_NETLISTS := $(HANDOFF_DIR)/$(HANDOFF_TOP).v $(HANDOFF_DIR)/$(HANDOFF_TOP)_pg.v
+$(HANDOFF_TOP_NETLISTS) &: $(HANDOFF_TOP_DIR)/12_eco.odb scripts/handoff_netlists.tcl
+	$(call logged,FLOW_DIR=$(HANDOFF_TOP_DIR) NETLIST_OUT=$(HANDOFF_DIR)/$(HANDOFF_TOP) \
+	  $(LAYOUT_RUN) scripts/handoff_netlists.tcl,$(HANDOFF_DIR)/logs/netlists_$(HANDOFF_TOP).log)
+
+# SCAN CHAINS
+# The stitch stage of each level writes its chain report.
+$(PARTITION_DIR)/scan_chains.txt: $(PARTITION_DIR)/6_scan_stitch.odb ;
+$(HANDOFF_TOP_DIR)/scan_chains.txt: $(HANDOFF_TOP_DIR)/6_scan_stitch.odb ;
+
+$(HANDOFF_DIR)/scan_chains.txt: $(PARTITION_DIR)/scan_chains.txt $(HANDOFF_TOP_DIR)/scan_chains.txt scripts/handoff_chains.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff_chains.py $(PARTITION) $(PARTITION_DIR)/scan_chains.txt \
+	  $(HANDOFF_TOP) $(HANDOFF_TOP_DIR)/scan_chains.txt $(HANDOFF_PARTITION_COPIES) > $@
+
+# CHECK RESULTS
+# The off-on four-state run and the idle power go out as the own checks found
+# them on the sign-off command's final views. Those views must hold the same
+# routed layouts as the hand-off, so make signoff comes first. A failed check
+# stops the hand-off.
+HANDOFF_CHECK_DATA ?= final
+HANDOFF_CHECKS := build/checks/$(HANDOFF_CHECK_DATA)
+.PHONY: handoff-checks
+handoff-checks: $(PARTITION_DIR)/12_eco.def $(HANDOFF_TOP_DIR)/12_eco.def
+ifeq ($(HANDOFF_CHECK_DATA),final)
+	@for level in $(PARTITION):$(PARTITION_DIR) $(HANDOFF_TOP):$(HANDOFF_TOP_DIR); do \
+	  cmp -s build/signoff/$${level%%:*}/layout/final.def $${level#*:}/12_eco.def || \
+	    { echo "handoff: the sign-off views of $${level%%:*} are not its routed layout: run make signoff"; exit 1; }; \
+	done
+endif
+	@$(MAKE) --no-print-directory own-off-on own-idle-power CHECK_DATA=$(HANDOFF_CHECK_DATA)
+
+handoff: gds-partition views-partition gds-top views-top handoff-checks $(HANDOFF_PARTITION_SPEF) \
+    $(HANDOFF_PARTITION_NETLISTS) $(HANDOFF_TOP_NETLISTS) $(HANDOFF_DIR)/scan_chains.txt
+	@mkdir -p $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/results
+	cp $(PARTITION_DIR)/12_eco.odb $(HANDOFF_DIR)/$(PARTITION).odb
+	cp $(PARTITION_DIR)/12_eco.def $(HANDOFF_DIR)/$(PARTITION).def
+	cp $(TOP_DIR)/12_eco.odb $(HANDOFF_DIR)/$(TOP).odb
+	cp $(TOP_DIR)/12_eco.def $(HANDOFF_DIR)/$(TOP).def
 	cp $(TOP_GDS) $(PARTITION_GDS) $(HANDOFF_DIR)/
 	cp $(TOP_VIEWS)/$(TOP).lef $(PARTITION_VIEWS)/$(PARTITION).lef $(HANDOFF_DIR)/
 	cp $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).lib $(TOP_VIEWS)/$(TOP)_$(corner).spef \
 	  $(PARTITION_VIEWS)/$(PARTITION)_$(corner).lib) $(HANDOFF_DIR)/
-	cp $(TOP_DIR)/12_eco.v $(HANDOFF_DIR)/$(TOP).v
-	cp $(PARTITION_DIR)/12_eco.v $(HANDOFF_DIR)/$(PARTITION).v
 	cp $(TOP_SDC) $(PARTITION_SDC) $(HANDOFF_DIR)/constraints/
 	cp upf/$(TOP).upf $(HANDOFF_DIR)/
-	@ls -1 $(HANDOFF_DIR) $(HANDOFF_DIR)/constraints
+	cp $(PARTITION_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(PARTITION)_scan_order.txt
+	cp $(TOP_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(TOP)_scan_order.txt
+	cp $(HANDOFF_CHECKS)/off_on/off_on.log $(HANDOFF_CHECKS)/power/idle_power.log $(HANDOFF_DIR)/results/
+	cp $(HANDOFF_CHECKS)/power/idle.tsv $(HANDOFF_DIR)/results/idle_power_idle.tsv
+	cp $(HANDOFF_CHECKS)/power/workload.tsv $(HANDOFF_DIR)/results/idle_power_workload.tsv
+	cd $(HANDOFF_DIR) && find . -type f ! -path './logs/*' ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@ls -1 $(HANDOFF_DIR) $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/results
 
 # CONTINUOUS INTEGRATION
 CI_TARGETS += function unit-test ci-partition
