@@ -1,75 +1,378 @@
 Integration notes
 =================
 
-Carbon-LRC is handed to chip integration as one hard block, ``carbon_lrc``,
-with the four flow partitions already placed inside it. The chip has eight
-of these blocks, one per monitored link. This note lists what the chip must
-provide and what it gets.
+Carbon-LRC goes to chip integration as one hard block, ``carbon_lrc``, a
+332.64 um square with the four flow partitions (``flow_partition``) placed
+and routed inside it. The chip has eight of these blocks, one per monitored
+link. The top logic runs on VDD_AON and the partitions on the switched rail
+VDD_FT, both at 0.7 V, with a common VSS. Signals are routed on M1 to M7,
+and the supplies reach the chip's bumps on M8 and M9.
 
-Hand-off views
---------------
+We list here what the chip must provide and what it gets. The ports and
+registers are described in :doc:`interface` and the partition's floorplan in
+:doc:`floorplan`. A figure that comes from a run names its record in
+``runs/`` (runs/010 is ``runs/010_top_signoff.rst``).
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff/``:
+Hand-off
+--------
 
-- GDS of the top with the partitions merged, and of the partition alone;
-- LEF abstract of the top and of the partition;
-- Liberty of the top at SS, TT and FF, each written in its own session with
-  one corner loaded;
-- the final netlists of both levels, with scan stitched;
-- SPEF of both levels at each corner;
-- the SDC of each mode (``constraints/carbon_lrc_*.sdc``);
-- the UPF (``upf/carbon_lrc.upf``).
+``make handoff`` fills ``build/handoff/`` from the routed layouts of both
+levels after their ECO stage. It also takes the off-on and idle-power
+results of the project's own checks on the sign-off command's final views,
+so ``make signoff`` must run first. The target stops when those views are
+not the same routed layouts, or when either check fails.
 
-The macros' views are ASAP7's fakeram and fakeregfile, whose Liberty is
-typical only. Sign-off derates them by 10%, and every figure that rests on
-them is an estimate.
+==================================== ================================================== ========================= =================
+File                                 Contents                                           Made by                   Corner, mode
+==================================== ================================================== ========================= =================
+``carbon_lrc.gds``                   Top layout with the partitions merged              ``make gds-top``          --
+``flow_partition.gds``               Partition layout                                   ``make gds-partition``    --
+``carbon_lrc.lef``                   Top abstract, supply pins free on M9               ``make views-top``        --
+``flow_partition.lef``               Partition abstract, supply pins free on M6         ``make views-partition``  --
+``carbon_lrc.odb``                   Routed top database after the ECO stage            ``make eco-top``          --
+``flow_partition.odb``               Routed partition database after the ECO stage      ``make eco-partition``    --
+``carbon_lrc.def``                   The same top layout as DEF                         ``make eco-top``          --
+``flow_partition.def``               The same partition layout as DEF                   ``make eco-partition``    --
+``carbon_lrc.v``                     Top netlist without fillers, taps or supplies      ``make handoff``          --
+``flow_partition.v``                 Partition netlist, the same way                    ``make handoff``          --
+``carbon_lrc_pg.v``                  Top netlist with every cell and supply pin         ``make handoff``          --
+``flow_partition_pg.v``              Partition netlist, the same way                    ``make handoff``          --
+``carbon_lrc_SS.lib``, TT, FF        Top timing view of each corner                     ``make views-top``        that corner, func
+``flow_partition_SS.lib``, TT, FF    Partition timing view of each corner               ``make views-partition``  that corner, func
+``carbon_lrc_SS.spef``, TT, FF       Top parasitics                                     ``make views-top``        one extraction
+``flow_partition_SS.spef``, TT, FF   Partition parasitics                               ``make handoff``          one extraction
+``constraints/carbon_lrc_*.sdc``     Top modes func, func_off and shift, and the common source files              every corner
+                                     file that they source
+``constraints/flow_partition_*.sdc`` Partition modes and the ports file that they       source files              every corner
+                                     source
+``carbon_lrc.upf``                   Power intent of the block                          source file               --
+``scan_chains.txt``                  Chains of both levels with ports, length, clock    ``make handoff``          --
+                                     and domain
+``carbon_lrc_scan_order.txt``        Flop order of the top's chains 8 to 11             ``make stitch-top``       --
+``flow_partition_scan_order.txt``    Flop order of the partition's two chains           ``make stitch-partition`` --
+``results/off_on.log``               Off-on four-state run of the final netlists        ``make own-off-on``       no timing
+``results/idle_power.log``           Idle against workload power of the standard cells  ``make own-idle-power``   SS, func
+``results/idle_power_idle.tsv``      Idle power by level and group, in W                ``make own-idle-power``   SS, func
+``results/idle_power_workload.tsv``  Workload power by level and group, in W            ``make own-idle-power``   SS, func
+``SHA256SUMS``                       Hash of every file above                           ``make handoff``          --
+==================================== ================================================== ========================= =================
 
-Clocks and resets
------------------
+The check results are those of ``CHECK_DATA=final``, the setting that
+``make signoff`` uses. ``logs/`` keeps the logs of the steps that
+``make handoff`` runs itself.
 
-- ``clk`` runs at 850 MHz and enters at the south edge below the centre of
-  the spine. ``pclk`` runs at 100 MHz and is asynchronous to ``clk``.
-- ``rst_n`` and ``presetn`` may be asserted at any time, asynchronously. Each
-  must be held for its minimum length (:doc:`interface`, Resets) with its
-  clocks running.
-- ``pwr_req`` and ``pwr_good`` are asynchronous to both clocks. The chip
-  routes them to the VDD_FT regulator with no timing requirement beyond the
-  block's own maximum delay.
+Notes on the views:
+
+- The routed databases are in the router's own format and need the version
+  that ``tools/README.rst`` gives. Other tools read the DEF with the kit's
+  LEF and the partition abstract.
+- The kit has no SRAM layouts, so ``fakeram_256x64``, ``fakeram_256x128``
+  and ``fakeregfile_64x64`` are empty cells in both GDS files, which
+  sign-off takes as black boxes. The DEF of each level places them.
+- The kit's extraction rules hold one RC model, so the three SPEF files of a
+  level are one extraction written under each corner's name.
+- Each timing view was written in a session with one corner's cells and
+  partition view loaded, in the func mode, with propagated clocks and
+  extracted wires. The driving cell of the port budgets is left out of it,
+  so the chip times its own drivers into the pins.
+- A mode file sources its common file by the path ``constraints/...``, so
+  the constraints are read from the hand-off folder. The port budgets call
+  ``at_mean_arrival`` from the sign-off command's SDC helper
+  (``/opt/signoff/sdc.tcl``), which the hand-off does not carry.
+- ``carbon_lrc.v`` leaves out fillers, decaps and taps, and
+  ``carbon_lrc_pg.v`` keeps them and connects every supply pin. In the top's
+  netlist the partitions' VDD is on VDD_FT, every other cell's VDD on
+  VDD_AON.
+
+Placement
+---------
+
+The views are drawn in R0 with the origin at the die's lower left corner,
+and we built and signed off the block in that orientation. The west and
+east pins are on M4 and the south pins on M5, each in its layer's preferred
+direction, as are the M8 and M9 straps. A mirrored placement (MX, MY, R180)
+keeps those directions, and a rotation by 90 degrees does not.
+
+The bump sites lie on a 50 um grid that starts 16.32 um from the origin in
+both axes, so the block must be placed where the chip's bump array matches
+that grid.
+
+Inside the block the partitions stand in a 2x2 array around a horizontal
+spine. The north copies are placed as drawn and the south copies mirrored
+about the x axis, so that every copy has its pins on the spine side.
+
+========== ============ ====================== =========== ===============
+Instance   Place        Origin (um)            Orientation Pins face
+========== ============ ====================== =========== ===============
+u_part0    north west   6.480, 194.670         R0          south
+u_part1    south west   6.480, 5.130           MX          north
+u_part2    north east   171.936, 194.670       R0          south
+u_part3    south east   171.936, 5.130         MX          north
+========== ============ ====================== =========== ===============
+
+A partition is 154.008 x 132.840 um. The spine runs from y = 137.97 to
+194.67 um (56.7 um) and the channel between the columns from x = 160.488 to
+171.936 um (11.448 um). The spine holds the top logic, its two counter
+SRAMs and the event buffer at the east end, and each partition's clamps and
+clock gate next to its pins.
+
+Pins
+----
+
+Every signal pin is on the die edge. The positions below are those of the
+signed-off layout of runs/010.
+
+================================= ====== ===== =============================
+Pins                              Edge   Layer Position (um)
+================================= ====== ===== =============================
+desc_valid, desc_ready,           west   M4    y = 140.028 to 192.636
+desc_data[383:0]
+evt_valid, evt_ready,             east   M4    y = 152.700 to 164.700
+evt_data[63:0]
+apb_*, pclk, presetn              south  M5    x = 133.980 to 165.276
+clk                               south  M5    x = 166.812
+scan_*, pwr_req, pwr_good, rst_n  south  M5    x = 167.388 to 198.684
+VDD_AON, VDD_FT, VSS              face   M9    under the bumps (Power, Bumps)
+================================= ====== ===== =============================
+
+Clocks
+------
+
+``clk`` runs at 850 MHz (1,176 ps) and ``pclk`` at 100 MHz. The two are
+asynchronous, and the block crosses between them by handshakes and
+synchronizers of its own. ``clk`` enters at the south edge below the centre of the spine,
+where the block's tree has its root. The constraints take 35 ps of setup and
+8 ps of hold uncertainty on both clocks, and 5% of on-chip variation.
+
+The clock-pin slew limit is 70 ps at the slow corner on every clock-tree
+pin, set in every mode's constraints as ``set_max_transition
+-clock_path``. The sign-off limit is 60 ps at TT on clock pins. Sign-off
+read 46.4 ps at TT in the partition (runs/009) and 39.3 ps in the top
+(runs/010), on layouts built before the 70 ps limit was in the
+constraints.
 
 Ports and budgets
 -----------------
 
-The block's timing assumes that neighbouring blocks drive and load every
-port like a BUFx4 cell with 5 fF, and leave it these shares of the period
-outside the block:
+The block's timing assumes that the chip drives every input like a
+``BUFx4_ASAP7_75t_R`` and loads every output with 5 fF. A budget is the
+share of the period that the chip may use outside the block, counted from
+the mean clock arrival at the block's port registers. The block meets its
+paths in the rest of the period. Hold is timed with no delay outside the
+block (0 ps).
 
-========= =============== ==================================================
-Ports     Outside budget  Notes
-========= =============== ==================================================
-desc_*    470 ps          West edge, registered at the pins
-evt_*     590 ps          East edge, driven from registers
-apb_*     4 ns            South edge, on ``pclk``
-scan_out  470 ps, 4 ns    Outside test mode, chains 8 to 10 and chain 11
-all       4 ns            In scan shift, at 100 MHz
-========= =============== ==================================================
+=============================== ============= ============= ===== ==================================
+Ports                           func,         shift         Clock Notes
+                                func_off
+=============================== ============= ============= ===== ==================================
+desc_*                          470 ps        4 ns          clk   Registered at the pins
+evt_*                           590 ps        4 ns          clk   Driven from registers
+apb_*                           4 ns          4 ns          pclk
+scan_en, scan_mode,             held at 0     4 ns          clk
+scan_in[10:0]
+scan_in[11]                     held at 0     4 ns          pclk
+scan_out[7:0]                   clamped to 0  4 ns          clk   Open only with scan_mode high
+scan_out[10:8]                  470 ps        4 ns          clk
+scan_out[11]                    4 ns          4 ns          pclk
+=============================== ============= ============= ===== ==================================
+
+In shift both clocks run at 100 MHz. In func_off VDD_FT is off, the clamps
+hold every partition output at 0 and the partition clock gates are shut, so
+nothing from a partition is timed.
+
+The asynchronous ports are bounded inside the block in every mode. Every
+path from ``pwr_good``, ``rst_n`` or ``presetn`` into the block takes at most
+1,176 ps, as does the path from the register of ``pwr_req`` to its pin, and
+none of them has a hold check. The chip routes ``pwr_req`` and ``pwr_good``
+to the regulator with no timing requirement of its own.
 
 Power
 -----
 
-The block has two supplies at 0.7 V and a common ground. VDD_AON feeds the
-top logic and VDD_FT the four partitions. The board switches VDD_FT on
-request of ``pwr_req``, and must report the rail on ``pwr_good``. The block
-clamps every partition output on the always-on side, so no isolation cell is
-needed at the chip level. The bump array has a 50 um pitch, VDD and VSS in a
-checkerboard, VDD_FT over the partitions and VDD_AON elsewhere. The block's
-static drop is budgeted at 2.4% of the supply at the peak workload's power,
-0.6% in the partition grids and 1.8% in the top grid.
+============ ======= ================================================================
+Supply       Voltage Feeds
+============ ======= ================================================================
+VDD_AON      0.7 V   Top logic, clamps, partition clock gates, the top's SRAMs
+VDD_FT       0.7 V   The four partitions, SRAMs included, switched by the board
+VSS          0 V     Both, joined in metal
+============ ======= ================================================================
+
+The UPF has two supply states, FT_ON and FT_OFF. Both rails are at 0.7 V,
+so no signal needs a level shifter, and the block holds no power switch,
+since the board switches VDD_FT on request of ``pwr_req``. Every partition
+output (67 per copy, 268 in all) passes a clamp on the always-on side, an
+AND gate that forces 0 while the partition is isolated, so the chip needs
+no isolation cell. The UPF names these clamps as the isolation cells.
+
+Bumps
+~~~~~
+
+The bumps form a 7 x 7 array at 50 um pitch with 16 um pads, their centres
+at 16.32 + 50k um from the origin. Power and ground alternate in a
+checkerboard. A power bump over a partition carries VDD_FT, and every other
+power bump VDD_AON. Each pad lands on the M9 straps of its net that lie
+under it. The array, north row first, with x and y of the centres in um:
+
+======= ======= ======= ======= ======= ======= ======= =======
+y \\ x  16.32   66.32   116.32  166.32  216.32  266.32  316.32
+======= ======= ======= ======= ======= ======= ======= =======
+316.32  VSS     VDD_FT  VSS     VDD_AON VSS     VDD_FT  VSS
+266.32  VDD_FT  VSS     VDD_FT  VSS     VDD_FT  VSS     VDD_FT
+216.32  VSS     VDD_FT  VSS     VDD_AON VSS     VDD_FT  VSS
+166.32  VDD_AON VSS     VDD_AON VSS     VDD_AON VSS     VDD_AON
+116.32  VSS     VDD_FT  VSS     VDD_AON VSS     VDD_FT  VSS
+66.32   VDD_FT  VSS     VDD_FT  VSS     VDD_FT  VSS     VDD_FT
+16.32   VSS     VDD_FT  VSS     VDD_AON VSS     VDD_FT  VSS
+======= ======= ======= ======= ======= ======= ======= =======
+
+That is 25 VSS, 16 VDD_FT and 8 VDD_AON bumps.
+
+Static drop
+~~~~~~~~~~~
+
+The block's static drop is budgeted at 2.4% of the supply (16.8 mV) from
+the bumps, at the workload's power. That is 3% at 1.25 times that power.
+The top's grid takes 1.8% and each partition's grid 0.6%. The chip must
+hold the supplies at the bumps.
+
+======== =============== ==================== =============== ===============
+Net      Top grid        Partition grid       Sum             Budget
+======== =============== ==================== =============== ===============
+VDD_AON  0.82%           --                   0.82%           1.8%
+VDD_FT   0.78%           0.15% (VDD)          0.93%           2.4%
+VSS      1.12%           0.12%                1.24%           2.4%
+======== =============== ==================== =============== ===============
+
+The top's figures come from runs/010 and the partition's from runs/009. The
+workload drew 74.6 mW at SS in all (runs/010), 16.9 mW in each partition
+(runs/009). Serving with no traffic, the standard cells draw 1.063 mW,
+3.2% of the workload's 33.403 mW (runs/011).
+
+Power sequence
+~~~~~~~~~~~~~~
+
+Software turns VDD_FT on with CMD.POWER_UP and off with CMD.POWER_DOWN
+(:doc:`interface`, Power sequence). The power controller runs on ``clk``,
+and every control below changes at a ``clk`` edge.
+
+========== ================================ ======= ========= =========== ================
+State      Ends                             pwr_req Clamps    Partition   Partition clock
+                                                              reset
+========== ================================ ======= ========= =========== ================
+OFF        POWER_UP, once the counter       low     closed    asserted    off
+           clear after rst_n is over
+UP_WAIT    pwr_good seen high, two or three high    closed    asserted    off
+           edges after it rises
+RESET      16 cycles                        high    closed    asserted    on
+CLEAR      257 cycles at least, until no    high    open      released    on
+           partition is busy
+SERVING    POWER_DOWN                       high    open      released    on demand
+DRAIN      every partition idle and every   high    open      released    on demand
+           credit home
+DOWN_WAIT  pwr_good seen low                low     closed    asserted    off
+========== ================================ ======= ========= =========== ================
+
+The clamps close, the partition reset is asserted and ``pwr_req`` falls at
+the same edge, as DOWN_WAIT begins, so the regulator may cut VDD_FT as soon
+as it sees ``pwr_req`` low. On the way up the clamps open and the reset is
+released at the edge that begins CLEAR. The table clear starts in the third
+cycle of CLEAR and writes all six SRAMs of every partition in 256 cycles.
+Once ``pwr_good`` has been seen high, RESET and CLEAR take at least 273
+cycles (321 ns), and CLEAR also waits until every partition has finished
+its clear.
+
+The regulator must follow these rules:
+
+- ``pwr_good`` rises only once VDD_FT is within its operating range, and
+  falls when the rail is switched off.
+- VDD_FT stays on while ``pwr_req`` is high. A fall of ``pwr_good`` in
+  SERVING is shown in STATUS and not acted on, so the partitions are not
+  isolated then.
+- ``pwr_good`` is sampled by two ``clk`` registers, so each level must last
+  at least two ``clk`` periods to be seen. The controller leaves DOWN_WAIT
+  only once it has seen ``pwr_good`` low.
+- ``pwr_req`` comes from a register through one OR gate (the scan_mode
+  override), so it does not glitch while ``scan_mode`` is steady.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through a
+synchronizer in their own clock domain. ``clk`` must run during ``rst_n``
+and ``pclk`` during ``presetn``. A minimum length counts periods of both
+clocks, and both parts apply.
+
+========= ======================= ============== ==========================================
+Reset     Minimum length          At 850 and     What it resets
+                                  100 MHz
+========= ======================= ============== ==========================================
+rst_n     4 pclk + 16 clk         58.8 ns        The clk domain, power controller included
+presetn   4 pclk + 4 clk          44.7 ns        The pclk domain (the APB port)
+========= ======================= ============== ==========================================
+
+A reset of one domain alone does this:
+
+- ``rst_n`` alone puts the controller into DOWN_WAIT. The clamps close, the
+  partitions' reset is asserted and ``pwr_req`` falls, so VDD_FT is turned
+  off. After release the controller reaches OFF once ``pwr_good`` is seen
+  low, and the service counters are cleared in 256 cycles, during which a
+  POWER_UP is held. The flow tables are lost, and the next power-up clears
+  them. The pclk domain is left as it was, and an APB access to any register
+  but ID ends with ``apb_pslverr`` while the clk domain is in reset.
+- ``presetn`` alone resets the APB port and its side of the handshake. The
+  clk domain, the flows, the counters and the power state are left as they
+  were. An access in progress is abandoned, and a command that it carried
+  may or may not take effect.
+- The partitions on VDD_FT have no reset pin on the block. The controller
+  holds them in reset while VDD_FT is off and for the 16 cycles of RESET in
+  each power-up.
 
 Test
 ----
 
-``scan_mode`` must be high through shift and capture, and low in functional
-operation. It holds ``pwr_req`` high and the clamps open. The block has 12
-chains: 8 in the partitions (VDD_FT), 3 in the top on ``clk`` and one on
-``pclk`` (VDD_AON). Every chain is shifted at 100 MHz.
+Every register is a scan flop except the synchronizers. The block has 12
+chains, each in one clock domain and one power domain:
+
+===== ============ ============= ====== ===== ====== ==================================
+Chain Port in      Port out      Flops  Clock Domain Flops in
+===== ============ ============= ====== ===== ====== ==================================
+0-7   scan_in[n]   scan_out[n]   2,161  clk   PD_FT  chain c of u_part p, for n = 2p + c
+8     scan_in[8]   scan_out[8]   793    clk   PD_AON top
+9     scan_in[9]   scan_out[9]   794    clk   PD_AON top
+10    scan_in[10]  scan_out[10]  793    clk   PD_AON top
+11    scan_in[11]  scan_out[11]  50     pclk  PD_AON top
+===== ============ ============= ====== ===== ====== ==================================
+
+The lengths are those of runs/008. A chain of odd length starts with an
+inverter, so every ``scan_out`` repeats its ``scan_in`` uninverted as many
+shifts later as the chain is long. ``scan_chains.txt`` in the hand-off lists the chains of both levels,
+and the two order files list the flops of each chain.
+
+- ``scan_mode`` is static. It must be high through shift and capture and
+  low in functional operation. It holds ``pwr_req`` high and the clamps
+  open, so the chip must raise VDD_FT for chains 0 to 7.
+- ``scan_en`` is the shift enable, timed on ``clk`` and driven into a buffer
+  tree. It also enables every partition clock gate.
+- Chains 0 to 10 shift on ``clk`` and chain 11 on ``pclk``, both at 100 MHz.
+- In functional operation ``scan_en``, ``scan_mode`` and ``scan_in`` must be
+  held low.
+
+Estimates
+---------
+
+The kit's SRAM views are typical only, and the same view serves every
+corner. The constraints derate the SRAM cells by 10% (0.90 early, 1.10
+late) against 5% elsewhere. We count the figures that rest on them as
+estimates:
+
+- setup through the SRAMs, which sets the worst path of both levels: in the
+  partition +52.1 ps into an SRAM's write data (runs/009), and in the top
+  +84.1 ps from SRAM read to SRAM write in the service counters
+  (runs/010);
+- the SRAM arcs in the SS and FF timing views of both levels;
+- the static drop and the power, which count each SRAM at its specified
+  power (1.5 mW for a 256x64 SRAM or the event buffer, 2.4 mW for a 256x128
+  SRAM).
+
+The power figures also come from a run without cell delays, which leaves out
+glitch power.
