@@ -192,3 +192,13 @@ clean-top:
 ci-top:
 	$(MAKE) early-top TOP_PARTITION_VIEWS=abstract TOP_DIR=$(TOP_DIR)/ci
 CI_TARGETS += ci-top
+
+# HOLD BUFFERS
+# The top's hold buffers counted by the paths they sit on, with the clock
+# arrivals behind each class, on the routed database or another stage's
+HOLD_BUFFERS_STAGE ?= 12_eco
+HOLD_BUFFERS_LOG ?= $(TOP_DIR)/reports/hold_buffers.log
+.PHONY: hold-buffers-top
+hold-buffers-top: $(TOP_DIR)/$(HOLD_BUFFERS_STAGE).odb scripts/hold_buffers.tcl
+	$(call logged,$(TOP_ENV) HOLD_STAGE=$(HOLD_BUFFERS_STAGE) $(LAYOUT_RUN) scripts/hold_buffers.tcl,$(HOLD_BUFFERS_LOG))
+	@sed -n '/^hold buffers in/,$$p' $(HOLD_BUFFERS_LOG)
