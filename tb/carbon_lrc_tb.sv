@@ -27,6 +27,10 @@ module carbon_lrc_tb;
   localparam bit [31:0] CMD_UP = 32'd1;
   localparam bit [31:0] CMD_DOWN = 32'd2;
 
+  // The evt_ register loads at the eleventh edge after the accept at the
+  // earliest, so no event is taken before the twelfth.
+  localparam int unsigned EARLIEST_EVENT = 12;
+
   // PLUSARGS
   string       test_name = "workload";
   int unsigned run_seed = 1;
@@ -105,6 +109,7 @@ module carbon_lrc_tb;
   int unsigned accepted = 0;
   int unsigned events_seen = 0;
   int unsigned latency_max = 0;
+  int unsigned latency_min = 0;
   int unsigned predicted [3][256];       // events the model made, unwrapped
   int unsigned delivered [3][256];       // events that left on evt_
   bit          service_on = 0;           // accepted descriptors reach a partition
@@ -133,8 +138,8 @@ module carbon_lrc_tb;
   endfunction
 
   task automatic finish_run();
-    $display("descriptors accepted %0d, discarded %0d, events %0d, latency max %0d cycles",
-             accepted, model.discards, events_seen, latency_max);
+    $display("descriptors accepted %0d, discarded %0d, events %0d, latency min %0d max %0d cycles",
+             accepted, model.discards, events_seen, latency_min, latency_max);
     model.path_seen[PATH_MERGE_TRUNCATED] = lrc_model::truncated;
     for (int i = 0; i < PATH_COUNT; i++)
       $display("  %s %0d", path_name(i), model.path_seen[i]);
@@ -297,6 +302,11 @@ module carbon_lrc_tb;
                      hash, event_text(p.record), event_text(e)));
     if (cycle - p.cycle > latency_max)
       latency_max = cycle - p.cycle;
+    if (latency_min == 0 || cycle - p.cycle < latency_min)
+      latency_min = cycle - p.cycle;
+    if (cycle - p.cycle < EARLIEST_EVENT)
+      fail($sformatf("event for flow %08h left %0d cycles after its descriptor, earlier than the pipeline allows",
+                     hash, cycle - p.cycle));
     delivered[e[1:0] - 1][e[11:4]]++;
   endtask
 
@@ -1616,7 +1626,58 @@ module carbon_lrc_tb;
     check_discards();
   endtask
 
+  // HELD EVENTS
+  // rst_n closes the clamps with a retransmission's event in the partition's
+  // event register. No enable term is then left for the partition's clock, so
+  // it keeps the event through both resets until scan_mode opens the clamps.
+  // The register loads at the sixth edge after the accept, or the seventh
+  // after a wait for the read slot, so the clock is stopped at each in turn.
+  task automatic held_event(int part, int freeze_edge, output bit released);
+    bit [31:0] hash;
+    pending_t  held;
+
+    core_reset();
+    settle_after_core_reset();
+    power_up();
+    evt_ready_percent = 100;
+    drive_enable = 1;
+    hash = make_hash(part, below(256), 22'(random32()));
+    now_us += 100;
+    send(data_desc(hash, 32'd5000, 16'd1000, now_us));
+    flush_sends();
+    idle_cycles(40);
+    send(data_desc(hash, 32'd5000, 16'd200, now_us + 1));
+    flush_sends();
+    if (!pending.exists(hash) || pending[hash].size() != 1) begin
+      fail($sformatf("partition %0d: the retransmission made no event in the model", part));
+      released = 0;
+      return;
+    end
+    held = pending[hash][0];
+
+    while (cycle < held.cycle + freeze_edge - 1)
+      @(negedge clk);
+    core_reset_assert();
+    #(rst_min_ns);
+    core_reset_release();
+    settle_after_core_reset();
+
+    pending[hash].push_back(held);
+    outstanding = 1;
+    @(negedge clk);
+    scan_mode = 1;
+    for (int i = 0; i < 40 && outstanding > 0; i++)
+      @(negedge clk);
+    scan_mode = 0;
+    idle_cycles(20);
+    released = outstanding == 0;
+    clear_expectations();
+  endtask
+
   task automatic run_idle();
+    int times;
+    bit released;
+
     start_up();
     power_up();
     evt_ready_percent = 100;
@@ -1628,6 +1689,20 @@ module carbon_lrc_tb;
     ready_high_expected = 0;
     events_forbidden = 0;
     expect_state(ST_SERVING, "idle");
+
+    phase("an event held in a stopped partition passes the clamps with scan_mode high");
+    for (int p = 0; p < PARTITIONS; p++) begin
+      times = 0;
+      for (int edge_number = 6; edge_number <= 7; edge_number++) begin
+        held_event(p, edge_number, released);
+        if (released)
+          $display("partition %0d: held event let out after a stop at edge %0d", p, edge_number);
+        times += released;
+      end
+      if (times != 1)
+        fail($sformatf("partition %0d: the event held when rst_n stopped its clock came out %0d times with scan_mode high, expected once",
+                       p, times));
+    end
   endtask
 
   // Descriptors that change nothing that a later descriptor could see: one
