@@ -3,6 +3,9 @@ create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period $pclk_period [get_ports pclk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# The clock-path limit is set for the slow corner, as derived in the
+# specification's clocking section.
+set_max_transition 70 -clock_path [all_clocks]
 
 # OCV
 set_timing_derate -early 0.95 -cell_delay

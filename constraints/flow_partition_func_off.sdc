@@ -2,6 +2,9 @@
 create_clock -name clk -period 1176 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
+# The clock-path limit is set for the slow corner, as derived in the
+# specification's clocking section.
+set_max_transition 70 -clock_path [get_clocks clk]
 
 # MODE
 # Reset phase of power-up: the rail is good and the clock runs while the power

@@ -1,5 +1,9 @@
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Each input also carries the top's wire to its pin, which the driver must
+# charge: 57 um routed on average into a partition in the top's layout, or
+# 10 fF at the kit's 0.17 fF/um. Half of it is set here, since most inputs
+# are descriptor nets that share their wire among the four partitions.
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 

@@ -245,6 +245,28 @@ It has no in-service term, so a drained partition stops by itself and a
 partition in reset is clocked. ``pclk`` clocks only ``apb_regs`` and its
 synchronizers.
 
+Both trees are held to 70 ps of slew at the slow corner on every pin that a
+clock passes: buffer and gate pins, the partition clock gates in the spine,
+and the clock pins of registers and SRAMs. Every mode's constraints set the
+limit with ``set_max_transition -clock_path`` on ``clk`` and ``pclk``. We
+derive it from the sign-off limit of 60 ps on clock pins at TT and the kit's
+characterization of the cells on the tree:
+
+- The clock buffers (BUFx4 to BUFx12) switch 1.33 to 1.53 times slower at SS
+  than at TT at the tree's loads of 46 to 92 fF, and a flop's clock pin is
+  always driven by such a buffer. A leaf that meets 70 ps at SS therefore
+  stays within 53 ps at TT.
+- Wire resistance and capacitance are the same at every corner. A stage that
+  is mostly wire, such as a long trunk, scales by only 1.07 to 1.2 between
+  the corners, so 70 ps at SS stays within 65 ps at TT on a buffer input,
+  where the sign-off limit does not apply.
+- The flops' clock pins are characterized from 5 to 320 ps. From 40 to 80 ps
+  of clock slew the clock-to-output of DFFHQNx1 grows by 7 ps at TT and by
+  10 ps at SS, which keeps the figure well inside the tables' range.
+
+The tree builder aims at 60 ps, which leaves 10 ps for the routed wire, and
+clock nets are routed on M4 and above.
+
 Functional registers use synchronous resets, because ASAP7's scan flops have
 none. Only the reset synchronizers use the asynchronous-reset flop. The
 partitions are reset by the controller, with a synchronous reset.

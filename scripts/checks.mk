@@ -241,8 +241,8 @@ own-flat-timing: $(CHECK_FLAT_LOGS)
 	$(call verdicts,FLAT TIMING,^flat timing,$^)
 
 # CLOCK SLEW
-# Measured only where the constraints limit the slew on clock paths.
-CHECK_SLEW_SDCS := $(shell grep -l -E 'set_max_transition.*-clock_path' constraints/*.sdc 2>/dev/null)
+# Every clock-tree pin against the constraints' clock-path limit, in each mode
+# at each corner. A mode whose constraints set no such limit fails.
 CHECK_SLEW_LOGS := $(foreach mode,$(CHECK_MODES),$(foreach corner,SS TT FF,$(CHECKS_DIR)/clock_slew/$(mode)-$(corner).log))
 $(CHECK_SLEW_LOGS): $(CHECKS_DIR)/clock_slew/%.log: scripts/clock_slew.tcl scripts/flat_design.tcl $(CHECK_NETLISTS) \
     $(foreach corner,SS TT FF,$(call check_top_spef,$(corner)) $(call check_partition_spef,$(corner))) constraints/$(CHECK_TOP)_common.sdc \
@@ -251,14 +251,8 @@ $(CHECK_SLEW_LOGS): $(CHECKS_DIR)/clock_slew/%.log: scripts/clock_slew.tcl scrip
 	  CHECK_REPORT=$(@:.log=.rpt) $(CHECK_RUN) scripts/clock_slew.tcl,$@)
 
 .PHONY: own-clock-slew
-ifeq ($(strip $(CHECK_SLEW_SDCS)),)
-own-clock-slew:
-	@echo "clock slew: no constraint file sets set_max_transition -clock_path, so no clock slew limit is measured"
-else
 own-clock-slew: $(CHECK_SLEW_LOGS)
-	@echo "clock slew limits in: $(CHECK_SLEW_SDCS)"
 	$(call verdicts,CLOCK SLEW,^clock slew,$^)
-endif
 
 # ALL CHECKS
 OWN_CHECKS := own-scan-shift own-off-on own-reset-x own-idle-power own-slvt-share own-floorplan own-flat-timing own-clock-slew
