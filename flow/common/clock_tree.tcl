@@ -4,7 +4,7 @@ source $::env(FLOW_SETTINGS)
 load_checkpoint 7_detail_place
 read_corners
 set_thread_count $::env(FLOW_THREADS)
-set_routing_layers -signal $routing_layers
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
 # CLOCK WIRES
 # The platform prices clock wires at the resistance of the lower layers, about
@@ -33,14 +33,33 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 report_cts
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM gets a buffer of its own at its clock pin, driven by the net that
-# feeds the leaf buffer nearest the pin, so that it sits at the registers'
-# depth. A leaf would slow its registers by the SRAM pin's 25 fF. The wire to
-# the pin clocks the SRAMs about 50 ps after the registers, which the write
-# data into them needs and the read, with over 200 ps to spare, can give.
+# The SRAMs get a branch of their own: one buffer at the centre of their
+# clock pins, driven by the net that feeds the leaf buffer nearest that
+# centre, and one buffer at each pin. The branch adds one stage beside the
+# leaf, so the SRAMs are clocked a little after the registers, which the
+# write data into them needs and the read, with over 200 ps to spare, can
+# give. Hung directly on the leaf's net, the SRAM pins drew a span of 116 um
+# onto it, and the buffers' inputs read 110 ps of slew at the slow corner.
 proc pin_center {iterm} {
   set box [$iterm getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc add_clock_buffer {name input x y} {
+  global block clock_root_buffer
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $net
 }
 
 set leaves {}
@@ -56,37 +75,35 @@ if {![llength $leaves]} {
   error "no leaf buffer of the clock tree found"
 }
 
+set center_x 0.0
+set center_y 0.0
+foreach pin $srams {
+  lassign [pin_center $pin] pin_x pin_y
+  set center_x [expr {$center_x + $pin_x / double([llength $srams])}]
+  set center_y [expr {$center_y + $pin_y / double([llength $srams])}]
+}
+set nearest ""
+set best 0
+foreach leaf $leaves {
+  lassign [$leaf getLocation] x y
+  set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+  if {$nearest eq "" || $distance < $best} {
+    set nearest $leaf
+    set best $distance
+  }
+}
+set input [[lindex [lmap iterm [$nearest getITerms] {
+  expr {[$iterm isInputSignal] ? $iterm : [continue]}
+}] 0] getNet]
+set branch [add_clock_buffer clkbuf_sram_branch $input $center_x $center_y]
+puts [format "SRAM clock branch at %.1f %.1f um, on the input of %s" \
+  [expr {$center_x / 1000.0}] [expr {$center_y / 1000.0}] [$nearest getName]]
+
 set count 0
 foreach pin $srams {
   lassign [pin_center $pin] pin_x pin_y
-  set nearest ""
-  set best 0
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $leaf
-      set best $distance
-    }
-  }
-  set input [[lindex [lmap iterm [$nearest getITerms] {
-    expr {[$iterm isInputSignal] ? $iterm : [continue]}
-  }] 0] getNet]
-  set name "clkbuf_sram_$count"
-  set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
-  set net [odb::dbNet_create $block "clknet_sram_$count"]
-  $net setSigType CLOCK
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm connect $input
-    } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $net
-    }
-  }
-  $pin connect $net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts "[[$pin getInst] getName]/$sram_clock_pin on $name beside [$nearest getName]"
+  $pin connect [add_clock_buffer clkbuf_sram_$count $branch $pin_x $pin_y]
+  puts "[[$pin getInst] getName]/$sram_clock_pin on clkbuf_sram_$count"
   incr count
 }
 global_connect

@@ -3,7 +3,7 @@ source $::env(FLOW_SETTINGS)
 load_checkpoint 6_scan_stitch
 read_modes
 set_thread_count $::env(FLOW_THREADS)
-set_routing_layers -signal $routing_layers
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
 # REPAIR
 # The scan enable is held by case analysis in the main mode but reaches every

@@ -5,7 +5,7 @@ load_checkpoint 9_global_route
 read_corners
 read_modes_after_tree
 set_thread_count $::env(FLOW_THREADS)
-set_routing_layers -signal $routing_layers
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
 # DETAILED ROUTE
 lassign [split $routing_layers -] lowest_layer highest_layer

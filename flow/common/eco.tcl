@@ -5,7 +5,7 @@ load_checkpoint 11_finish
 read_corners
 read_modes_after_tree
 set_thread_count $::env(FLOW_THREADS)
-set_routing_layers -signal $routing_layers
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
 # FINDINGS
 # The last misses on the routed database are taken from extracted wires:

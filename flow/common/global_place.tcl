@@ -16,7 +16,7 @@ buffer_ports
 
 # PLACEMENT
 set_thread_count $::env(FLOW_THREADS)
-set_routing_layers -signal $routing_layers
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set timing [expr {$timing_driven ? "-timing_driven" : ""}]
 global_placement {*}$timing -density $place_density
 

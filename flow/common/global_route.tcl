@@ -5,7 +5,7 @@ load_checkpoint 8_clock_tree
 read_corners
 read_modes_after_tree
 set_thread_count $::env(FLOW_THREADS)
-set_routing_layers -signal $routing_layers
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
 # GLOBAL ROUTE
 # Routing stops on any overflow, since no congestion is accepted.

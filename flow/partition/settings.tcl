@@ -57,10 +57,12 @@ set timing_driven 1
 
 # CLOCK TREE
 set clock_wire_layer M5
+# Clock nets keep off M2 and M3, whose resistance is two to three times M5's.
+set clock_routing_layers M4-M6
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 30
-set clock_max_slew 70     ;# ps at the slow corner, for 60 ps at the typical one
+set clock_max_slew 60     ;# ps at the slow corner, 10 under the constraints' limit for the routed wires
 set sram_clock_pin clk
 
 # REPAIR
