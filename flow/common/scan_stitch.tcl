@@ -42,11 +42,23 @@ proc inst_y {inst} {
   lindex [$inst getLocation] 1
 }
 
+proc clock_gate {inst} {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
 # CHAINS
 # The flops of a domain are cut into vertical slices of equal count, one for
 # each of its chains, from west to east in the order of the chains' scan
 # inputs. Inside a slice the chain runs through strips in alternate
-# directions, starting at the end nearest its scan input.
+# directions, starting at the end nearest its scan input, and visits the
+# flops behind each clock gate in turn. A link between flops of two gates
+# shares only the tree above the gates, and most such links took a hold
+# buffer for the clock spread below that point.
 set chains {}
 foreach domain [dict keys $domains] {
   set ports [lmap chain $scan_chains {
@@ -80,6 +92,11 @@ foreach domain [dict keys $domains] {
       lappend order {*}[expr {$upward ? $by_y : [lreverse $by_y]}]
       set upward [expr {!$upward}]
     }
+    set gates {}
+    foreach inst $order {
+      dict lappend gates [clock_gate $inst] $inst
+    }
+    set order [concat {*}[dict values $gates]]
     lappend chains [list $domain $scan_in $scan_out $order]
   }
 }

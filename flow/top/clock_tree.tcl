@@ -4,7 +4,7 @@ source $::env(FLOW_SETTINGS)
 load_checkpoint 7_detail_place
 read_corners
 set_thread_count $::env(FLOW_THREADS)
-set_routing_layers -signal $routing_layers
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
 set block [ord::get_db_block]
 
@@ -62,10 +62,11 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 report_cts
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM gets a buffer of its own beside the leaf buffer nearest its clock
-# pins, driven by the same net, so that it is clocked at the registers' depth.
+# Each SRAM gets a buffer of its own at its clock pins, driven by the net of
+# the leaf buffer nearest them, so that it is clocked at the registers' depth.
 # Only leaves of the ungated trunk qualify, since a leaf behind a bank's clock
-# gate would gate the SRAM with that bank.
+# gate would gate the SRAM with that bank. The buffer is the root's size,
+# since a macro's clock pins load it like a leaf's registers.
 set trunk {}
 set nets [list [$block findNet [get_full_name [get_nets -of_objects [get_ports clk]]]]]
 while {[llength $nets]} {
@@ -121,7 +122,7 @@ foreach sram $srams {
   set input [[lindex [lmap iterm [$nearest getITerms] {
     expr {[$iterm isInputSignal] ? $iterm : [continue]}
   }] 0] getNet]
-  set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_sram_$count"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] "clkbuf_sram_$count"]
   set net [odb::dbNet_create $block "clknet_sram_$count"]
   $net setSigType CLOCK
   foreach iterm [$buffer getITerms] {
@@ -145,8 +146,9 @@ check_placement -verbose
 
 # PARTITION BRANCH
 # A buffer at the clk pin drives a trunk up the channel to the spine's
-# centre, and one buffer for each column of partitions there drives its two
-# gates, which stand at the partitions' clock pins.
+# centre, with a repeater half way, and one buffer for each column of
+# partitions there drives its two gates, which stand at the partitions' clock
+# pins. A single span of 166 um read 83 ps of slew at the slow corner.
 proc add_buffer {master name input x y} {
   global block
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -173,6 +175,7 @@ foreach pin $gate_pins {
 }
 set tree_loads [$clock_net getITerms]
 set trunk [add_buffer $clock_root_buffer clkbuf_partitions $clock_net $root_x $root_y]
+set trunk [add_buffer $clock_root_buffer clkbuf_partitions_trunk $trunk $root_x [expr {($root_y + $gate_y) / 2}]]
 set spine [add_buffer $clock_root_buffer clkbuf_partitions_spine $trunk $root_x $gate_y]
 foreach column {west east} {
   set pins [lmap pin $gate_pins {
@@ -188,6 +191,16 @@ foreach column {west east} {
   foreach pin $pins {
     $pin connect $net
   }
+}
+
+# Each gate drives its partition's clock pin through a buffer beside it. The
+# gate cell alone gave the pin 77 ps of slew at the slow corner.
+foreach {name place} $partition_places {
+  set pin [[$block findInst $name] findITerm $partition_clock]
+  set gated [$pin getNet]
+  set box [$pin getBBox]
+  $pin disconnect
+  $pin connect [add_buffer $clock_root_buffer clkbuf_${name}_clk $gated [$box xCenter] [$box yCenter]]
 }
 
 # INSERTION DELAY OF THE PARTITIONS

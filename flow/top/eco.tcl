@@ -5,7 +5,7 @@ load_checkpoint 11_finish
 read_corners
 read_modes_after_tree
 set_thread_count $::env(FLOW_THREADS)
-set_routing_layers -signal $routing_layers
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
 # PORT HOLD MARGIN
 # The port budgets count from the mean clock arrival at the registers. The top
@@ -98,6 +98,12 @@ proc findings {} {
 # Extraction drops the router's patches, so the routed database is written
 # first, as it stands, and again only after a repair.
 save_checkpoint 12_eco
+
+# The constraints are read again on extracted wires, so that each mode picks
+# its reference register as sign-off does, and the shift below picks the
+# same one. Read on the placement estimate, the pick differed by 3.4 ps.
+extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules -for_timing
+read_modes_after_tree
 
 file mkdir $::env(FLOW_DIR)/reports
 set report [open $::env(FLOW_DIR)/reports/12_eco.txt w]

@@ -84,12 +84,18 @@ set timing_driven 1
 
 # CLOCK TREE
 set clock_wire_layer M5
+# Clock nets keep off M2 and M3, whose resistance is two to three times M5's.
+set clock_routing_layers M4-M7
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 30
-set clock_max_slew 70        ;# ps at the slow corner, for 60 ps at the typical one
+set clock_max_slew 60        ;# ps at the slow corner, 10 under the constraints' limit for the routed wires
 set sram_masters {fakeram_256x64 fakeregfile_64x64}
-set clock_delay_buffer BUFx4_ASAP7_75t_R   ;# delays the registers' tree behind the partitions' gates
+# The registers' tree is delayed behind the partitions' gates by LVT buffers,
+# whose delay follows the partitions' LVT trees from corner to corner. With
+# RVT the balance made at SS left the top's registers late at FF, and flat
+# timing read 7.5 ps less hold at the descriptor inputs.
+set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_limit 16
 
 # REPAIR
