@@ -256,12 +256,14 @@ unit-test:
 # the target fails at the end if any verdict was FAIL.
 .PHONY: signoff signoff-top handoff
 # The layouts repeat exactly at the flow's thread count, and the sign-off runs
-# take their own core count.
+# take their own core count. SIGNOFF_ARGS passes more options to both runs,
+# such as --release and --record for a release.
 SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_ARGS ?=
 signoff: gds-partition views-partition macro-views gds-top
 	@failed=0; \
-	signoff run -j $(SIGNOFF_JOBS) signoff/$(PARTITION).toml || failed=1; \
-	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml || failed=1; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/$(PARTITION).toml || failed=1; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/$(TOP).toml || failed=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_DATA=final || failed=1; \
 	for name in $(PARTITION) $(TOP); do \
 	  echo "$$name: $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
