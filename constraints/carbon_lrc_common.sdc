@@ -44,6 +44,8 @@ source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set pclk_outside [at_mean_arrival pclk]
 
+# The chip leaves each interface these shares outside the block, and every
+# port 4 ns in scan shift at 100 MHz
 if {$mode eq "shift"} {
   set desc_budget 4000
   set evt_budget 4000
