@@ -169,6 +169,17 @@ bit lie about 166 um apart. The credit returns sit at the end of the pin edge ne
 counters for the same reason. In scan shift every port gets 4 ns, as at the
 top.
 
+Clock tree
+~~~~~~~~~~
+
+The tree starts at the clk pin on the spine side and is built for 60 ps of
+slew at the slow corner, 10 ps under the constraints' limit, with its nets on
+M4 to M6. The SRAMs leave the net while the tree is built. They then get a
+branch of their own: one buffer at the centre of the SRAM row, fed by the net
+of the leaf nearest it, drives one buffer at each SRAM's clock pin. Hung
+directly on that leaf's net, the six pins had drawn 116 um of wire onto it,
+and the buffers' inputs read 110 ps.
+
 Scan
 ~~~~
 
@@ -184,6 +195,6 @@ a buffer at its scan_out pin.
 ===== ============= ============= ======= ===================
 Chain Input         Output        Flops   Inverter at start
 ===== ============= ============= ======= ===================
-0     scan_in[0]    scan_out[0]   2,144   no
-1     scan_in[1]    scan_out[1]   2,145   yes
+0     scan_in[0]    scan_out[0]   2,161   yes
+1     scan_in[1]    scan_out[1]   2,161   yes
 ===== ============= ============= ======= ===================

@@ -231,7 +231,12 @@ Clocks and resets
 
 ``clk`` enters at the south edge below the centre of the spine and roots the
 top tree there. Each partition's clock passes one ``clock_gate`` in the top,
-placed at the partition's clock pin. Its enable is the OR of:
+placed at the partition's clock pin, and a buffer beside it drives the pin.
+The gates have a branch of their own: a buffer at the clk pin, a repeater
+halfway up the channel and one buffer for each column at the spine's centre.
+The top's registers are clocked behind a short chain of LVT buffers at the
+root, long enough that their mean latency at SS meets that of the
+partitions' registers. The gate's enable is the OR of:
 
 - the controller's RESET and CLEAR phases,
 - a descriptor for the partition in the broadcast register,
@@ -293,7 +298,9 @@ clock domain and one power domain. Each partition has two chains on its
 ports (partition p chain c on top chain 2p+c), with the partition's
 ``scan_out`` through its clamp. The top has three chains on ``clk`` (8 to 10)
 and one on ``pclk`` (11). Flops are swapped after the floorplan and stitched
-by location after the first global placement.
+by location after the first global placement. A chain visits the flops
+behind each clock gate in turn, so that most links share the clock path down
+to their gate.
 
 RTL freeze
 ----------
