@@ -21,6 +21,9 @@ Run                                 Stage reached     WNS     TNS   Hold   Overf
 :doc:`009_partition_signoff`        sign-off, whole   +52.1   0     +9.5   0        0     10,481 um2 (24,809)
 :doc:`010_top_signoff`              sign-off, whole   +84.1   0     +8.3   0        0     85,285 um2 (17,137)
 :doc:`011_clean_signoff`            clean checkout    +84.1   0     +8.3   0        0     85,285 um2 (17,137)
+:doc:`012_clock_slew_hold`          partition, whole  +39.1   0     +8.1   0        0     10,442 um2 (24,328)
+:doc:`012_clock_slew_hold`          top, whole        +85.9   0     +12.8  0        0     85,242 um2 (16,365)
+:doc:`013_clean_record`             clean checkout    +85.9   0     +12.8  0        0     85,242 um2 (16,365)
 =================================== ================= ======= ===== ====== ======== ===== =================
 
 The pictures ``carbon_lrc.png`` and ``flow_partition.png`` are copies of the
