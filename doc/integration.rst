@@ -11,7 +11,7 @@ and the supplies reach the chip's bumps on M8 and M9.
 We list here what the chip must provide and what it gets. The ports and
 registers are described in :doc:`interface` and the partition's floorplan in
 :doc:`floorplan`. A figure that comes from a run names its record in
-``runs/`` (runs/010 is ``runs/010_top_signoff.rst``).
+``runs/`` (runs/014 is ``runs/014_release.rst``).
 
 Hand-off
 --------
@@ -120,14 +120,14 @@ Pins
 ----
 
 Every signal pin is on the die edge. The positions below are those of the
-signed-off layout of runs/010.
+released layout of runs/014.
 
 ================================= ====== ===== =============================
 Pins                              Edge   Layer Position (um)
 ================================= ====== ===== =============================
 desc_valid, desc_ready,           west   M4    y = 140.028 to 192.636
 desc_data[383:0]
-evt_valid, evt_ready,             east   M4    y = 152.700 to 164.700
+evt_valid, evt_ready,             east   M4    y = 152.508 to 164.316
 evt_data[63:0]
 apb_*, pclk, presetn              south  M5    x = 133.980 to 165.276
 clk                               south  M5    x = 166.812
@@ -146,10 +146,10 @@ where the block's tree has its root. The constraints take 35 ps of setup and
 
 The clock-pin slew limit is 70 ps at the slow corner on every clock-tree
 pin, set in every mode's constraints as ``set_max_transition
--clock_path``. The sign-off limit is 60 ps at TT on clock pins. Sign-off
-read 46.4 ps at TT in the partition (runs/009) and 39.3 ps in the top
-(runs/010), on layouts built before the 70 ps limit was in the
-constraints.
+-clock_path``. The sign-off limit is 60 ps at TT on clock pins. On the
+release layouts the worst clock-tree pin reads 61.8 ps at SS in the
+partitions and 57.6 ps at the top, and sign-off reads 41.1 ps (partition)
+and 36.8 ps (top) on the clock pins at TT (runs/014).
 
 Ports and budgets
 -----------------
@@ -238,15 +238,14 @@ hold the supplies at the bumps.
 ======== =============== ==================== =============== ===============
 Net      Top grid        Partition grid       Sum             Budget
 ======== =============== ==================== =============== ===============
-VDD_AON  0.82%           --                   0.82%           1.8%
+VDD_AON  0.50%           --                   0.50%           1.8%
 VDD_FT   0.78%           0.15% (VDD)          0.93%           2.4%
-VSS      1.12%           0.12%                1.24%           2.4%
+VSS      0.94%           0.11%                1.05%           2.4%
 ======== =============== ==================== =============== ===============
 
-The top's figures come from runs/010 and the partition's from runs/009. The
-workload drew 74.6 mW at SS in all (runs/010), 16.9 mW in each partition
-(runs/009). Serving with no traffic, the standard cells draw 1.063 mW,
-3.2% of the workload's 33.403 mW (runs/011).
+The figures come from the release run, runs/014. The workload drew
+74.4 mW at SS in all, 16.9 mW in each partition. Serving with no traffic,
+the standard cells draw 1.006 mW, 3.0% of the workload's 33.118 mW.
 
 Power sequence
 ~~~~~~~~~~~~~~
@@ -343,7 +342,7 @@ Chain Port in      Port out      Flops  Clock Domain Flops in
 11    scan_in[11]  scan_out[11]  50     pclk  PD_AON top
 ===== ============ ============= ====== ===== ====== ==================================
 
-The lengths are those of runs/008. A chain of odd length starts with an
+The lengths are those of runs/014. A chain of odd length starts with an
 inverter, so every ``scan_out`` repeats its ``scan_in`` uninverted as many
 shifts later as the chain is long. ``scan_chains.txt`` in the hand-off lists the chains of both levels,
 and the two order files list the flops of each chain.
@@ -365,10 +364,10 @@ corner. The constraints derate the SRAM cells by 10% (0.90 early, 1.10
 late) against 5% elsewhere. We count the figures that rest on them as
 estimates:
 
-- setup through the SRAMs, which sets the worst path of both levels: in the
-  partition +52.1 ps into an SRAM's write data (runs/009), and in the top
-  +84.1 ps from SRAM read to SRAM write in the service counters
-  (runs/010);
+- setup through the SRAMs, at SS on the release views: into a partition
+  SRAM's write data +60.6 ps and from its read data +230.6 ps, into the
+  top's event buffer +173.0 ps and from the counter SRAMs +256.5 ps (flat
+  timing, runs/014);
 - the SRAM arcs in the SS and FF timing views of both levels;
 - the static drop and the power, which count each SRAM at its specified
   power (1.5 mW for a 256x64 SRAM or the event buffer, 2.4 mW for a 256x128

@@ -302,6 +302,36 @@ by location after the first global placement. A chain visits the flops
 behind each clock gate in turn, so that most links share the clock path down
 to their gate.
 
+Size
+----
+
+The requirements and the plan put the block at about 112,000 cells and 27
+SRAMs placed, that is about 25,000 cells in each partition and 12,000 at the
+top. Those figures were estimates made before trial synthesis. The frozen
+RTL measures:
+
+=============================== =========== ========= =====================
+Figure                          Partition   Top       Block, four partitions
+=============================== =========== ========= =====================
+Cells at synthesis              18,801      5,438     80,642
+Registers                       4,322       2,442     19,730
+Logic cells routed              21,362      11,329    96,777
+SRAMs placed                    6           3         27
+=============================== =========== ========= =====================
+
+The routed counts leave out taps, fill and the SRAMs, and include the clock
+trees, scan ends, and repair and hold buffers. ``SACK_INTERVALS`` is 4, the
+largest value allowed, and every table, queue and port of the plan is built.
+No logic was added to reach the estimate and none was cut.
+
+The plan's estimate is corrected to the measured 80,642 cells at synthesis. It
+came from the area, about 3,000 um2 of logic in a partition at 0.12 um2 a
+cell. Synthesis gives a similar area, 2,645 um2, but in cells of 0.141 um2 on
+average, and so fewer of them. At the top, synthesis gave 5,451 cells at the
+freeze and 5,438 once the clock-path limit entered the constraints. 2,442 of
+them are the registers of the skid, broadcast, queue and output banks, with
+little logic behind them.
+
 RTL freeze
 ----------
 

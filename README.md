@@ -12,55 +12,59 @@ built on ASAP7, from SystemVerilog RTL to GDS at both levels.
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers
 in [doc/interface.rst](doc/interface.rst), the floorplan in
-[doc/floorplan.rst](doc/floorplan.rst), the review table in
+[doc/floorplan.rst](doc/floorplan.rst), the integration notes in
+[doc/integration.rst](doc/integration.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst) and the protocol models in
 [doc/models.rst](doc/models.rst).
 
 ## Status
 
 Both levels are signed off. `make signoff` from a clean checkout of commit
-6c06630 rebuilt both levels to GDS, and the sign-off command's whole runs say
+5c69773 rebuilt both levels to GDS, and the sign-off command's whole runs say
 SIGNOFF PASS for the partition and for the top, in func, func_off and shift
-at every corner. The project's own checks pass on the final views. The RTL
-is frozen (see the specification, RTL freeze), and
-[signoff/pending](signoff/pending) is empty.
+at every corner, with the outline goals met. The project's own checks pass on
+the final views, the clock-slew check included. The RTL is frozen (see the
+specification, RTL freeze), and [signoff/pending](signoff/pending) is empty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns, slack >= 0 | partition +52.1 ps, top +84.1 ps (func and func_off); shift +5.39 ns and +602.6 ps | C |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | partition +9.5 ps, top +8.3 ps, every mode | C |
-| Flat timing across both levels | slack >= 0 | setup +50.5 ps (func, SS), hold +8.3 ps (FF, every mode) | C |
+| Clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns, slack >= 0 | partition +39.1 ps, top +85.9 ps (func); func_off +39.1 and +94.0 ps; shift +5.39 ns and +561.9 ps | C |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | partition +8.1 ps, top +12.8 ps, every mode | C |
+| Flat timing across both levels | slack >= 0 | setup +38.9 ps (func, SS), hold +8.1 ps (FF, every mode) | C |
+| Clock-tree slew, every tree pin | 70 ps at SS (clock pins 60 ps at TT) | 61.8 ps at SS, 52.4 ps at TT; clock pins at TT 41.1 ps (partition), 36.8 ps (top) | C |
+| Size | about 112,000 cells and 27 SRAMs placed | 80,642 cells at synthesis, 96,777 logic cells routed, 27 SRAMs placed | C |
 | Throughput, flows spread evenly | >= 1.0 descriptor per cycle | 1.000 | C |
 | Latency, uncontended | <= 20 cycles | 13 | C |
-| Cells at synthesis | partition <= 50,000, top <= 24,000 | partition 18,801, top 5,451 | C |
-| SLVT share | <= 35% | partition 4.7%, top 6.9%, all 5.0% | C |
-| Idle power, standard cells at SS | <= 15% of full load | 3.2% (1.063 of 33.40 mW) | C |
-| Static IR drop, at the workload's power | partition 0.6%, top 1.8% | partition VDD 0.15%, VSS 0.12%; top VDD_AON 0.82%, VDD_FT 0.78%, VSS 1.12% | C |
-| Power, workload at SS | -- | partition 16.9 mW each, top 74.6 mW in all | C |
-| Outline | square, partitions at 52% | die 332.64 x 332.64 um (110,650 um2); partition core 152.28 x 129.60 um, 52.2% placed, 53.1% routed | C |
+| Cells at synthesis | partition <= 50,000, top <= 24,000 | partition 18,801, top 5,438 | C |
+| SLVT share | <= 35% | partition 3.5%, top 7.5%, all 4.0% | C |
+| Idle power, standard cells at SS | <= 15% of full load | 3.0% (1.006 of 33.12 mW) | C |
+| Static IR drop, at the workload's power | partition 0.6%, top 1.8% | partition VDD 0.15%, VSS 0.11%; top VDD_AON 0.50%, VDD_FT 0.78%, VSS 0.94% | C |
+| Power, workload at SS | -- | partition 16.9 mW each, top 74.4 mW in all | C |
+| Outline | square, partitions at 52%; die at most 20,500 and 110,700 um2 | die 332.64 x 332.64 um (110,649 um2); partition die 154.008 x 132.84 um (20,458 um2), 52.9% routed | C |
 | Channel between partitions | <= 12 um | 11.448 um | C |
 | Layers | partition M1-M6, top M1-M7, power M8-M9 | met | C |
 | DRC and LVS | no marker beyond a stock block's | clean at both levels | C |
 | Off-on four-state run of the final netlist | nothing unknown through a clamp | pass, two full cycles | C |
 | Unknowns after reset, scan shift of all 12 chains | none; pwr_req high in shift | pass | C |
 | Coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.6% | C |
-| Mutants | 85% of all, 70% of control | partition 30 of 30 and 19 of 20, top 26 of 30 and 19 of 20 | C |
+| Mutants | 85% of all, 70% of control | partition 30 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | C |
 
-C is the clean-checkout run ([runs/011_clean_signoff.rst](runs/011_clean_signoff.rst)).
-Its layouts are those of the runs in
-[runs/009_partition_signoff.rst](runs/009_partition_signoff.rst) and
-[runs/010_top_signoff.rst](runs/010_top_signoff.rst), which give the report
-excerpts, and its figures are in [runs/signoff.csv](runs/signoff.csv). The
-own checks' figures come from the sign-off command's final netlists and
+C is the clean-checkout run ([runs/013_clean_record.rst](runs/013_clean_record.rst)),
+whose figures are in [runs/signoff.csv](runs/signoff.csv). Its layouts are
+those of [runs/012_clock_slew_hold.rst](runs/012_clock_slew_hold.rst), which
+gives the clock-tree and hold-buffer work and the report excerpts. The own
+checks' figures come from the sign-off command's final netlists and
 parasitics. [runs/README.rst](runs/README.rst) lists every run.
 
 What these figures leave out: the kit's SRAM views are typical only, so the
 paths and power through them are estimates with a 10% derate; DRC is judged
 on a sample of windows, and ASAP7 has no LVS deck (metal is traced to the
-cells' pins); power comes from a zero-delay run; no clock-path slew limit is
-set, so the own clock-slew check measures nothing. Six mutants survive,
+cells' pins); power comes from a zero-delay run. Three mutants survive,
 which by reasoning over the RTL no bench run can show, with no proof by a
-tool; run 011 lists each with its reason.
+tool; run 012 lists each with its reason. The top keeps 1,814 hold buffers,
+most of them on the descriptor inputs, whose hold checks share no clock path
+with their reference; run 012 gives the count by class and the reason for
+each.
 
 ## Building
 
@@ -74,8 +78,10 @@ The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 | `make ci` | The test command: the testbench, coverage and mutants through the sign-off command, the unit bench, the partition flow through global placement with its checks, equivalence of that netlist with the RTL, early sign-off of both levels, the floorplan checks and their bad-input tests |
 | `make place-partition`, `make place-top` | Each level through detailed placement |
 | `make route-partition`, `make route-top` | Each level through routing, ECO and GDS |
-| `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each, and the own checks on its final views (`THREADS=4` gives the recorded layouts; `SIGNOFF_JOBS` sets the sign-off runs' cores; about 66 minutes with 12) |
-| `make own-checks` | Scan shift, off-on and reset four-state runs, idle power, SLVT share, floorplan targets, flat timing |
+| `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each, and the own checks on its final views (`THREADS=4` gives the recorded layouts; `SIGNOFF_JOBS` sets the sign-off runs' cores, `SIGNOFF_ARGS` passes `--record` or `--release`; about 65 minutes with 12) |
+| `make handoff` | The views and results for chip integration in `build/handoff`, after `make signoff` (see [doc/integration.rst](doc/integration.rst)) |
+| `make own-checks` | Scan shift, off-on and reset four-state runs, idle power, SLVT share, floorplan targets, flat timing, clock slew |
+| `make hold-buffers-top` | The top's hold buffers counted by class |
 | `make model` | The protocol models (outside CI) |
 
 `build/` holds every result and is never committed.
