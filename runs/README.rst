@@ -24,6 +24,7 @@ Run                                 Stage reached     WNS     TNS   Hold   Overf
 :doc:`012_clock_slew_hold`          partition, whole  +39.1   0     +8.1   0        0     10,442 um2 (24,328)
 :doc:`012_clock_slew_hold`          top, whole        +85.9   0     +12.8  0        0     85,242 um2 (16,365)
 :doc:`013_clean_record`             clean checkout    +85.9   0     +12.8  0        0     85,242 um2 (16,365)
+:doc:`014_release`                  release 1.0       +85.9   0     +12.8  0        0     85,242 um2 (16,365)
 =================================== ================= ======= ===== ====== ======== ===== =================
 
 The pictures ``carbon_lrc.png`` and ``flow_partition.png`` are copies of the

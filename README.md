@@ -19,38 +19,43 @@ in [doc/interface.rst](doc/interface.rst), the floorplan in
 
 ## Status
 
-Both levels are signed off. `make signoff` from a clean checkout of commit
-5c69773 rebuilt both levels to GDS, and the sign-off command's whole runs say
-SIGNOFF PASS for the partition and for the top, in func, func_off and shift
-at every corner, with the outline goals met. The project's own checks pass on
-the final views, the clock-slew check included. The RTL is frozen (see the
-specification, RTL freeze), and [signoff/pending](signoff/pending) is empty.
+Release 1.0 is commit 023dc14, and both levels are signed off. `make signoff`
+with `--release` from a clean checkout of that commit rebuilt both levels to
+GDS, and the sign-off command's whole runs say SIGNOFF PASS for the partition
+and for the top, in func, func_off and shift at every corner, with the
+outline goals met and nothing open. The project's own checks pass on the
+final views, the clock-slew check included, and `make handoff` delivered the
+views and results for integration. The RTL is frozen (see the specification,
+RTL freeze), and [signoff/pending](signoff/pending) is empty. Later commits
+change only the README and `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns, slack >= 0 | partition +39.1 ps, top +85.9 ps (func); func_off +39.1 and +94.0 ps; shift +5.39 ns and +561.9 ps | C |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | partition +8.1 ps, top +12.8 ps, every mode | C |
-| Flat timing across both levels | slack >= 0 | setup +38.9 ps (func, SS), hold +8.1 ps (FF, every mode) | C |
-| Clock-tree slew, every tree pin | 70 ps at SS (clock pins 60 ps at TT) | 61.8 ps at SS, 52.4 ps at TT; clock pins at TT 41.1 ps (partition), 36.8 ps (top) | C |
-| Size | about 112,000 cells and 27 SRAMs placed | 80,642 cells at synthesis, 96,777 logic cells routed, 27 SRAMs placed | C |
-| Throughput, flows spread evenly | >= 1.0 descriptor per cycle | 1.000 | C |
-| Latency, uncontended | <= 20 cycles | 13 | C |
-| Cells at synthesis | partition <= 50,000, top <= 24,000 | partition 18,801, top 5,438 | C |
-| SLVT share | <= 35% | partition 3.5%, top 7.5%, all 4.0% | C |
-| Idle power, standard cells at SS | <= 15% of full load | 3.0% (1.006 of 33.12 mW) | C |
-| Static IR drop, at the workload's power | partition 0.6%, top 1.8% | partition VDD 0.15%, VSS 0.11%; top VDD_AON 0.50%, VDD_FT 0.78%, VSS 0.94% | C |
-| Power, workload at SS | -- | partition 16.9 mW each, top 74.4 mW in all | C |
-| Outline | square, partitions at 52%; die at most 20,500 and 110,700 um2 | die 332.64 x 332.64 um (110,649 um2); partition die 154.008 x 132.84 um (20,458 um2), 52.9% routed | C |
-| Channel between partitions | <= 12 um | 11.448 um | C |
-| Layers | partition M1-M6, top M1-M7, power M8-M9 | met | C |
-| DRC and LVS | no marker beyond a stock block's | clean at both levels | C |
-| Off-on four-state run of the final netlist | nothing unknown through a clamp | pass, two full cycles | C |
-| Unknowns after reset, scan shift of all 12 chains | none; pwr_req high in shift | pass | C |
-| Coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.6% | C |
-| Mutants | 85% of all, 70% of control | partition 30 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | C |
+| Clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns, slack >= 0 | partition +39.1 ps, top +85.9 ps (func); func_off +39.1 and +94.0 ps; shift +5.39 ns and +561.9 ps | R |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | partition +8.1 ps, top +12.8 ps, every mode | R |
+| Flat timing across both levels | slack >= 0 | setup +38.9 ps (func, SS), hold +8.1 ps (FF, every mode) | R |
+| Clock-tree slew, every tree pin | 70 ps at SS (clock pins 60 ps at TT) | 61.8 ps at SS, 52.4 ps at TT; clock pins at TT 41.1 ps (partition), 36.8 ps (top) | R |
+| Size | about 112,000 cells and 27 SRAMs placed | 80,642 cells at synthesis, 96,777 logic cells routed, 27 SRAMs placed | R |
+| Throughput, flows spread evenly | >= 1.0 descriptor per cycle | 1.000 | R |
+| Latency, uncontended | <= 20 cycles | 13 | R |
+| Cells at synthesis | partition <= 50,000, top <= 24,000 | partition 18,801, top 5,438 | R |
+| SLVT share | <= 35% | partition 3.5%, top 7.5%, all 4.0% | R |
+| Idle power, standard cells at SS | <= 15% of full load | 3.0% (1.006 of 33.12 mW) | R |
+| Static IR drop, at the workload's power | partition 0.6%, top 1.8% | partition VDD 0.15%, VSS 0.11%; top VDD_AON 0.50%, VDD_FT 0.78%, VSS 0.94% | R |
+| Power, workload at SS | -- | partition 16.9 mW each, top 74.4 mW in all | R |
+| Outline | square, partitions at 52%; die at most 20,500 and 110,700 um2 | die 332.64 x 332.64 um (110,649 um2); partition die 154.008 x 132.84 um (20,458 um2), 52.9% routed | R |
+| Channel between partitions | <= 12 um | 11.448 um | R |
+| Layers | partition M1-M6, top M1-M7, power M8-M9 | met | R |
+| DRC and LVS | no marker beyond a stock block's | clean at both levels | R |
+| Off-on four-state run of the final netlist | nothing unknown through a clamp | pass, two full cycles | R |
+| Unknowns after reset, scan shift of all 12 chains | none; pwr_req high in shift | pass | R |
+| Coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.6% | R |
+| Mutants | 85% of all, 70% of control | partition 30 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | R |
 
-C is the clean-checkout run ([runs/013_clean_record.rst](runs/013_clean_record.rst)),
-whose figures are in [runs/signoff.csv](runs/signoff.csv). Its layouts are
+R is the release run ([runs/014_release.rst](runs/014_release.rst)) of commit
+023dc14. Its figures equal those recorded in
+[runs/signoff.csv](runs/signoff.csv) by the clean-checkout run of
+[runs/013_clean_record.rst](runs/013_clean_record.rst), and its layouts are
 those of [runs/012_clock_slew_hold.rst](runs/012_clock_slew_hold.rst), which
 gives the clock-tree and hold-buffer work and the report excerpts. The own
 checks' figures come from the sign-off command's final netlists and
