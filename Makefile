@@ -352,6 +352,7 @@ handoff: gds-partition views-partition gds-top views-top handoff-checks $(HANDOF
 # CONTINUOUS INTEGRATION
 CI_TARGETS += function unit-test ci-partition
 -include flow/top.mk
+-include flow/eco.mk
 ci: $(CI_TARGETS)
 
 FORCE:
