@@ -6,7 +6,7 @@ ECO := carbon_lrc_eco
 ECO_DIR := build/$(ECO)
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := $(wildcard rtl/*.sv tb/*.sv tb/*.txt tests/*/*)
+ECO_COPIED := $(wildcard rtl/*.sv tb/*.sv tb/*.txt tests/*/* upf/*.upf)
 
 $(ECO_DIR)/sources.stamp: FORCE $(ECO_COPIED) $(ECO_PATCHES)
 	$(call stamp,$(ECO_COPIED) $(ECO_PATCHES),)
@@ -14,7 +14,7 @@ $(ECO_DIR)/sources.stamp: FORCE $(ECO_COPIED) $(ECO_PATCHES)
 $(ECO_SRC)/applied: $(ECO_DIR)/sources.stamp
 	@rm -rf $(ECO_SRC)
 	@mkdir -p $(ECO_SRC)
-	cp -r rtl tb tests $(ECO_SRC)/
+	cp -r rtl tb tests upf $(ECO_SRC)/
 	@for patch in $(ECO_PATCHES); do \
 	  echo "applying $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 	@touch $@
