@@ -15,6 +15,12 @@ CHECK_TOP_DIR := build/$(CHECK_TOP)
 CHECK_COPIES := 4
 CHECK_MODES := func func_off shift
 
+# The design description, the constraints of each mode and the check benches
+# of the release under check
+CHECK_DESIGN ?= $(CHECK_TOP)
+CHECK_SDC_DIR ?= constraints
+CHECK_TESTS ?= tests
+
 ifeq ($(CHECK_DATA),final)
 CHECK_PARTITION_VIEWS ?= build/signoff/$(PARTITION)
 CHECK_TOP_VIEWS ?= build/signoff/$(CHECK_TOP)
@@ -56,9 +62,11 @@ CHECK_MACRO_MODELS := models/fakeram_256x64.sv models/fakeram_256x128.sv models/
 CHECK_CELLS := build/checks/cells/cells.v
 CHECK_NETLISTS := $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST)
 CHECK_GATES := $(CHECK_NETLISTS) $(CHECK_CELLS) $(CHECK_MACRO_MODELS)
-CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(CHECK_TOP).json"))["files"]))')
-CHECK_BENCH := rtl/carbon_lrc_pkg.sv \
-  $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(CHECK_TOP).json"))["bench"]["files"]))')
+CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(CHECK_DESIGN).json"))["files"]))')
+CHECK_PACKAGE := $(filter %/carbon_lrc_pkg.sv,$(CHECK_RTL))
+CHECK_RTL_DIR := $(patsubst %/,%,$(dir $(CHECK_PACKAGE)))
+CHECK_BENCH := $(CHECK_PACKAGE) \
+  $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(CHECK_DESIGN).json"))["bench"]["files"]))')
 
 # A check's run keeps its log, whatever its exit status, and its verdict is
 # read from the log afterwards, so that one failed check stops no other.
@@ -105,7 +113,7 @@ $(CHECKS_DIR)/probes/netlist_probes.svh: $(CHECK_NETLISTS) scripts/netlist_probe
 # SCAN SHIFT
 # Every chain of both levels is flushed at the shift period, and the top
 # also captures once with scan_mode held.
-SCAN_BENCH := tests/scan/scan_stream.sv
+SCAN_BENCH := $(CHECK_TESTS)/scan/scan_stream.sv
 $(CHECKS_DIR)/scan/partition.args: $(CHECK_PARTITION_CHAINS) scripts/scan_chains.tcl
 	@mkdir -p $(@D)
 	tclsh scripts/scan_chains.tcl $@ 2 $(CHECK_PARTITION_CHAINS) > $@.log
@@ -114,14 +122,14 @@ $(CHECKS_DIR)/scan/top.args: $(CHECK_PARTITION_CHAINS) $(CHECK_TOP_CHAINS) scrip
 	@mkdir -p $(@D)
 	tclsh scripts/scan_chains.tcl $@ 12 $(CHECK_PARTITION_CHAINS) $(CHECK_TOP_CHAINS) $(CHECK_COPIES) > $@.log
 
-$(CHECKS_DIR)/scan/partition.log: $(CHECKS_DIR)/scan/partition.args $(SCAN_BENCH) tests/scan/partition_scan_tb.sv \
+$(CHECKS_DIR)/scan/partition.log: $(CHECKS_DIR)/scan/partition.args $(SCAN_BENCH) $(CHECK_TESTS)/scan/partition_scan_tb.sv \
     $(CHECK_PARTITION_NETLIST) $(CHECK_CELLS)
-	$(call checked_run,$(call sim_run,partition_scan_tb,$(SCAN_BENCH) tests/scan/partition_scan_tb.sv \
+	$(call checked_run,$(call sim_run,partition_scan_tb,$(SCAN_BENCH) $(CHECK_TESTS)/scan/partition_scan_tb.sv \
 	  $(CHECK_PARTITION_NETLIST) $(CHECK_CELLS) $(CHECK_MACRO_MODELS),,$<),$@)
 
 $(CHECKS_DIR)/scan/top.log: $(CHECKS_DIR)/scan/top.args $(CHECKS_DIR)/probes/netlist_probes.svh $(SCAN_BENCH) \
-    tests/scan/top_scan_tb.sv $(CHECK_GATES)
-	$(call checked_run,$(call sim_run,top_scan_tb,rtl/carbon_lrc_pkg.sv $(SCAN_BENCH) tests/scan/top_scan_tb.sv \
+    $(CHECK_TESTS)/scan/top_scan_tb.sv $(CHECK_GATES)
+	$(call checked_run,$(call sim_run,top_scan_tb,$(CHECK_PACKAGE) $(SCAN_BENCH) $(CHECK_TESTS)/scan/top_scan_tb.sv \
 	  $(CHECK_GATES),$(CHECKS_DIR)/probes,$<),$@)
 
 .PHONY: own-scan-shift
@@ -129,9 +137,9 @@ own-scan-shift: $(CHECKS_DIR)/scan/partition.log $(CHECKS_DIR)/scan/top.log
 	$(call verdicts,SCAN SHIFT,^scan chain|^capture,$^)
 
 # OFF-ON CYCLE
-POWER_BENCH := tests/power/unknown_record.sv
-$(CHECKS_DIR)/off_on/off_on.log: $(CHECKS_DIR)/probes/netlist_probes.svh $(POWER_BENCH) tests/power/off_on_tb.sv $(CHECK_GATES)
-	$(call checked_run,$(call sim_run,off_on_tb,rtl/carbon_lrc_pkg.sv $(POWER_BENCH) tests/power/off_on_tb.sv \
+POWER_BENCH := $(CHECK_TESTS)/power/unknown_record.sv
+$(CHECKS_DIR)/off_on/off_on.log: $(CHECKS_DIR)/probes/netlist_probes.svh $(POWER_BENCH) $(CHECK_TESTS)/power/off_on_tb.sv $(CHECK_GATES)
+	$(call checked_run,$(call sim_run,off_on_tb,$(CHECK_PACKAGE) $(POWER_BENCH) $(CHECK_TESTS)/power/off_on_tb.sv \
 	  $(CHECK_GATES),$(CHECKS_DIR)/probes),$@)
 
 .PHONY: own-off-on
@@ -139,13 +147,13 @@ own-off-on: $(CHECKS_DIR)/off_on/off_on.log
 	$(call verdicts,OFF-ON,^[0-9.]+ ns:|^off-on:,$^)
 
 # UNKNOWNS AFTER RESET
-$(CHECKS_DIR)/reset_x/rtl.log: $(CHECK_RTL) $(POWER_BENCH) tests/power/reset_x_tb.sv $(CHECK_CELLS)
+$(CHECKS_DIR)/reset_x/rtl.log: $(CHECK_RTL) $(POWER_BENCH) $(CHECK_TESTS)/power/reset_x_tb.sv $(CHECK_CELLS)
 	$(call checked_run,$(call sim_run,reset_x_tb,$(CHECK_RTL) $(CHECK_MACRO_MODELS) $(CHECK_CELLS) \
-	  $(POWER_BENCH) tests/power/reset_x_tb.sv,rtl),$@)
+	  $(POWER_BENCH) $(CHECK_TESTS)/power/reset_x_tb.sv,$(CHECK_RTL_DIR)),$@)
 
-$(CHECKS_DIR)/reset_x/netlist.log: $(POWER_BENCH) tests/power/reset_x_tb.sv $(CHECK_GATES)
-	$(call checked_run,$(call sim_run,reset_x_tb,rtl/carbon_lrc_pkg.sv $(CHECK_GATES) \
-	  $(POWER_BENCH) tests/power/reset_x_tb.sv),$@)
+$(CHECKS_DIR)/reset_x/netlist.log: $(POWER_BENCH) $(CHECK_TESTS)/power/reset_x_tb.sv $(CHECK_GATES)
+	$(call checked_run,$(call sim_run,reset_x_tb,$(CHECK_PACKAGE) $(CHECK_GATES) \
+	  $(POWER_BENCH) $(CHECK_TESTS)/power/reset_x_tb.sv),$@)
 
 .PHONY: own-reset-x
 own-reset-x: $(CHECKS_DIR)/reset_x/rtl.log $(CHECKS_DIR)/reset_x/netlist.log
@@ -160,7 +168,7 @@ CHECK_IDLE_LIMIT_PCT := 15
 CHECK_POWER_RUNS := idle workload
 CHECK_POWER_ENV = CHECK_CLOCKS=$(CHECK_CLOCKS) CHECK_LIBERTY="$(call check_liberty,SS)" CHECK_NETLISTS="$(CHECK_NETLISTS)" \
   CHECK_TOP=$(CHECK_TOP) CHECK_PARTITION=$(PARTITION) CHECK_TOP_SPEF=$(call check_top_spef,SS) \
-  CHECK_PARTITION_SPEF=$(call check_partition_spef,SS) CHECK_SDC=constraints/$(CHECK_TOP)_func.sdc \
+  CHECK_PARTITION_SPEF=$(call check_partition_spef,SS) CHECK_SDC=$(CHECK_SDC_DIR)/$(CHECK_TOP)_func.sdc \
   CHECK_VCD_OPTIONS="$(CHECK_VCD_OPTIONS)" CHECK_VCD_SCOPE=bench_activity/bench/dut CHECK_CLOCK_PORT=clk
 
 $(foreach run,$(CHECK_POWER_RUNS),$(CHECKS_DIR)/power/$(run).bench.log): $(CHECKS_DIR)/power/%.bench.log: \
@@ -168,11 +176,11 @@ $(foreach run,$(CHECK_POWER_RUNS),$(CHECKS_DIR)/power/$(run).bench.log): $(CHECK
 	$(call logged,$(call sim_run,carbon_lrc_tb,$(CHECK_BENCH) $(CHECK_GATES),,,+test=$*),$@)
 	@grep -q '^BENCH PASS' $@ || { echo "the $* run did not pass on the netlist: see $@"; exit 1; }
 
-$(foreach run,$(CHECK_POWER_RUNS),$(CHECKS_DIR)/power/$(run).vcd): %.vcd: %.bench.log tests/power/bench_activity.sv
+$(foreach run,$(CHECK_POWER_RUNS),$(CHECKS_DIR)/power/$(run).vcd): %.vcd: %.bench.log $(CHECK_TESTS)/power/bench_activity.sv
 	@start=$$(sed -n 's/^FIGURE window_start_ns //p' $<); end=$$(sed -n 's/^FIGURE window_end_ns //p' $<); \
 	if [ -z "$$start" ] || [ -z "$$end" ]; then echo "no measurement window in $<"; exit 1; fi; \
 	echo "$(notdir $@): $$start to $$end ns"; \
-	$(call sim_run,bench_activity,$(CHECK_BENCH) tests/power/bench_activity.sv $(CHECK_GATES),,, \
+	$(call sim_run,bench_activity,$(CHECK_BENCH) $(CHECK_TESTS)/power/bench_activity.sv $(CHECK_GATES),,, \
 	  +test=$(notdir $*) +activity_file=$@ +activity_start_ns=$$start +activity_end_ns=$$end) > $*.dump.log 2>&1 || \
 	  { tail -20 $*.dump.log; echo "failed: see $*.dump.log"; exit 1; }
 
@@ -232,8 +240,8 @@ flat_corner = $(lastword $(subst -, ,$(1)))
 CHECK_FLAT_LOGS := $(foreach mode,$(CHECK_MODES),$(foreach corner,SS FF,$(CHECKS_DIR)/flat_timing/$(mode)-$(corner).log))
 $(CHECK_FLAT_LOGS): $(CHECKS_DIR)/flat_timing/%.log: scripts/flat_timing.tcl scripts/flat_design.tcl $(CHECK_NETLISTS) \
     $(foreach corner,SS FF,$(call check_top_spef,$(corner)) $(call check_partition_spef,$(corner))) constraints/$(CHECK_TOP)_common.sdc \
-    constraints/$(CHECK_TOP)_func.sdc constraints/$(CHECK_TOP)_func_off.sdc constraints/$(CHECK_TOP)_shift.sdc
-	$(call checked_run,$(call check_flat_env,$(call flat_mode,$*),$(call flat_corner,$*),constraints/$(CHECK_TOP)_$(call flat_mode,$*).sdc) \
+    $(CHECK_SDC_DIR)/$(CHECK_TOP)_func.sdc $(CHECK_SDC_DIR)/$(CHECK_TOP)_func_off.sdc $(CHECK_SDC_DIR)/$(CHECK_TOP)_shift.sdc
+	$(call checked_run,$(call check_flat_env,$(call flat_mode,$*),$(call flat_corner,$*),$(CHECK_SDC_DIR)/$(CHECK_TOP)_$(call flat_mode,$*).sdc) \
 	  CHECK_REPORT=$(@:.log=.rpt) $(CHECK_RUN) scripts/flat_timing.tcl,$@)
 
 .PHONY: own-flat-timing
@@ -246,8 +254,8 @@ own-flat-timing: $(CHECK_FLAT_LOGS)
 CHECK_SLEW_LOGS := $(foreach mode,$(CHECK_MODES),$(foreach corner,SS TT FF,$(CHECKS_DIR)/clock_slew/$(mode)-$(corner).log))
 $(CHECK_SLEW_LOGS): $(CHECKS_DIR)/clock_slew/%.log: scripts/clock_slew.tcl scripts/flat_design.tcl $(CHECK_NETLISTS) \
     $(foreach corner,SS TT FF,$(call check_top_spef,$(corner)) $(call check_partition_spef,$(corner))) constraints/$(CHECK_TOP)_common.sdc \
-    constraints/$(CHECK_TOP)_func.sdc constraints/$(CHECK_TOP)_func_off.sdc constraints/$(CHECK_TOP)_shift.sdc
-	$(call checked_run,$(call check_flat_env,$(call flat_mode,$*),$(call flat_corner,$*),constraints/$(CHECK_TOP)_$(call flat_mode,$*).sdc) \
+    $(CHECK_SDC_DIR)/$(CHECK_TOP)_func.sdc $(CHECK_SDC_DIR)/$(CHECK_TOP)_func_off.sdc $(CHECK_SDC_DIR)/$(CHECK_TOP)_shift.sdc
+	$(call checked_run,$(call check_flat_env,$(call flat_mode,$*),$(call flat_corner,$*),$(CHECK_SDC_DIR)/$(CHECK_TOP)_$(call flat_mode,$*).sdc) \
 	  CHECK_REPORT=$(@:.log=.rpt) $(CHECK_RUN) scripts/clock_slew.tcl,$@)
 
 .PHONY: own-clock-slew
@@ -276,9 +284,9 @@ $(BAD_DIR)/scan_length/partition.args: $(CHECK_PARTITION_CHAINS) scripts/bad_inp
 	tclsh scripts/bad_input.tcl chain_length $(CHECK_PARTITION_CHAINS) $(@D)/scan_chains.txt 0 1
 	tclsh scripts/scan_chains.tcl $@ 2 $(@D)/scan_chains.txt > $@.log
 
-$(BAD_DIR)/scan_length/partition.log: $(BAD_DIR)/scan_length/partition.args $(SCAN_BENCH) tests/scan/partition_scan_tb.sv \
+$(BAD_DIR)/scan_length/partition.log: $(BAD_DIR)/scan_length/partition.args $(SCAN_BENCH) $(CHECK_TESTS)/scan/partition_scan_tb.sv \
     $(CHECK_PARTITION_NETLIST) $(CHECK_CELLS)
-	$(call checked_run,$(call sim_run,partition_scan_tb,$(SCAN_BENCH) tests/scan/partition_scan_tb.sv \
+	$(call checked_run,$(call sim_run,partition_scan_tb,$(SCAN_BENCH) $(CHECK_TESTS)/scan/partition_scan_tb.sv \
 	  $(CHECK_PARTITION_NETLIST) $(CHECK_CELLS) $(CHECK_MACRO_MODELS),,$<),$@)
 
 # The test input of the kept OR on the rail request tied low
@@ -289,8 +297,8 @@ $(BAD_DIR)/%/netlist_probes.svh: $(BAD_DIR)/%/$(CHECK_TOP).v $(CHECK_PARTITION_N
 	tclsh scripts/netlist_probes.tcl $@ $< $(CHECK_PARTITION_NETLIST) $(PARTITION) '$(CHECK_CLAMP_CELLS)'
 
 $(BAD_DIR)/scan_request/top.log: $(BAD_DIR)/scan_request/$(CHECK_TOP).v $(BAD_DIR)/scan_request/netlist_probes.svh \
-    $(CHECKS_DIR)/scan/top.args $(SCAN_BENCH) tests/scan/top_scan_tb.sv $(CHECK_PARTITION_NETLIST) $(CHECK_CELLS)
-	$(call checked_run,$(call sim_run,top_scan_tb,rtl/carbon_lrc_pkg.sv $(SCAN_BENCH) tests/scan/top_scan_tb.sv $< \
+    $(CHECKS_DIR)/scan/top.args $(SCAN_BENCH) $(CHECK_TESTS)/scan/top_scan_tb.sv $(CHECK_PARTITION_NETLIST) $(CHECK_CELLS)
+	$(call checked_run,$(call sim_run,top_scan_tb,$(CHECK_PACKAGE) $(SCAN_BENCH) $(CHECK_TESTS)/scan/top_scan_tb.sv $< \
 	  $(CHECK_PARTITION_NETLIST) $(CHECK_CELLS) $(CHECK_MACRO_MODELS),$(@D),$(CHECKS_DIR)/scan/top.args),$@)
 
 # The test input of the kept OR on the clamp enable tied low
@@ -298,8 +306,8 @@ $(BAD_DIR)/scan_clamp/$(CHECK_TOP).v: $(CHECK_TOP_NETLIST) scripts/bad_input.tcl
 	tclsh scripts/bad_input.tcl tie_pin $< $@ u_power.u_open_or.u_cell B "1'b0"
 
 $(BAD_DIR)/scan_clamp/top.log: $(BAD_DIR)/scan_clamp/$(CHECK_TOP).v $(BAD_DIR)/scan_clamp/netlist_probes.svh \
-    $(CHECKS_DIR)/scan/top.args $(SCAN_BENCH) tests/scan/top_scan_tb.sv $(CHECK_PARTITION_NETLIST) $(CHECK_CELLS)
-	$(call checked_run,$(call sim_run,top_scan_tb,rtl/carbon_lrc_pkg.sv $(SCAN_BENCH) tests/scan/top_scan_tb.sv $< \
+    $(CHECKS_DIR)/scan/top.args $(SCAN_BENCH) $(CHECK_TESTS)/scan/top_scan_tb.sv $(CHECK_PARTITION_NETLIST) $(CHECK_CELLS)
+	$(call checked_run,$(call sim_run,top_scan_tb,$(CHECK_PACKAGE) $(SCAN_BENCH) $(CHECK_TESTS)/scan/top_scan_tb.sv $< \
 	  $(CHECK_PARTITION_NETLIST) $(CHECK_CELLS) $(CHECK_MACRO_MODELS),$(@D),$(CHECKS_DIR)/scan/top.args),$@)
 
 .PHONY: own-test-scan-shift
@@ -314,8 +322,8 @@ $(BAD_DIR)/clamp_open/$(CHECK_TOP).v: $(CHECK_TOP_NETLIST) scripts/bad_input.tcl
 	tclsh scripts/bad_input.tcl tie_pin $< $@ '$(BAD_CLAMP)' B "1'b1"
 
 $(BAD_DIR)/clamp_open/off_on.log: $(BAD_DIR)/clamp_open/$(CHECK_TOP).v $(BAD_DIR)/clamp_open/netlist_probes.svh \
-    $(POWER_BENCH) tests/power/off_on_tb.sv $(CHECK_PARTITION_NETLIST) $(CHECK_CELLS)
-	$(call checked_run,$(call sim_run,off_on_tb,rtl/carbon_lrc_pkg.sv $(POWER_BENCH) tests/power/off_on_tb.sv $< \
+    $(POWER_BENCH) $(CHECK_TESTS)/power/off_on_tb.sv $(CHECK_PARTITION_NETLIST) $(CHECK_CELLS)
+	$(call checked_run,$(call sim_run,off_on_tb,$(CHECK_PACKAGE) $(POWER_BENCH) $(CHECK_TESTS)/power/off_on_tb.sv $< \
 	  $(CHECK_PARTITION_NETLIST) $(CHECK_CELLS) $(CHECK_MACRO_MODELS),$(@D)),$@)
 
 .PHONY: own-test-off-on
@@ -323,13 +331,14 @@ own-test-off-on: $(BAD_DIR)/clamp_open/off_on.log
 	$(call expect_failure,$<,clamp $(BAD_CLAMP) unknown)
 
 # The rail request register without its reset
-$(BAD_DIR)/request_reset/power_ctrl.sv: rtl/power_ctrl.sv scripts/bad_input.tcl
+CHECK_POWER_CTRL := $(filter %/power_ctrl.sv,$(CHECK_RTL))
+$(BAD_DIR)/request_reset/power_ctrl.sv: $(CHECK_POWER_CTRL) scripts/bad_input.tcl
 	tclsh scripts/bad_input.tcl drop_reset $< $@ pwr_req_q
 
-$(BAD_DIR)/request_reset/rtl.log: $(BAD_DIR)/request_reset/power_ctrl.sv $(CHECK_RTL) $(POWER_BENCH) tests/power/reset_x_tb.sv \
+$(BAD_DIR)/request_reset/rtl.log: $(BAD_DIR)/request_reset/power_ctrl.sv $(CHECK_RTL) $(POWER_BENCH) $(CHECK_TESTS)/power/reset_x_tb.sv \
     $(CHECK_CELLS)
-	$(call checked_run,$(call sim_run,reset_x_tb,$(subst rtl/power_ctrl.sv,$<,$(CHECK_RTL)) $(CHECK_MACRO_MODELS) \
-	  $(CHECK_CELLS) $(POWER_BENCH) tests/power/reset_x_tb.sv,rtl),$@)
+	$(call checked_run,$(call sim_run,reset_x_tb,$(subst $(CHECK_POWER_CTRL),$<,$(CHECK_RTL)) $(CHECK_MACRO_MODELS) \
+	  $(CHECK_CELLS) $(POWER_BENCH) $(CHECK_TESTS)/power/reset_x_tb.sv,$(CHECK_RTL_DIR)),$@)
 
 .PHONY: own-test-reset-x
 own-test-reset-x: $(BAD_DIR)/request_reset/rtl.log
@@ -370,13 +379,14 @@ own-test-floorplan: $(BAD_DIR)/floorplan/top.log
 
 # Shift constraints that no path meets, in the mode that meets its own, and a
 # clock slew limit that no pin meets
-$(BAD_DIR)/flat_timing.log: tests/cases/flat_timing_tight.sdc scripts/flat_timing.tcl scripts/flat_design.tcl $(CHECK_NETLISTS) \
+$(BAD_DIR)/flat_timing.log: $(CHECK_TESTS)/cases/flat_timing_tight.sdc scripts/flat_timing.tcl scripts/flat_design.tcl $(CHECK_NETLISTS) \
     $(call check_top_spef,SS) $(call check_partition_spef,SS)
 	$(call checked_run,$(call check_flat_env,shift,SS,$<) CHECK_REPORT=$(@:.log=.rpt) $(CHECK_RUN) scripts/flat_timing.tcl,$@)
 
-$(BAD_DIR)/clock_slew.log: tests/cases/clock_slew_limit.sdc scripts/clock_slew.tcl scripts/flat_design.tcl $(CHECK_NETLISTS) \
+$(BAD_DIR)/clock_slew.log: $(CHECK_TESTS)/cases/clock_slew_limit.sdc scripts/clock_slew.tcl scripts/flat_design.tcl $(CHECK_NETLISTS) \
     $(call check_top_spef,SS) $(call check_partition_spef,SS)
 	$(call checked_run,$(call check_flat_env,func,SS,$<) CHECK_REPORT=$(@:.log=.rpt) $(CHECK_RUN) scripts/clock_slew.tcl,$@)
+
 
 .PHONY: own-test-flat-timing own-test-clock-slew
 own-test-flat-timing: $(BAD_DIR)/flat_timing.log
