@@ -377,8 +377,8 @@ $(BAD_DIR)/floorplan/top.log: $(BAD_DIR)/floorplan/$(CHECK_TOP).def $(CHECK_PART
 own-test-floorplan: $(BAD_DIR)/floorplan/top.log
 	$(call expect_failure,$<,not square)
 
-# Shift constraints that no path meets, in the mode that meets its own, and a
-# clock slew limit that no pin meets
+# Shift constraints that no path meets, in the mode that meets its own, a
+# clock slew limit that no pin meets, and clocks with no slew limit at all
 $(BAD_DIR)/flat_timing.log: $(CHECK_TESTS)/cases/flat_timing_tight.sdc scripts/flat_timing.tcl scripts/flat_design.tcl $(CHECK_NETLISTS) \
     $(call check_top_spef,SS) $(call check_partition_spef,SS)
 	$(call checked_run,$(call check_flat_env,shift,SS,$<) CHECK_REPORT=$(@:.log=.rpt) $(CHECK_RUN) scripts/flat_timing.tcl,$@)
@@ -387,13 +387,17 @@ $(BAD_DIR)/clock_slew.log: $(CHECK_TESTS)/cases/clock_slew_limit.sdc scripts/clo
     $(call check_top_spef,SS) $(call check_partition_spef,SS)
 	$(call checked_run,$(call check_flat_env,func,SS,$<) CHECK_REPORT=$(@:.log=.rpt) $(CHECK_RUN) scripts/clock_slew.tcl,$@)
 
+$(BAD_DIR)/clock_slew_unset.log: $(CHECK_TESTS)/cases/clock_slew_unset.sdc scripts/clock_slew.tcl scripts/flat_design.tcl \
+    $(CHECK_NETLISTS) $(call check_top_spef,SS) $(call check_partition_spef,SS)
+	$(call checked_run,$(call check_flat_env,func,SS,$<) CHECK_REPORT=$(@:.log=.rpt) $(CHECK_RUN) scripts/clock_slew.tcl,$@)
 
 .PHONY: own-test-flat-timing own-test-clock-slew
 own-test-flat-timing: $(BAD_DIR)/flat_timing.log
 	$(call expect_failure,$<,FLAT TIMING FAILED: shift at SS has negative setup)
 
-own-test-clock-slew: $(BAD_DIR)/clock_slew.log
-	$(call expect_failure,$<,CLOCK SLEW FAILED)
+own-test-clock-slew: $(BAD_DIR)/clock_slew.log $(BAD_DIR)/clock_slew_unset.log
+	$(call expect_failure,$(BAD_DIR)/clock_slew.log,pins in func at SS)
+	$(call expect_failure,$(BAD_DIR)/clock_slew_unset.log,sets no slew limit on clock paths in func)
 
 OWN_CHECK_TESTS := $(subst own-,own-test-,$(OWN_CHECKS))
 .PHONY: own-checks-test
