@@ -98,7 +98,8 @@ Serious
        clamp enable then follow pattern bits, which can turn VDD_FT off or
        isolate a partition in the middle of a test.
      - A static ``scan_mode`` input, high through shift and capture, holds
-       ``pwr_req`` high and the clamps open.
+       ``pwr_req`` high and the clamps open. Release 1.1 opens the clamps in
+       test mode only while the rail is up (ECO-1).
      - Scan shift simulation, with a capture cycle.
    * - R2-3
      - An acknowledgment carried on a data segment is hashed to the data
@@ -177,3 +178,111 @@ Minor
      - The die came to 326 by 328 um.
      - Margins of 6 um east and west.
      - Floorplan check of the outline.
+
+Release 1.1
+-----------
+
+Release 1.0 opened every partition clamp on ``scan_mode`` alone. Raised in
+OFF, it opened all 268 clamps in the cycle in which ``pwr_req`` rose, so
+unpowered partition outputs reached the always-on logic while VDD_FT ramped.
+Release 1.1 changes the clamp enables at the top by a functional ECO
+(:doc:`spec`, Power). The review of that change found the cases ECO-1 to
+ECO-9 below. The ``eco_`` runs belong to the testbench of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 27 28
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - ECO-1
+     - Serious
+     - With ``scan_mode`` high and ``pwr_good`` low, shift or capture can
+       load the controller's open phase, and ``u_open_or`` then opens all 268
+       clamps onto unpowered outputs, whatever the rail term is.
+     - In test mode the clamps follow the rail term alone. The open phase
+       reaches ``clamp_open`` only with ``scan_mode`` low (``u_test_inv`` and
+       ``u_open_and``).
+     - Bench run ``+test=eco_shift_rail_off``, two-state, which shifts with
+       the rail off and random values forced on the partition outputs. The
+       test-mode entry of the own off-on four-state run on the ECO's final
+       netlist.
+   * - ECO-2
+     - Serious
+     - A plain two-flop synchronizer sees ``pwr_good`` only at ``clk``
+       edges. If it falls while ``clk`` is stopped, the clamps stay open on a
+       falling rail, and a high glitch one cycle long opens them for a cycle.
+     - The rail term comes from a ``reset_sync`` with ``pwr_good`` as its
+       asynchronous clear. It falls at once, with or without ``clk``, and
+       rises only after ``pwr_good`` has been high across two ``clk`` edges.
+     - Bench runs ``+test=eco_rail_fall_no_clock`` and
+       ``+test=eco_good_glitch``, with the clamp outputs checked.
+   * - ECO-3
+     - Serious, also in release 1.0
+     - Shift can leave the open phase at 1 and the ``pwr_req`` flop at 0.
+       When ``scan_mode`` falls, ``pwr_req`` drops and the clamps stay open
+       while the rail falls.
+     - The exit protocol (:doc:`integration`, Test). ``rst_n`` is asserted
+       with ``clk`` running and ``scan_mode`` still high, which clears the
+       open phase and the ``pwr_req`` flop. When ``scan_mode`` then falls,
+       the clamps close as ``pwr_req`` falls.
+     - Bench run ``+test=eco_exit``, which loads that state, runs the exit
+       sequence and checks that the clamps are closed no later than
+       ``pwr_req`` falls.
+   * - ECO-4
+     - Minor
+     - Test mode entered during a power sequence, such as DOWN_WAIT after
+       ``pwr_req`` has fallen, raises ``pwr_req`` again while the regulator
+       may be cutting the rail. The rail term stays high until ``pwr_good``
+       falls, so the clamps can open on a falling rail.
+     - No change to the design. The test protocol allows entry only from
+       OFF or SERVING.
+     - The test protocol in :doc:`integration` (Test), and bench run
+       ``+test=eco_entry_off``.
+   * - ECO-5
+     - Minor
+     - Had ``rst_n`` cleared the rail term, the wait before the first shift
+       would also depend on the release of ``rst_n``, and a wait counted from
+       ``pwr_good`` could start shifting with the clamps shut.
+     - ``rst_n`` does not clear the rail term, and the wait of 3 rising
+       ``clk`` edges counts from ``pwr_good`` alone.
+     - The own scan shift run on the ECO's final views with exactly the
+       protocol's wait, and its bad input with a shorter wait, which fails.
+   * - ECO-6
+     - Minor
+     - The two new flops were to join the nearest clock leaf. A gated leaf
+       or a ``pclk`` leaf there would not let the rail term rise.
+     - They join the ungated ``clk`` leaf of the controller's ``pwr_good``
+       synchronizer, found by a query on the database.
+     - The ECO's sign-off frozen check of the clock tree, which lists the two
+       new sinks, and the own scan shift run.
+   * - ECO-7
+     - Minor
+     - Equivalence in the functional mode holds ``scan_mode`` low, so it
+       cannot see the new logic.
+     - No change to the design. Sign-off proves the ECO's final netlist
+       against the synthesis of the patched RTL, which holds the new logic.
+       The run against release 1.0 shows only that functional mode is
+       unchanged.
+     - Sign-off's equivalence of the ECO's final netlist with the patched
+       RTL's synthesis. An equivalence run of the ECO's netlist against
+       release 1.0's with ``scan_mode`` tied low.
+   * - ECO-8
+     - Minor
+     - The free sites of the routed top hold fillers, and the new AND alone
+       cannot drive the eight chain clamps along the spine.
+     - The fillers are removed in a window beside the controller and placed
+       again around the new cells. It is planned that the new AND drives the
+       existing ``scan_mode`` buffer branch, which in release 1.0 fed only
+       the chain clamps and ``u_open_or/B``, so that no buffer is left
+       without loads.
+     - The ECO's frozen and electrical checks.
+   * - ECO-9
+     - Minor
+     - The plan named only ``scan_en`` for the clamps and ``pwr_req``, while
+       the design uses ``scan_mode``.
+     - The port table lists ``scan_mode`` with its case value in every mode.
+     - The port table of :doc:`interface` (Ports).

@@ -8,6 +8,10 @@ link. The top logic runs on VDD_AON and the partitions on the switched rail
 VDD_FT, both at 0.7 V, with a common VSS. Signals are routed on M1 to M7,
 and the supplies reach the chip's bumps on M8 and M9.
 
+This note describes release 1.1. It differs from release 1.0 only in the
+test-mode isolation at the top (Test), and the partition and its views are
+those of release 1.0, unchanged.
+
 We list here what the chip must provide and what it gets. The ports and
 registers are described in :doc:`interface` and the partition's floorplan in
 :doc:`floorplan`. A figure that comes from a run names its record in
@@ -16,44 +20,50 @@ registers are described in :doc:`interface` and the partition's floorplan in
 Hand-off
 --------
 
-``make handoff`` fills ``build/handoff/`` from the routed layouts of both
-levels after their ECO stage. It also takes the off-on and idle-power
-results of the project's own checks on the sign-off command's final views,
-so ``make signoff`` must run first. The target stops when those views are
-not the same routed layouts, or when either check fails.
+``make handoff`` fills ``build/handoff/`` with release 1.1: the top as the
+release 1.1 ECO leaves it, with the partition of release 1.0. The top's
+files come from the ECO's routed database and DEF
+(``build/carbon_lrc_eco/1_eco.odb`` and ``1_eco.def``), its GDS
+(``build/carbon_lrc_eco/carbon_lrc.gds``) and its netlist. The partition's
+files come from its routed layout after the flow's ECO stage, as in release
+1.0. The target also takes the off-on and idle-power results of the
+project's own checks on the sign-off command's final views, so ``make
+signoff`` must run first. The target stops when those views are not the
+same routed layouts, or when either check fails.
 
 ==================================== ================================================== ========================= =================
 File                                 Contents                                           Made by                   Corner, mode
 ==================================== ================================================== ========================= =================
-``carbon_lrc.gds``                   Top layout with the partitions merged              ``make gds-top``          --
+``carbon_lrc.gds``                   Top layout with the partitions merged              release 1.1 ECO           --
 ``flow_partition.gds``               Partition layout                                   ``make gds-partition``    --
-``carbon_lrc.lef``                   Top abstract, supply pins free on M9               ``make views-top``        --
+``carbon_lrc.lef``                   Top abstract, supply pins free on M9               release 1.1 ECO           --
 ``flow_partition.lef``               Partition abstract, supply pins free on M6         ``make views-partition``  --
-``carbon_lrc.odb``                   Routed top database after the ECO stage            ``make eco-top``          --
+``carbon_lrc.odb``                   Routed top database of the release 1.1 ECO         release 1.1 ECO           --
 ``flow_partition.odb``               Routed partition database after the ECO stage      ``make eco-partition``    --
-``carbon_lrc.def``                   The same top layout as DEF                         ``make eco-top``          --
+``carbon_lrc.def``                   The same top layout as DEF                         release 1.1 ECO           --
 ``flow_partition.def``               The same partition layout as DEF                   ``make eco-partition``    --
-``carbon_lrc.v``                     Top netlist without fillers, taps or supplies      ``make handoff``          --
+``carbon_lrc.v``                     Top netlist without fillers, taps or supplies      release 1.1 ECO           --
 ``flow_partition.v``                 Partition netlist, the same way                    ``make handoff``          --
-``carbon_lrc_pg.v``                  Top netlist with every cell and supply pin         ``make handoff``          --
+``carbon_lrc_pg.v``                  Top netlist with every cell and supply pin         release 1.1 ECO           --
 ``flow_partition_pg.v``              Partition netlist, the same way                    ``make handoff``          --
-``carbon_lrc_SS.lib``, TT, FF        Top timing view of each corner                     ``make views-top``        that corner, func
+``carbon_lrc_SS.lib``, TT, FF        Top timing view of each corner                     release 1.1 ECO           that corner, func
 ``flow_partition_SS.lib``, TT, FF    Partition timing view of each corner               ``make views-partition``  that corner, func
-``carbon_lrc_SS.spef``, TT, FF       Top parasitics                                     ``make views-top``        one extraction
+``carbon_lrc_SS.spef``, TT, FF       Top parasitics                                     release 1.1 ECO           one extraction
 ``flow_partition_SS.spef``, TT, FF   Partition parasitics                               ``make handoff``          one extraction
-``constraints/carbon_lrc_*.sdc``     Top modes func, func_off and shift, and the common source files              every corner
-                                     file that they source
+``constraints/carbon_lrc_*.sdc``     Top modes func, func_off and shift of release 1.1, source files              every corner
+                                     and the files that they source
 ``constraints/flow_partition_*.sdc`` Partition modes and the ports file that they       source files              every corner
                                      source
-``carbon_lrc.upf``                   Power intent of the block                          source file               --
+``carbon_lrc.upf``                   Power intent of the block, release 1.1             ``make eco-sources``      --
 ``scan_chains.txt``                  Chains of both levels with ports, length, clock    ``make handoff``          --
                                      and domain
 ``carbon_lrc_scan_order.txt``        Flop order of the top's chains 8 to 11             ``make stitch-top``       --
 ``flow_partition_scan_order.txt``    Flop order of the partition's two chains           ``make stitch-partition`` --
-``results/off_on.log``               Off-on four-state run of the final netlists        ``make own-off-on``       no timing
-``results/idle_power.log``           Idle against workload power of the standard cells  ``make own-idle-power``   SS, func
-``results/idle_power_idle.tsv``      Idle power by level and group, in W                ``make own-idle-power``   SS, func
-``results/idle_power_workload.tsv``  Workload power by level and group, in W            ``make own-idle-power``   SS, func
+``results/off_on.log``               Off-on four-state run of the final netlists, with  release 1.1 checks        no timing
+                                     a test-mode entry
+``results/idle_power.log``           Idle against workload power of the standard cells  release 1.1 checks        SS, func
+``results/idle_power_idle.tsv``      Idle power by level and group, in W                release 1.1 checks        SS, func
+``results/idle_power_workload.tsv``  Workload power by level and group, in W            release 1.1 checks        SS, func
 ``SHA256SUMS``                       Hash of every file above                           ``make handoff``          --
 ==================================== ================================================== ========================= =================
 
@@ -63,6 +73,8 @@ The check results are those of ``CHECK_DATA=final``, the setting that
 
 Notes on the views:
 
+- The partition's files, the scan chain list and both order files are those
+  of release 1.0. Release 1.1 adds no flop to a chain.
 - The routed databases are in the router's own format and need the version
   that ``tools/README.rst`` gives. Other tools read the DEF with the kit's
   LEF and the partition abstract.
@@ -120,7 +132,7 @@ Pins
 ----
 
 Every signal pin is on the die edge. The positions below are those of the
-released layout of runs/014.
+released layout of runs/014, and release 1.1 keeps every pin where it was.
 
 ================================= ====== ===== =============================
 Pins                              Edge   Layer Position (um)
@@ -147,9 +159,11 @@ where the block's tree has its root. The constraints take 35 ps of setup and
 The clock-pin slew limit is 70 ps at the slow corner on every clock-tree
 pin, set in every mode's constraints as ``set_max_transition
 -clock_path``. The sign-off limit is 60 ps at TT on clock pins. On the
-release layouts the worst clock-tree pin reads 61.8 ps at SS in the
+release 1.0 layouts the worst clock-tree pin reads 61.8 ps at SS in the
 partitions and 57.6 ps at the top, and sign-off reads 41.1 ps (partition)
-and 36.8 ps (top) on the clock pins at TT (runs/014).
+and 36.8 ps (top) on the clock pins at TT (runs/014). Release 1.1 adds only
+the two flops of the rail synchronizer to the top's tree, on the leaf of the
+controller's ``pwr_good`` synchronizer.
 
 Ports and budgets
 -----------------
@@ -171,7 +185,7 @@ apb_*                           4 ns          4 ns          pclk
 scan_en, scan_mode,             held at 0     4 ns          clk
 scan_in[10:0]
 scan_in[11]                     held at 0     4 ns          pclk
-scan_out[7:0]                   clamped to 0  4 ns          clk   Open only with scan_mode high
+scan_out[7:0]                   clamped to 0  4 ns          clk   Open only in test mode, rail up
 scan_out[10:8]                  470 ps        4 ns          clk
 scan_out[11]                    4 ns          4 ns          pclk
 =============================== ============= ============= ===== ==================================
@@ -202,7 +216,10 @@ so no signal needs a level shifter, and the block holds no power switch,
 since the board switches VDD_FT on request of ``pwr_req``. Every partition
 output (67 per copy, 268 in all) passes a clamp on the always-on side, an
 AND gate that forces 0 while the partition is isolated, so the chip needs
-no isolation cell. The UPF names these clamps as the isolation cells.
+no isolation cell. The UPF names these clamps as the isolation cells. Its
+isolation signals are ``u_power/clamp_open`` for the functional outputs
+and ``u_power/scan_open`` for the two chain outputs of each partition. In
+release 1.0 the chain outputs' isolation signal was ``scan_mode``.
 
 Bumps
 ~~~~~
@@ -243,7 +260,8 @@ VDD_FT   0.78%           0.15% (VDD)          0.93%           2.4%
 VSS      0.94%           0.11%                1.05%           2.4%
 ======== =============== ==================== =============== ===============
 
-The figures come from the release run, runs/014. The workload drew
+The figures are those of release 1.0, from its release run, runs/014. The
+workload drew
 74.4 mW at SS in all, 16.9 mW in each partition. Serving with no traffic,
 the standard cells draw 1.006 mW, 3.0% of the workload's 33.118 mW.
 
@@ -293,6 +311,10 @@ The regulator must follow these rules:
 - ``pwr_req`` comes from a register through one OR gate (the scan_mode
   override), so it does not glitch while ``scan_mode`` is steady.
 
+In test mode the clamps follow ``pwr_good`` itself. They close as soon as it
+falls, with or without ``clk``, and open only once it has been high across
+two ``clk`` edges.
+
 Resets
 ------
 
@@ -325,6 +347,9 @@ A reset of one domain alone does this:
 - The partitions on VDD_FT have no reset pin on the block. The controller
   holds them in reset while VDD_FT is off and for the 16 cycles of RESET in
   each power-up.
+- With ``scan_mode`` high, ``rst_n`` resets the controller, but ``pwr_req``
+  stays high and the clamps follow the rail until ``scan_mode`` falls. This
+  ends a test session (Test).
 
 Test
 ----
@@ -342,19 +367,43 @@ Chain Port in      Port out      Flops  Clock Domain Flops in
 11    scan_in[11]  scan_out[11]  50     pclk  PD_AON top
 ===== ============ ============= ====== ===== ====== ==================================
 
-The lengths are those of runs/014. A chain of odd length starts with an
+The lengths are those of runs/014. Release 1.1 adds no flop to a chain,
+because its rail synchronizer is left off the chains like the other
+synchronizers. A chain of odd length starts with an
 inverter, so every ``scan_out`` repeats its ``scan_in`` uninverted as many
 shifts later as the chain is long. ``scan_chains.txt`` in the hand-off lists the chains of both levels,
 and the two order files list the flops of each chain.
 
 - ``scan_mode`` is static. It must be high through shift and capture and
-  low in functional operation. It holds ``pwr_req`` high and the clamps
-  open, so the chip must raise VDD_FT for chains 0 to 7.
+  low in functional operation. It holds ``pwr_req`` high, so the regulator
+  must raise VDD_FT for chains 0 to 7, and the clamps open once the rail is
+  up. In release 1.0 ``scan_mode`` opened the clamps at once.
 - ``scan_en`` is the shift enable, timed on ``clk`` and driven into a buffer
   tree. It also enables every partition clock gate.
 - Chains 0 to 10 shift on ``clk`` and chain 11 on ``pclk``, both at 100 MHz.
 - In functional operation ``scan_en``, ``scan_mode`` and ``scan_in`` must be
   held low.
+
+The tester must keep to this protocol (:doc:`interface`, Test mode):
+
+1. Enter test mode only from OFF or SERVING, never during a power sequence.
+2. Raise ``scan_mode``. ``pwr_req`` rises at once.
+3. Wait until ``pwr_good`` is high, then for at least 3 rising ``clk`` edges
+   before the first shift. Two edges are for the rail synchronizer and the
+   third covers a rise of ``pwr_good`` close to an edge. The clamps are open
+   after them.
+4. Shift and capture with ``scan_mode`` held high.
+5. To leave, with ``clk`` running, ``scan_en`` low and ``scan_mode`` still
+   high, assert ``rst_n`` for at least its minimum length of 4 pclk and
+   16 clk periods (200 ns with both clocks at 100 MHz, as in shift). Then
+   lower ``scan_mode``.
+
+The reset clears the controller's open phase and its ``pwr_req`` flop, so
+the clamps close when ``scan_mode`` falls, as ``pwr_req`` falls. The
+regulator then cuts VDD_FT and the block is left in OFF, whatever state the
+test began in. ``rst_n`` has no part in the rail term, so the wait of step 3
+counts from ``pwr_good`` alone. Release 1.0 had no exit sequence, and a
+shift could leave the clamps open while the rail fell.
 
 Estimates
 ---------
@@ -364,7 +413,7 @@ corner. The constraints derate the SRAM cells by 10% (0.90 early, 1.10
 late) against 5% elsewhere. We count the figures that rest on them as
 estimates:
 
-- setup through the SRAMs, at SS on the release views: into a partition
+- setup through the SRAMs, at SS on the release 1.0 views: into a partition
   SRAM's write data +60.6 ps and from its read data +230.6 ps, into the
   top's event buffer +173.0 ps and from the counter SRAMs +256.5 ps (flat
   timing, runs/014);

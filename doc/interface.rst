@@ -13,36 +13,40 @@ Ports
 All ports are on ``clk`` unless the table says otherwise. ``clk`` runs at
 850 MHz and ``pclk`` at 100 MHz, and the two are asynchronous.
 
-============== ===== ===== ===== ==============================================
-Port           Dir   Width Clock Description
-============== ===== ===== ===== ==============================================
-clk            in    1           Core clock
-pclk           in    1           APB clock
-rst_n          in    1     async Core reset, active low
-presetn        in    1     async APB reset, active low
-desc_valid     in    1     clk   Descriptor valid
-desc_ready     out   1     clk   Descriptor ready
-desc_data      in    384   clk   Descriptor, layout below
-evt_valid      out   1     clk   Event valid
-evt_ready      in    1     clk   Event ready
-evt_data       out   64    clk   Event record, layout below
-apb_psel       in    1     pclk  APB select
-apb_penable    in    1     pclk  APB enable
-apb_pwrite     in    1     pclk  APB write
-apb_paddr      in    12    pclk  APB byte address
-apb_pwdata     in    32    pclk  APB write data
-apb_prdata     out   32    pclk  APB read data
-apb_pready     out   1     pclk  APB ready
-apb_pslverr    out   1     pclk  APB error
-pwr_req        out   1     async Request for the VDD_FT rail
-pwr_good       in    1     async VDD_FT is up
-scan_en        in    1     clk   Scan shift enable
-scan_mode      in    1     static Test mode, held high through shift and capture
-scan_in        in    12          Scan chain inputs
-scan_out       out   12          Scan chain outputs
-============== ===== ===== ===== ==============================================
+============== ===== ===== ====== ==============================================
+Port           Dir   Width Clock  Description
+============== ===== ===== ====== ==============================================
+clk            in    1            Core clock
+pclk           in    1            APB clock
+rst_n          in    1     async  Core reset, active low
+presetn        in    1     async  APB reset, active low
+desc_valid     in    1     clk    Descriptor valid
+desc_ready     out   1     clk    Descriptor ready
+desc_data      in    384   clk    Descriptor, layout below
+evt_valid      out   1     clk    Event valid
+evt_ready      in    1     clk    Event ready
+evt_data       out   64    clk    Event record, layout below
+apb_psel       in    1     pclk   APB select
+apb_penable    in    1     pclk   APB enable
+apb_pwrite     in    1     pclk   APB write
+apb_paddr      in    12    pclk   APB byte address
+apb_pwdata     in    32    pclk   APB write data
+apb_prdata     out   32    pclk   APB read data
+apb_pready     out   1     pclk   APB ready
+apb_pslverr    out   1     pclk   APB error
+pwr_req        out   1     async  Request for the VDD_FT rail
+pwr_good       in    1     async  VDD_FT is up
+scan_en        in    1     clk    Scan shift enable. Case 0 in func and func_off, 1 in shift
+scan_mode      in    1     static Test mode. Case 0 in func and func_off, 1 in shift
+scan_in        in    12           Scan chain inputs
+scan_out       out   12           Scan chain outputs
+============== ===== ===== ====== ==============================================
 
+The case values are those that the constraints hold in each timing mode.
 ``scan_mode`` and ``scan_en`` are held low in functional operation.
+``scan_mode`` is held high through shift and capture. It holds ``pwr_req``
+high and lets the partition outputs through once the rail is up (Test mode,
+below).
 
 Both streams use valid/ready. A transfer takes place at a rising edge of
 ``clk`` where valid and ready are both high. Once ``evt_valid`` is high it
@@ -141,16 +145,16 @@ whatever ``evt_ready`` does.
 
 STATUS fields:
 
-====== ============ ==========================================================
-Bits   Name         Meaning
-====== ============ ==========================================================
-2:0    power_state  0 OFF, 1 UP_WAIT, 2 RESET, 3 CLEAR, 4 SERVING, 5 DRAIN, 6 DOWN_WAIT
-3      pwr_good     pwr_good as last synchronized
+====== ============= ==========================================================
+Bits   Name          Meaning
+====== ============= ==========================================================
+2:0    power_state   0 OFF, 1 UP_WAIT, 2 RESET, 3 CLEAR, 4 SERVING, 5 DRAIN, 6 DOWN_WAIT
+3      pwr_good      pwr_good as last synchronized
 4      counter_clear The counter clear after rst_n is running
-5      up_pending   A POWER_UP waits for the current sequence to end
-6      down_pending A POWER_DOWN waits for the current sequence to end
-31:7   --           Zero
-====== ============ ==========================================================
+5      up_pending    A POWER_UP waits for the current sequence to end
+6      down_pending  A POWER_DOWN waits for the current sequence to end
+31:7   --            Zero
+====== ============= ==========================================================
 
 An access ends with ``apb_pslverr`` high, and has no effect, in these cases:
 
@@ -188,8 +192,36 @@ only once ``pwr_good`` has been seen low.
   so that a low must be seen after reset. A fall of ``pwr_good`` while the
   state is SERVING is shown in STATUS and not acted on.
 
-With ``scan_mode`` high, ``pwr_req`` is high and the partition outputs pass,
-whatever the controller's state.
+Test mode
+~~~~~~~~~
+
+With ``scan_mode`` high, ``pwr_req`` is high whatever the controller's state.
+The partition outputs pass only while the rail term is high, that is once
+``pwr_good`` has been high across two rising ``clk`` edges and for as long as
+it stays high. A fall of ``pwr_good`` closes every clamp at once, also with
+``clk`` stopped, and ``rst_n`` has no effect on the rail term. In release 1.0
+the partition outputs passed as soon as ``scan_mode`` rose, whatever the
+rail did.
+
+A test session runs as follows:
+
+1. Test mode is entered only from OFF or SERVING, never during a power
+   sequence.
+2. ``scan_mode`` rises, and ``pwr_req`` rises with it.
+3. Once ``pwr_good`` is high, at least 3 rising ``clk`` edges pass before
+   the first shift. Two are for the rail synchronizer and the third covers a
+   rise of ``pwr_good`` close to an edge. The clamps are then open.
+4. Shift and capture run with ``scan_mode`` held high.
+5. To leave, ``rst_n`` is asserted for at least its minimum length (Resets)
+   with ``clk`` running, ``scan_en`` low and ``scan_mode`` still high, and
+   ``scan_mode`` is lowered after it.
+
+The reset puts the controller in DOWN_WAIT with its open phase and its
+``pwr_req`` flop at 0, so the clamps close when ``scan_mode`` falls, at the
+same time as ``pwr_req`` falls. VDD_FT is then turned off, and the
+controller reaches OFF once ``pwr_good`` is seen low. A session therefore
+always ends in OFF, with the flow tables and the counts lost, whichever
+state it began in.
 
 Resets
 ------
@@ -213,6 +245,10 @@ The minimum lengths are counted in periods of each clock and both apply.
 ``rst_n`` must last long enough for the pclk side to see it and withdraw any
 request, and ``presetn`` long enough for the clk side to see a withdrawn
 request.
+
+With ``scan_mode`` high, ``rst_n`` resets the controller as above, but
+``pwr_req`` stays high and the clamps follow the rail term until
+``scan_mode`` falls.
 
 - ``desc_ready`` is low from the cycle in which ``rst_n`` is asserted until
   the cycle after its release is synchronized (three ``clk`` edges after
@@ -253,3 +289,5 @@ Ordering where requests meet
   descriptor or event is lost. When ``evt_ready`` rises, traffic resumes.
 - APB access while the clk domain is in reset: error, as above.
 - CMD write against the power sequence: as in Power sequence above.
+- ``scan_mode`` against the power sequence: it may rise only in OFF or
+  SERVING, as in Test mode above.

@@ -143,14 +143,14 @@ A partition issues at most one descriptor every two cycles. Even cycles are
 read slots and odd cycles write slots, so each macro is asked for a read and
 a write in different cycles. Edges are counted from the read.
 
-====== ======= ===============================================================
-Stage  Edge    Work
-====== ======= ===============================================================
-issue  0       The FIFO head drives the address of all six macros, which read at this edge
-lookup 1       Macro data, tag compare on both ways, data of the hit way selected
+======= ====== ===============================================================
+Stage   Edge   Work
+======= ====== ===============================================================
+issue   0      The FIFO head drives the address of all six macros, which read at this edge
+lookup  1      Macro data, tag compare on both ways, data of the hit way selected
 compare 2      Bypass, victim choice, rebase to the new ACK, interval compares, retransmission tests
-write  3       Merge and sort, class, entry update; write of the chosen way; write-back and event registers
-====== ======= ===============================================================
+write   3      Merge and sort, class, entry update; write of the chosen way; write-back and event registers
+======= ====== ===============================================================
 
 The next descriptor of the partition reads at edge 2, before the write at
 edge 3. When its set equals the older descriptor's set, its lookup compares
@@ -191,10 +191,12 @@ Top
   broadcast register with a valid bit per partition. Out of service it
   discards and counts.
 - ``power_ctrl`` runs the power sequence of :doc:`interface`, the partition
-  resets, the clock enables, the clamp enable and the table clear.
+  resets, the clock enables, the two clamp enables and the table clear.
 - Four ``partition_clamp`` blocks force every partition output to 0 while the
   partition is isolated. Each bit is an AND gate on the always-on side, in a
-  ``clamp_and`` wrapper that synthesis keeps.
+  ``clamp_and`` wrapper that synthesis keeps. The 65 functional outputs of a
+  partition take ``clamp_open`` and its two chain outputs take ``scan_open``
+  (see Power).
 - ``event_merge`` holds a four-entry event queue per partition and takes one
   event a cycle in round robin, while the event buffer has room. It inserts
   the partition number as ``flow_hash[1:0]``.
@@ -211,7 +213,8 @@ Top
   with held data.
 - Wrappers keep every kit cell and macro out of the functional code:
   ``sram_256x64``, ``sram_256x128``, ``regfile_64x64``, ``clock_gate``,
-  ``sync_2ff``, ``reset_sync`` and ``clamp_and``.
+  ``sync_2ff``, ``reset_sync``, ``clamp_and``, ``clamp_or`` and, in release
+  1.1, ``clamp_inv``.
 - The large top register banks (skid entries, broadcast register, each event
   queue, merge and output registers) sit behind their own ``clock_gate``,
   enabled by their write valid.
@@ -273,8 +276,10 @@ The tree builder aims at 60 ps, which leaves 10 ps for the routed wire, and
 clock nets are routed on M4 and above.
 
 Functional registers use synchronous resets, because ASAP7's scan flops have
-none. Only the reset synchronizers use the asynchronous-reset flop. The
-partitions are reset by the controller, with a synchronous reset.
+none. Only the reset synchronizers use the asynchronous-reset flop. One of
+them, the controller's rail synchronizer, takes ``pwr_good`` in place of a
+reset as its asynchronous clear (see Power). The partitions are reset by the
+controller, with a synchronous reset.
 
 Power
 -----
@@ -285,9 +290,37 @@ strategy is implemented by the clamps in the RTL, since the library has no
 isolation cells.
 
 In test, ``scan_mode`` is held high through shift and capture. It holds
-``pwr_req`` high through a kept OR gate, and holds the clamps open, so that
-neither shifted nor captured data can turn the rail off or isolate a
-partition.
+``pwr_req`` high through a kept OR gate (``u_req_or``), so that neither
+shifted nor captured data can turn the rail off. ``pwr_req`` is the same as
+in release 1.0, and rises at once when ``scan_mode`` rises.
+
+The controller drives two clamp enables, built from kept kit cells:
+
+- ``scan_open``, for the two chain outputs of each partition, is
+  ``scan_mode`` AND the rail term (``u_rail_and``).
+- ``clamp_open``, for the 65 functional outputs of each partition, is the
+  open phase AND NOT ``scan_mode`` (``u_test_inv``, ``u_open_and``), OR
+  ``scan_open`` (``u_open_or``). The open phase is the controller's register
+  that is high in CLEAR, SERVING and DRAIN.
+
+The rail term (``rail_on``) is the output of a ``reset_sync``
+(``u_rail_sync``) on ``clk`` with ``pwr_good`` as its asynchronous clear. It
+falls as soon as ``pwr_good`` falls, whether ``clk`` runs or not, and rises
+only after ``pwr_good`` has been high across two rising ``clk`` edges, so a
+short high pulse of ``pwr_good`` does not open a clamp. ``rst_n`` does not
+clear it.
+
+With ``scan_mode`` low, ``clamp_open`` is the open phase and ``scan_open`` is
+0, exactly as in release 1.0. With ``scan_mode`` high the clamps follow the
+rail term alone, and the open phase, which shift and capture can load, no
+longer reaches them. Release 1.0 opened every clamp on ``scan_mode`` alone,
+so a test that began in OFF let unpowered partition outputs through while
+VDD_FT ramped.
+
+The two flops of the rail synchronizer are synchronizers, so they are left
+off the scan chains. They are clocked from the same ungated ``clk`` leaf as
+the controller's ``pwr_good`` synchronizer. A gated leaf would not run while
+the partitions are off, and the rail term would then not rise.
 
 Test
 ----
@@ -301,6 +334,31 @@ and one on ``pclk`` (11). Flops are swapped after the floorplan and stitched
 by location after the first global placement. A chain visits the flops
 behind each clock gate in turn, so that most links share the clock path down
 to their gate.
+
+Test mode is entered only from OFF or SERVING, not during a power
+sequence, and the clamps open only once the rail term has risen. The wait
+before the first shift is derived from the rail synchronizer:
+
+- Two rising ``clk`` edges with ``pwr_good`` high set the rail term.
+- A rise of ``pwr_good`` close to an edge may be missed by the first flop,
+  which adds one edge.
+
+The rule is therefore to raise ``scan_mode``, wait until ``pwr_good`` is
+high, and let at least 3 rising ``clk`` edges pass before the first shift.
+``rst_n`` has no part in the rail term, so the count starts from
+``pwr_good`` alone.
+
+Test mode ends with the controller's reset. With ``clk`` running and
+``scan_mode`` still high, ``rst_n`` is asserted for at least its minimum
+length of 4 pclk and 16 clk periods (:doc:`interface`, Resets), and
+``scan_mode`` is lowered after it. The reset puts the controller in
+DOWN_WAIT with its open phase and its ``pwr_req`` flop at 0, so the clamps
+close when ``scan_mode`` falls, at the same time as ``pwr_req``, and VDD_FT
+falls after them. ``scan_en`` must be low during the reset, because a scan
+flop takes its scan input while it is high and would not load the
+synchronous reset. Release 1.0 had no exit rule, and a shift that left the
+open phase at 1 and the ``pwr_req`` flop at 0 kept the clamps open while the
+rail fell.
 
 Size
 ----
@@ -322,7 +380,10 @@ SRAMs placed                    6           3         27
 The routed counts leave out taps, fill and the SRAMs, and include the clock
 trees, scan ends, and repair and hold buffers. ``SACK_INTERVALS`` is 4, the
 largest value allowed, and every table, queue and port of the plan is built.
-No logic was added to reach the estimate and none was cut.
+No logic was added to reach the estimate and none was cut. The figures are
+those of release 1.0. Release 1.1 adds only the rail synchronizer and the
+kept gates of the clamp enables at the top, and leaves the partition as it
+is.
 
 The plan's estimate is corrected to the measured 80,642 cells at synthesis. It
 came from the area, about 3,000 um2 of logic in a partition at 0.12 um2 a
@@ -339,6 +400,10 @@ The RTL is frozen as it stands since commit 042b85c, its last change. Both
 levels have been through the whole flow and every check, the sign-off of each
 level passes, and the own checks on the routed layouts pass. A later change to ``rtl/`` needs a reason
 from a report, a review finding or a failing test, named in its commit.
+
+Release 1.1 leaves ``rtl/`` as frozen. Its change to the top is a patch in
+``eco/``, applied to a copy of the sources, and its reason is the findings
+ECO-1 and ECO-2 of :doc:`design_review` (Release 1.1).
 
 ================================= =============================================
 Item                              Value at the freeze
