@@ -20,4 +20,8 @@ LAYOUT_RUN = $(LAYOUT) -threads $(THREADS) -no_splash -exit
 # and the job into DIR and proves NETLIST equal to SOURCES.
 EQUIV_RUN = bash tools/equiv.sh
 EQUIV_WALL ?= 1800
+
+# tools/equiv_netlists.sh DIR TOP GOLDEN CANDIDATE LIBERTY: proves two
+# netlists of TOP equal, with the inputs of EQUIV_CONSTANTS held.
+EQUIV_NETLISTS_RUN = bash tools/equiv_netlists.sh
 export EQUIV_WALL THREADS
