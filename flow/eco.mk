@@ -50,3 +50,39 @@ function-eco: $(ECO_SRC)/applied
 
 # OWN CHECKS OF THE ECO
 -include scripts/checks_eco.mk
+
+# LAYOUT ECO
+# The new cells go into the routed 1.0 top by a stage of their own, which
+# reads the 1.0 database where the top flow wrote it and takes the new cells
+# from the patched synthesis.
+ECO_START := $(TOP_DIR)/12_eco.odb
+ECO_SCRIPT := flow/eco/functional_eco.tcl
+ECO_ENV = FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_DIR=$(ECO_DIR) ECO_START=$(ECO_START) \
+  FLOW_PLATFORM=$(PLATFORM) FLOW_THREADS=$(THREADS) FLOW_NETLIST=$(ECO_NETLIST) \
+  FLOW_LIBERTY="$(strip $(TOP_LIBERTY))" FLOW_FAST_LIBERTY="$(strip $(TOP_FAST_LIBERTY))" \
+  FLOW_LEF="$(strip $(TOP_LEFS))"
+ECO_LAYOUT_INPUTS := $(ECO_SCRIPT) $(ECO_START) $(ECO_NETLIST) $(ECO_SDC) $(TOP_COMMON) flow/common/corners.tcl
+
+$(ECO_DIR)/1_eco.stamp: FORCE $(ECO_LAYOUT_INPUTS)
+	$(call stamp,$(ECO_LAYOUT_INPUTS),$(TOP_LIBERTY) $(TOP_FAST_LIBERTY) $(TOP_LEFS))
+
+$(ECO_DIR)/1_eco.odb: $(ECO_DIR)/1_eco.stamp
+	$(call logged,$(ECO_ENV) $(LAYOUT_RUN) $(ECO_SCRIPT),$(ECO_DIR)/logs/1_eco.log)
+	@sed -n '/^cells added/,$$p' $(ECO_DIR)/reports/1_eco.txt
+
+$(ECO_DIR)/1_eco.def $(ECO_DIR)/1_eco.v: $(ECO_DIR)/1_eco.odb ;
+
+# GDS and picture, as for the 1.0 top
+ECO_GDS := $(ECO_DIR)/$(TOP).gds
+$(ECO_GDS): $(ECO_DIR)/1_eco.def $(TOP_PARTITION_GDS) flow/common/gds_merge.py
+	$(call logged,$(PYTHON) flow/common/gds_merge.py --def $< --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(abspath $(TOP_LEFS)) --gds $(PARTITION_CELL_GDS) $(TOP_PARTITION_GDS) --empty 'fake.*' \
+	  --out $@,$(ECO_DIR)/logs/gds.log)
+
+$(ECO_DIR)/$(ECO).png: $(ECO_DIR)/1_eco.def flow/common/layout_image.tcl
+	$(call logged,FLOW_LEF="$(strip $(TOP_LEFS))" IMAGE_DEF=$< IMAGE_WIDTH=400 IMAGE_FILE=$@ \
+	  $(PICTURE_RUN) flow/common/layout_image.tcl,$(ECO_DIR)/logs/picture.log)
+
+.PHONY: eco-layout gds-eco
+eco-layout: $(ECO_DIR)/1_eco.odb
+gds-eco: $(ECO_GDS) $(ECO_DIR)/$(ECO).png
