@@ -19,13 +19,14 @@ gds = "build/carbon_lrc_eco/carbon_lrc.gds"
 # FROZEN
 # Everything of the routed 1.0 top stays where it is. The fillers of the
 # window beside the power controller are taken out for the new cells and put
-# back around them, and the two new synchronizer flops join the clock leaf of
-# the controller's pwr_good synchronizer.
+# back around them, which the placement check does not count, and the two new
+# synchronizer flops join the clock leaf of the controller's pwr_good
+# synchronizer.
 [frozen]
 start = "build/carbon_lrc/12_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "u_power.u_rail_sync.*"]
-reason = "fillers are removed and placed again around the new cells; the rail synchronizer's two flops are the only new clock sinks"
+except = ["u_power.u_rail_sync.*"]
+reason = "the rail synchronizer's two flops are the only new clock sinks"
 
 # MODES
 [[mode]]
