@@ -457,20 +457,17 @@ global_connect
 # TIMING AND LIMITS
 # The new nets are checked at the slow corner with the test ports' constants
 # lifted, since the timer gives no slew to a net under case analysis, and the
-# new flops' hold at the fast corner.
-read_corners
-read_modes_after_tree
-estimate_parasitics -placement
-set eco_nets [lsort [dict keys $touched_nets]]
-set report_dir $::env(FLOW_DIR)/reports
-file mkdir $report_dir
-foreach {mode sdc} $modes {
-  set_mode $mode
-  unset_case_analysis [get_ports {scan_en scan_mode}]
-  unset_case_analysis [get_pins u_power.u_rail_and.u_cell/Y]
+# new flops' setup at the slow corner and hold at the fast one.
+proc lift_test_constants {} {
+  foreach {mode sdc} $::modes {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    unset_case_analysis [get_pins u_power.u_rail_and.u_cell/Y]
+  }
+  set_mode $::main_mode
+  set_scene $::main_mode
 }
-set_mode $main_mode
-set_scene $main_mode
+
 proc check_limits {nets file} {
   file delete $file
   foreach name $nets {
@@ -483,10 +480,7 @@ proc check_limits {nets file} {
     error "limits broken on the ECO's nets: see $file"
   }
 }
-check_limits $eco_nets $report_dir/1_eco_limits_placed.txt
 
-# The new flops' setup at the slow corner and hold at the fast one, in every mode
-set flop_pins [get_pins -of_objects [get_cells $eco_scope.u_rail_sync.*] -filter "direction == input"]
 proc worst_path {pins delay scene} {
   set worst ""
   foreach path [find_timing_paths -to $pins -path_delay $delay -scenes $scene -group_path_count 10] {
@@ -495,18 +489,38 @@ proc worst_path {pins delay scene} {
       set worst $slack
     }
   }
+  if {$worst eq ""} {
+    error "no $delay path to the new flops in $scene"
+  }
   return $worst
 }
-set flop_timing {}
+
+proc flop_timing {} {
+  lmap {mode sdc} $::modes {
+    format "%s setup %.1f ps, hold %.1f ps" $mode [worst_path $::flop_pins max $mode] \
+      [worst_path $::flop_pins min ${mode}_fast]
+  }
+}
+
+read_corners
+read_modes_after_tree
+estimate_parasitics -placement
+set eco_nets [lsort [dict keys $touched_nets]]
+set report_dir $::env(FLOW_DIR)/reports
+file mkdir $report_dir
+lift_test_constants
+check_limits $eco_nets $report_dir/1_eco_limits_placed.txt
+
+set new_flops [lmap inst $new_insts {expr {[$inst findITerm CLK] ne "NULL" ? [$inst getName] : [continue]}}]
+set flop_pins [get_pins -of_objects [get_cells $new_flops] -filter "direction == input"]
 foreach {mode sdc} $modes {
   set setup [worst_path $flop_pins max $mode]
   set hold [worst_path $flop_pins min ${mode}_fast]
-  lappend flop_timing "$mode setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
   if {$setup < $setup_margin || $hold < $hold_margin} {
     error "new flops in $mode: setup $setup ps, hold $hold ps"
   }
 }
-puts "new flops: [join $flop_timing {; }]"
+puts "new flops: [join [flop_timing] {; }]"
 
 # ROUTING
 # The touched nets lose their wires and are routed again in detail; the
@@ -585,19 +599,10 @@ write_verilog $::env(FLOW_DIR)/1_eco.v
 # Extracted wires: the ECO's nets against their limits, the new flops and
 # every mode
 extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules -for_timing
-foreach {mode sdc} $modes {
-  set_mode $mode
-  unset_case_analysis [get_ports {scan_en scan_mode}]
-  unset_case_analysis [get_pins u_power.u_rail_and.u_cell/Y]
-}
-set_mode $main_mode
-set_scene $main_mode
+lift_test_constants
 check_limits $eco_nets $report_dir/1_eco_limits.txt
 read_modes_after_tree
-set flop_timing {}
-foreach {mode sdc} $modes {
-  lappend flop_timing "$mode setup [format %.1f [worst_path $flop_pins max $mode]] ps, hold [format %.1f [worst_path $flop_pins min ${mode}_fast]] ps"
-}
+set flop_timing [flop_timing]
 report_scenes 1_eco "functional ECO: slow corner for setup, fast for hold, extracted wires, propagated clocks"
 
 set report [open $report_dir/1_eco.txt w]
@@ -607,6 +612,8 @@ foreach inst $new_insts {
   puts $report [format "  %-45s %-24s (%.3f, %.3f) %s" [$inst getName] [[$inst getMaster] getName] \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient]]
 }
+puts $report "clock leaf: [$clock_net getName], pwr_good: [[dict get $net_map pwr_good] getName],\
+  enable subtree: [$subtree_root getName] off [$branch_net getName]"
 puts $report "pins moved: [join $moved_pins {, }]"
 puts $report "buffers removed without loads: [expr {[llength $orphans] ? [join $orphans {, }] : 0}]"
 puts $report "1.0 cells moved: [llength $moved]"
