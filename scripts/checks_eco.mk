@@ -8,13 +8,12 @@ ECO_CHECK_NETLIST ?= $(ECO_CHECK_VIEWS)/layout/final.v
 ECO_CHECK_VARS = CHECK_DATA=final CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_DESIGN=$(ECO) CHECK_SDC_DIR=constraints/eco \
   CHECK_TESTS=$(ECO_SRC)/tests CHECK_PARTITION_VIEWS=build/signoff/$(PARTITION) CHECK_TOP_VIEWS=$(ECO_CHECK_VIEWS) \
   CHECK_TOP_NETLIST=$(ECO_CHECK_NETLIST) CHECK_TOP_CHAINS=build/$(TOP)/scan_chains.txt
-eco_checks = @$(MAKE) --no-print-directory $(ECO_CHECK_VARS) $(1)
 
 ECO_OWN_CHECKS := $(subst own-,own-eco-,$(OWN_CHECKS))
 ECO_OWN_CHECK_TESTS := $(subst own-,own-eco-,$(OWN_CHECK_TESTS))
 .PHONY: $(ECO_OWN_CHECKS) $(ECO_OWN_CHECK_TESTS)
 $(ECO_OWN_CHECKS) $(ECO_OWN_CHECK_TESTS): own-eco-%: $(ECO_SRC)/applied
-	$(call eco_checks,own-$*)
+	@$(MAKE) --no-print-directory $(ECO_CHECK_VARS) own-$*
 
 # BAD INPUTS OF THE ECO
 # Shift one clk edge after pwr_good, before the rail term has risen
@@ -45,7 +44,7 @@ eco-test-off-on: $(BAD_DIR)/release_1_0/off_on.log
 
 .PHONY: own-test-eco-scan-wait own-test-eco-off-on
 own-test-eco-scan-wait own-test-eco-off-on: own-test-eco-%: $(ECO_SRC)/applied
-	$(call eco_checks,eco-test-$*)
+	@$(MAKE) --no-print-directory $(ECO_CHECK_VARS) eco-test-$*
 
 # FUNCTIONAL EQUIVALENCE
 # The ECO's top netlist against 1.0's with scan_mode and scan_en held low.
