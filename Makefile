@@ -250,22 +250,31 @@ unit-test:
 -include scripts/checks.mk
 
 # SIGN-OFF AND HAND-OFF
-# Both levels are built to GDS, ECO stages included, and judged one whole run
-# at a time, the partition first, since the top counts each partition at the
-# power of the partition's own run. Every run goes on past a failed check, and
-# the target fails at the end if any verdict was FAIL.
+# Both levels are built to GDS, ECO stages included, and so is the release
+# 1.1 ECO of the top. The partition is judged first, since each top counts
+# the partition at the power of the partition's own run, and then the 1.0 top
+# and the ECO side by side. Every run goes on past a failed check, and the
+# target fails at the end if any verdict was FAIL.
 .PHONY: signoff signoff-top handoff
 # The layouts repeat exactly at the flow's thread count, and the sign-off runs
-# take their own core count. SIGNOFF_ARGS passes more options to both runs,
+# take their own core count. SIGNOFF_ARGS passes more options to every run,
 # such as --release and --record for a release.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_ARGS ?=
-signoff: gds-partition views-partition macro-views gds-top
+SIGNOFF_LOGS := build/signoff/logs
+signoff: gds-partition views-partition macro-views gds-top gds-eco eco-sources
+	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=0; \
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/$(PARTITION).toml || failed=1; \
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/$(TOP).toml || failed=1; \
+	pids=; for name in $(TOP) $(ECO); do \
+	  signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/$$name.toml > $(SIGNOFF_LOGS)/$$name.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	cat $(SIGNOFF_LOGS)/$(TOP).log $(SIGNOFF_LOGS)/$(ECO).log; \
 	$(MAKE) --no-print-directory own-checks CHECK_DATA=final || failed=1; \
-	for name in $(PARTITION) $(TOP); do \
+	$(MAKE) --no-print-directory own-checks-eco || failed=1; \
+	for name in $(PARTITION) $(TOP) $(ECO); do \
 	  echo "$$name: $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
 	    build/signoff/$$name/report.json 2>/dev/null || echo 'no report')"; \
 	done; \
@@ -296,11 +305,6 @@ $(HANDOFF_PARTITION_NETLISTS) &: $(PARTITION_DIR)/12_eco.odb scripts/handoff_net
 	$(call logged,FLOW_DIR=$(PARTITION_DIR) NETLIST_OUT=$(HANDOFF_DIR)/$(PARTITION) \
 	  $(LAYOUT_RUN) scripts/handoff_netlists.tcl,$(HANDOFF_DIR)/logs/netlists_$(PARTITION).log)
 
-HANDOFF_TOP_NETLISTS := $(HANDOFF_DIR)/$(HANDOFF_TOP).v $(HANDOFF_DIR)/$(HANDOFF_TOP)_pg.v
-$(HANDOFF_TOP_NETLISTS) &: $(HANDOFF_TOP_DIR)/12_eco.odb scripts/handoff_netlists.tcl
-	$(call logged,FLOW_DIR=$(HANDOFF_TOP_DIR) NETLIST_OUT=$(HANDOFF_DIR)/$(HANDOFF_TOP) \
-	  $(LAYOUT_RUN) scripts/handoff_netlists.tcl,$(HANDOFF_DIR)/logs/netlists_$(HANDOFF_TOP).log)
-
 # SCAN CHAINS
 # The stitch stage of each level writes its chain report.
 $(PARTITION_DIR)/scan_chains.txt: $(PARTITION_DIR)/6_scan_stitch.odb ;
@@ -311,36 +315,75 @@ $(HANDOFF_DIR)/scan_chains.txt: $(PARTITION_DIR)/scan_chains.txt $(HANDOFF_TOP_D
 	python3 scripts/handoff_chains.py $(PARTITION) $(PARTITION_DIR)/scan_chains.txt \
 	  $(HANDOFF_TOP) $(HANDOFF_TOP_DIR)/scan_chains.txt $(HANDOFF_PARTITION_COPIES) > $@
 
+# RELEASE 1.1 TOP
+# The hand-off carries the ECO's top with the unchanged partition. The view
+# scripts read a folder's last stage under the name 12_eco, so the ECO's
+# database is linked under that name in a folder of its own, and its views
+# are written by the same scripts and settings as release 1.0's.
+HANDOFF_ECO := carbon_lrc_eco
+HANDOFF_ECO_DIR := build/$(HANDOFF_ECO)
+HANDOFF_ECO_VIEWS := $(HANDOFF_ECO_DIR)/views
+HANDOFF_ECO_DB := $(HANDOFF_ECO_VIEWS)/db
+$(HANDOFF_ECO_DB)/12_eco.odb: $(HANDOFF_ECO_DIR)/1_eco.odb
+	@mkdir -p $(@D)
+	ln -sfn ../../1_eco.odb $@
+
+$(HANDOFF_ECO_VIEWS)/$(HANDOFF_TOP).lef: $(HANDOFF_ECO_DB)/12_eco.odb flow/common/abstract.tcl flow/common/abstract_supply.py
+	$(call logged,ABSTRACT_FILE=$(HANDOFF_ECO_VIEWS)/$(HANDOFF_TOP)_blocked.lef $(TOP_ENV) FLOW_DIR=$(HANDOFF_ECO_DB) \
+	  $(LAYOUT_RUN) flow/common/abstract.tcl,$(HANDOFF_ECO_DIR)/logs/abstract.log)
+	$(PYTHON) flow/common/abstract_supply.py $(HANDOFF_ECO_VIEWS)/$(HANDOFF_TOP)_blocked.lef M9 0.08 $@
+
+$(HANDOFF_ECO_VIEWS)/$(HANDOFF_TOP)_%.lib: $(HANDOFF_ECO_DB)/12_eco.odb flow/top/timing_view.tcl $(PARTITION_VIEWS)/$(PARTITION)_%.lib
+	$(call logged,$(TOP_ENV) FLOW_DIR=$(HANDOFF_ECO_DB) \
+	  FLOW_LIBERTY="$(strip $(subst _SS_,_$*_,$(SLOW_CELL_LIBS)) $(TOP_MACRO_LIBS) $(PARTITION_VIEWS)/$(PARTITION)_$*.lib)" \
+	  VIEW_CORNER=$* VIEW_FILE=$@ $(LAYOUT_RUN) flow/top/timing_view.tcl,$(HANDOFF_ECO_DIR)/logs/view_$*.log)
+
+HANDOFF_ECO_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ECO_VIEWS)/$(HANDOFF_TOP)_$(corner).spef)
+$(HANDOFF_ECO_SPEF) &: $(HANDOFF_ECO_DB)/12_eco.odb flow/common/parasitics.tcl
+	$(call logged,$(TOP_ENV) FLOW_DIR=$(HANDOFF_ECO_DB) SPEF_DIR=$(HANDOFF_ECO_VIEWS) SPEF_CORNERS="$(HANDOFF_CORNERS)" \
+	  $(LAYOUT_RUN) flow/common/parasitics.tcl,$(HANDOFF_ECO_DIR)/logs/parasitics.log)
+
+HANDOFF_ECO_NETLISTS := $(HANDOFF_ECO_VIEWS)/$(HANDOFF_TOP).v $(HANDOFF_ECO_VIEWS)/$(HANDOFF_TOP)_pg.v
+$(HANDOFF_ECO_NETLISTS) &: $(HANDOFF_ECO_DB)/12_eco.odb scripts/handoff_netlists.tcl
+	$(call logged,FLOW_DIR=$(HANDOFF_ECO_DB) NETLIST_OUT=$(HANDOFF_ECO_VIEWS)/$(HANDOFF_TOP) \
+	  $(LAYOUT_RUN) scripts/handoff_netlists.tcl,$(HANDOFF_ECO_DIR)/logs/netlists.log)
+
+HANDOFF_ECO_VIEW_FILES := $(HANDOFF_ECO_VIEWS)/$(HANDOFF_TOP).lef $(HANDOFF_ECO_SPEF) $(HANDOFF_ECO_NETLISTS) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ECO_VIEWS)/$(HANDOFF_TOP)_$(corner).lib)
+.PHONY: views-eco
+views-eco: $(HANDOFF_ECO_VIEW_FILES)
+
 # CHECK RESULTS
 # The off-on four-state run and the idle power go out as the own checks found
-# them on the sign-off command's final views. Those views must hold the same
-# routed layouts as the hand-off, so make signoff comes first. A failed check
-# stops the hand-off.
-HANDOFF_CHECK_DATA ?= final
-HANDOFF_CHECKS := build/checks/$(HANDOFF_CHECK_DATA)
+# them on the sign-off command's final views of the partition and the ECO's
+# top. Those views must hold the same routed layouts as the hand-off, so make
+# signoff comes first. A failed check stops the hand-off.
+HANDOFF_CHECKS := build/checks/eco_final
 .PHONY: handoff-checks
-handoff-checks: $(PARTITION_DIR)/12_eco.def $(HANDOFF_TOP_DIR)/12_eco.def
-ifeq ($(HANDOFF_CHECK_DATA),final)
-	@for level in $(PARTITION):$(PARTITION_DIR) $(HANDOFF_TOP):$(HANDOFF_TOP_DIR); do \
-	  cmp -s build/signoff/$${level%%:*}/layout/final.def $${level#*:}/12_eco.def || \
-	    { echo "handoff: the sign-off views of $${level%%:*} are not its routed layout: run make signoff"; exit 1; }; \
-	done
-endif
-	@$(MAKE) --no-print-directory own-off-on own-idle-power CHECK_DATA=$(HANDOFF_CHECK_DATA)
+handoff-checks: $(PARTITION_DIR)/12_eco.def $(HANDOFF_ECO_DIR)/1_eco.def
+	@cmp -s build/signoff/$(PARTITION)/layout/final.def $(PARTITION_DIR)/12_eco.def && \
+	  cmp -s build/signoff/$(HANDOFF_ECO)/layout/final.def $(HANDOFF_ECO_DIR)/1_eco.def || \
+	  { echo "handoff: the sign-off views are not the routed layouts: run make signoff"; exit 1; }
+	@$(MAKE) --no-print-directory own-eco-off-on own-eco-idle-power
 
-handoff: gds-partition views-partition gds-top views-top handoff-checks $(HANDOFF_PARTITION_SPEF) \
-    $(HANDOFF_PARTITION_NETLISTS) $(HANDOFF_TOP_NETLISTS) $(HANDOFF_DIR)/scan_chains.txt
-	@mkdir -p $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/results
+# Release 1.1: the ECO's top, its constraints and UPF, with the partition of
+# release 1.0
+handoff: gds-partition views-partition gds-eco views-eco handoff-checks $(HANDOFF_PARTITION_SPEF) \
+    $(HANDOFF_PARTITION_NETLISTS) $(HANDOFF_DIR)/scan_chains.txt
+	@rm -rf $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/results
+	@mkdir -p $(HANDOFF_DIR)/constraints/eco $(HANDOFF_DIR)/results
 	cp $(PARTITION_DIR)/12_eco.odb $(HANDOFF_DIR)/$(PARTITION).odb
 	cp $(PARTITION_DIR)/12_eco.def $(HANDOFF_DIR)/$(PARTITION).def
-	cp $(TOP_DIR)/12_eco.odb $(HANDOFF_DIR)/$(TOP).odb
-	cp $(TOP_DIR)/12_eco.def $(HANDOFF_DIR)/$(TOP).def
-	cp $(TOP_GDS) $(PARTITION_GDS) $(HANDOFF_DIR)/
-	cp $(TOP_VIEWS)/$(TOP).lef $(PARTITION_VIEWS)/$(PARTITION).lef $(HANDOFF_DIR)/
-	cp $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).lib $(TOP_VIEWS)/$(TOP)_$(corner).spef \
+	cp $(HANDOFF_ECO_DIR)/1_eco.odb $(HANDOFF_DIR)/$(TOP).odb
+	cp $(HANDOFF_ECO_DIR)/1_eco.def $(HANDOFF_DIR)/$(TOP).def
+	cp $(HANDOFF_ECO_DIR)/$(TOP).gds $(PARTITION_GDS) $(HANDOFF_DIR)/
+	cp $(HANDOFF_ECO_VIEWS)/$(TOP).lef $(PARTITION_VIEWS)/$(PARTITION).lef $(HANDOFF_DIR)/
+	cp $(HANDOFF_ECO_NETLISTS) $(HANDOFF_DIR)/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ECO_VIEWS)/$(TOP)_$(corner).lib $(HANDOFF_ECO_VIEWS)/$(TOP)_$(corner).spef \
 	  $(PARTITION_VIEWS)/$(PARTITION)_$(corner).lib) $(HANDOFF_DIR)/
 	cp $(TOP_SDC) $(PARTITION_SDC) $(HANDOFF_DIR)/constraints/
-	cp upf/$(TOP).upf $(HANDOFF_DIR)/
+	cp $(wildcard constraints/eco/*.sdc) $(HANDOFF_DIR)/constraints/eco/
+	cp $(ECO_SRC)/upf/$(TOP).upf $(HANDOFF_DIR)/
 	cp $(PARTITION_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(PARTITION)_scan_order.txt
 	cp $(TOP_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(TOP)_scan_order.txt
 	cp $(HANDOFF_CHECKS)/off_on/off_on.log $(HANDOFF_CHECKS)/power/idle_power.log $(HANDOFF_DIR)/results/
@@ -350,7 +393,13 @@ handoff: gds-partition views-partition gds-top views-top handoff-checks $(HANDOF
 	@ls -1 $(HANDOFF_DIR) $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/results
 
 # CONTINUOUS INTEGRATION
-CI_TARGETS += function unit-test ci-partition
+# The release 1.1 ECO adds its design description and testbench on the
+# patched RTL.
+.PHONY: ci-eco
+ci-eco: eco-sources
+	signoff run -j $(FUNCTION_JOBS) --out build/signoff/ci_eco signoff/carbon_lrc_eco.toml --only lock,design,bench
+
+CI_TARGETS += function unit-test ci-partition ci-eco
 -include flow/top.mk
 -include flow/eco.mk
 ci: $(CI_TARGETS)
