@@ -166,8 +166,9 @@ set net_map {}
 set clock_net [[[$block findInst {u_power.u_good_sync.first$_SDFF_PP1_}] findITerm CLK] getNet]
 dict set net_map clk $clock_net
 
-# The flops' asynchronous clear takes pwr_good from the port's input buffer,
-# which leaves the port with its single load and the 1.0 input budget.
+# The flops' asynchronous clear takes pwr_good after the buffer that is the
+# port's only load, so the port keeps the load and input timing of 1.0 and
+# the new branch is driven from inside the die.
 set good_port_loads [[$block findNet pwr_good] getITerms]
 if {[llength $good_port_loads] != 1 || ![is_buffer [[lindex $good_port_loads 0] getInst]]} {
   error "pwr_good does not enter the die through one buffer"
