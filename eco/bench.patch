@@ -39,7 +39,7 @@ diff -ruN a/tb/carbon_lrc_tb.sv b/tb/carbon_lrc_tb.sv
      finish_run();
    endtask
  
-@@ -2486,4 +2491,382 @@
+@@ -2486,4 +2491,384 @@
      check_discards();
    endtask
  
@@ -90,8 +90,10 @@ diff -ruN a/tb/carbon_lrc_tb.sv b/tb/carbon_lrc_tb.sv
 +    if (scan_out[SCAN_CHAINS-1:2 * PARTITIONS] != 0)
 +      top_chains = 1;
 +
-+  // The partition chain clamps drive scan_out[7:0] directly. A check runs
-+  // 10 ps after any change, once the clamps have settled.
++  // The partition chain clamps drive scan_out[7:0] directly. The partition's
++  // RTL ties its chain outputs to 0, so these checks bite only on a view
++  // with the partition's chains stitched. A check runs 10 ps after any
++  // change, once the clamps have settled.
 +  task automatic check_clamps();
 +    bit [2 * PARTITIONS - 1:0] chains;
 +    chains = scan_out[2 * PARTITIONS - 1:0];
