@@ -187,7 +187,11 @@ OFF, it opened all 268 clamps in the cycle in which ``pwr_req`` rose, so
 unpowered partition outputs reached the always-on logic while VDD_FT ramped.
 Release 1.1 changes the clamp enables at the top by a functional ECO
 (:doc:`spec`, Power). The review of that change found the cases ECO-1 to
-ECO-9 below. The ``eco_`` runs belong to the testbench of release 1.1.
+ECO-9 below. The cases of the release 1.1 testbench run after the idle run
+(``+test=idle +then=isolation``), and each can be run alone by its name
+(``+test=scan_entry``, for example). In two-state simulation an unpowered
+partition's output is shown by a nonzero one, an event held in a partition
+that ``rst_n`` has stopped, which must not reach ``evt_valid``.
 
 .. list-table::
    :header-rows: 1
@@ -206,10 +210,10 @@ ECO-9 below. The ``eco_`` runs belong to the testbench of release 1.1.
      - In test mode the clamps follow the rail term alone. The open phase
        reaches ``clamp_open`` only with ``scan_mode`` low (``u_test_inv`` and
        ``u_open_and``).
-     - Bench run ``+test=eco_shift_rail_off``, two-state, which shifts with
-       the rail off and random values forced on the partition outputs. The
-       test-mode entry of the own off-on four-state run on the ECO's final
-       netlist.
+     - Bench case ``scan_rail_off``, which lets the rail fall in test mode
+       entered from SERVING and holds ``pwr_good`` low while random patterns
+       are shifted. The test-mode entry of the own off-on four-state run on
+       the ECO's final netlist, with the partition outputs forced unknown.
    * - ECO-2
      - Serious
      - A plain two-flop synchronizer sees ``pwr_good`` only at ``clk``
@@ -218,8 +222,9 @@ ECO-9 below. The ``eco_`` runs belong to the testbench of release 1.1.
      - The rail term comes from a ``reset_sync`` with ``pwr_good`` as its
        asynchronous clear. It falls at once, with or without ``clk``, and
        rises only after ``pwr_good`` has been high across two ``clk`` edges.
-     - Bench runs ``+test=eco_rail_fall_no_clock`` and
-       ``+test=eco_good_glitch``, with the clamp outputs checked.
+     - Bench cases ``rail_stop`` (``pwr_good`` falls with ``clk`` stopped)
+       and ``rail_glitch`` (pulses of ``pwr_good`` one cycle long). Both also
+       fail with a plain two-flop synchronizer as the rail term.
    * - ECO-3
      - Serious, also in release 1.0
      - Shift can leave the open phase at 1 and the ``pwr_req`` flop at 0.
@@ -229,9 +234,12 @@ ECO-9 below. The ``eco_`` runs belong to the testbench of release 1.1.
        with ``clk`` running and ``scan_mode`` still high, which clears the
        open phase and the ``pwr_req`` flop. When ``scan_mode`` then falls,
        the clamps close as ``pwr_req`` falls.
-     - Bench run ``+test=eco_exit``, which loads that state, runs the exit
-       sequence and checks that the clamps are closed no later than
-       ``pwr_req`` falls.
+     - Bench case ``scan_exit``, which loads the open phase by a power-up
+       in test mode, shifts random patterns, runs the exit sequence and
+       checks that ``pwr_req`` falls and no event passes while the rail falls
+       to OFF. The state with the ``pwr_req`` flop at 0 can be loaded only
+       through the chains, which exist in the final netlist alone, so the
+       case covers the exit sequence and not that loaded state.
    * - ECO-4
      - Minor
      - Test mode entered during a power sequence, such as DOWN_WAIT after
@@ -240,8 +248,8 @@ ECO-9 below. The ``eco_`` runs belong to the testbench of release 1.1.
        falls, so the clamps can open on a falling rail.
      - No change to the design. The test protocol allows entry only from
        OFF or SERVING.
-     - The test protocol in :doc:`integration` (Test), and bench run
-       ``+test=eco_entry_off``.
+     - The test protocol in :doc:`integration` (Test), and bench case
+       ``scan_entry``, which enters from OFF.
    * - ECO-5
      - Minor
      - Had ``rst_n`` cleared the rail term, the wait before the first shift
@@ -275,10 +283,10 @@ ECO-9 below. The ``eco_`` runs belong to the testbench of release 1.1.
      - The free sites of the routed top hold fillers, and the new AND alone
        cannot drive the eight chain clamps along the spine.
      - The fillers are removed in a window beside the controller and placed
-       again around the new cells. It is planned that the new AND drives the
-       existing ``scan_mode`` buffer branch, which in release 1.0 fed only
-       the chain clamps and ``u_open_or/B``, so that no buffer is left
-       without loads.
+       again around the new cells. The new AND drives the existing
+       ``scan_mode`` buffer branch, which in release 1.0 fed only the chain
+       clamps and ``u_open_or/B``, so no buffer is added and none is left
+       without loads (runs/015).
      - The ECO's frozen and electrical checks.
    * - ECO-9
      - Minor
