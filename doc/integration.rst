@@ -34,24 +34,25 @@ same routed layouts, or when either check fails.
 ==================================== ================================================== ========================= =================
 File                                 Contents                                           Made by                   Corner, mode
 ==================================== ================================================== ========================= =================
-``carbon_lrc.gds``                   Top layout with the partitions merged              release 1.1 ECO           --
+``carbon_lrc.gds``                   Top layout with the partitions merged              ``make gds-eco``          --
 ``flow_partition.gds``               Partition layout                                   ``make gds-partition``    --
-``carbon_lrc.lef``                   Top abstract, supply pins free on M9               release 1.1 ECO           --
+``carbon_lrc.lef``                   Top abstract, supply pins free on M9               ``make views-eco``        --
 ``flow_partition.lef``               Partition abstract, supply pins free on M6         ``make views-partition``  --
-``carbon_lrc.odb``                   Routed top database of the release 1.1 ECO         release 1.1 ECO           --
+``carbon_lrc.odb``                   Routed top database of the release 1.1 ECO         ``make eco-layout``       --
 ``flow_partition.odb``               Routed partition database after the ECO stage      ``make eco-partition``    --
-``carbon_lrc.def``                   The same top layout as DEF                         release 1.1 ECO           --
+``carbon_lrc.def``                   The same top layout as DEF                         ``make eco-layout``       --
 ``flow_partition.def``               The same partition layout as DEF                   ``make eco-partition``    --
-``carbon_lrc.v``                     Top netlist without fillers, taps or supplies      release 1.1 ECO           --
+``carbon_lrc.v``                     Top netlist without fillers, taps or supplies      ``make views-eco``        --
 ``flow_partition.v``                 Partition netlist, the same way                    ``make handoff``          --
-``carbon_lrc_pg.v``                  Top netlist with every cell and supply pin         release 1.1 ECO           --
+``carbon_lrc_pg.v``                  Top netlist with every cell and supply pin         ``make views-eco``        --
 ``flow_partition_pg.v``              Partition netlist, the same way                    ``make handoff``          --
-``carbon_lrc_SS.lib``, TT, FF        Top timing view of each corner                     release 1.1 ECO           that corner, func
+``carbon_lrc_SS.lib``, TT, FF        Top timing view of each corner                     ``make views-eco``        that corner, func
 ``flow_partition_SS.lib``, TT, FF    Partition timing view of each corner               ``make views-partition``  that corner, func
-``carbon_lrc_SS.spef``, TT, FF       Top parasitics                                     release 1.1 ECO           one extraction
+``carbon_lrc_SS.spef``, TT, FF       Top parasitics                                     ``make views-eco``        one extraction
 ``flow_partition_SS.spef``, TT, FF   Partition parasitics                               ``make handoff``          one extraction
-``constraints/carbon_lrc_*.sdc``     Top modes func, func_off and shift of release 1.1, source files              every corner
-                                     and the files that they source
+``constraints/eco/carbon_lrc_*.sdc`` Top modes func, func_off and shift of release 1.1  source files              every corner
+``constraints/carbon_lrc_*.sdc``     The release 1.0 mode files and the common file     source files              every corner
+                                     that the release 1.1 files source
 ``constraints/flow_partition_*.sdc`` Partition modes and the ports file that they       source files              every corner
                                      source
 ``carbon_lrc.upf``                   Power intent of the block, release 1.1             ``make eco-sources``      --
@@ -59,11 +60,11 @@ File                                 Contents                                   
                                      and domain
 ``carbon_lrc_scan_order.txt``        Flop order of the top's chains 8 to 11             ``make stitch-top``       --
 ``flow_partition_scan_order.txt``    Flop order of the partition's two chains           ``make stitch-partition`` --
-``results/off_on.log``               Off-on four-state run of the final netlists, with  release 1.1 checks        no timing
+``results/off_on.log``               Off-on four-state run of the final netlists, with  ``make own-checks-eco``   no timing
                                      a test-mode entry
-``results/idle_power.log``           Idle against workload power of the standard cells  release 1.1 checks        SS, func
-``results/idle_power_idle.tsv``      Idle power by level and group, in W                release 1.1 checks        SS, func
-``results/idle_power_workload.tsv``  Workload power by level and group, in W            release 1.1 checks        SS, func
+``results/idle_power.log``           Idle against workload power of the standard cells  ``make own-checks-eco``   SS, func
+``results/idle_power_idle.tsv``      Idle power by level and group, in W                ``make own-checks-eco``   SS, func
+``results/idle_power_workload.tsv``  Workload power by level and group, in W            ``make own-checks-eco``   SS, func
 ``SHA256SUMS``                       Hash of every file above                           ``make handoff``          --
 ==================================== ================================================== ========================= =================
 

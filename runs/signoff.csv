@@ -16,6 +16,23 @@ carbon_lrc,setup_slack_ns,0.085874
 carbon_lrc,synth_cells,5438
 carbon_lrc,timed_endpoints,16461
 carbon_lrc,wire_length_um,204043
+carbon_lrc_eco,bench_descriptors_per_cycle,1
+carbon_lrc_eco,bench_uncontended_latency_cycles,13
+carbon_lrc_eco,bench_window_end_ns,5982.3
+carbon_lrc_eco,bench_window_start_ns,1278.3
+carbon_lrc_eco,cell_area_um2,1624.18
+carbon_lrc_eco,core_area_um2,109217
+carbon_lrc_eco,die_area_um2,110649
+carbon_lrc_eco,excepted_endpoints,544
+carbon_lrc_eco,exceptions,24
+carbon_lrc_eco,hold_slack_ns,0.012839
+carbon_lrc_eco,max_delays_ns,11.176
+carbon_lrc_eco,period_ns,1.176
+carbon_lrc_eco,power_mw,74.4465
+carbon_lrc_eco,setup_slack_ns,0.085874
+carbon_lrc_eco,synth_cells,5467
+carbon_lrc_eco,timed_endpoints,16470
+carbon_lrc_eco,wire_length_um,204214
 flow_partition,bench_descriptors_per_cycle,1
 flow_partition,bench_uncontended_latency_cycles,13
 flow_partition,bench_window_end_ns,5982.3
