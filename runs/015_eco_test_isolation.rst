@@ -245,6 +245,14 @@ shift one edge after ``pwr_good``, fails ("a clamp is shut or its enable
 unknown"), and so does the ECO's off-on run on the 1.0 top netlist ("268 of
 268 clamps opened before pwr_good was high across 2 edges").
 
+The testbench's two power runs (``+test=power``, and the one with seed 2 and
+other regulator delays) were also run outside sign-off in the simulator's
+four-state mode on the ECO's final netlists. On the 1.0 netlists they report
+an unknown control output after their ``scan_mode`` pulse
+(:doc:`012_clock_slew_hold`). On the ECO's, both end with BENCH PASS,
+because the pulse no longer opens the clamps onto partitions that were
+never reset while the rail is down.
+
 Equivalence with 1.0 in functional mode
 ---------------------------------------
 
