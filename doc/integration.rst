@@ -396,7 +396,8 @@ The tester must keep to this protocol (:doc:`interface`, Test mode):
 4. Shift and capture with ``scan_mode`` held high.
 5. To leave, with ``clk`` running, ``scan_en`` low and ``scan_mode`` still
    high, assert ``rst_n`` for at least its minimum length of 4 pclk and
-   16 clk periods (200 ns with both clocks at 100 MHz, as in shift). Then
+   16 clk periods (200 ns with both clocks at 100 MHz, as in shift), and
+   ``presetn`` with it, since chain 11 has shifted the register port. Then
    lower ``scan_mode``.
 
 The reset clears the controller's open phase and its ``pwr_req`` flop, so

@@ -214,7 +214,8 @@ A test session runs as follows:
 4. Shift and capture run with ``scan_mode`` held high.
 5. To leave, ``rst_n`` is asserted for at least its minimum length (Resets)
    with ``clk`` running, ``scan_en`` low and ``scan_mode`` still high, and
-   ``scan_mode`` is lowered after it.
+   ``presetn`` with it, since chain 11 has shifted the register port.
+   ``scan_mode`` is lowered after them.
 
 The reset puts the controller in DOWN_WAIT with its open phase and its
 ``pwr_req`` flop at 0, so the clamps close when ``scan_mode`` falls, at the

@@ -356,7 +356,8 @@ DOWN_WAIT with its open phase and its ``pwr_req`` flop at 0, so the clamps
 close when ``scan_mode`` falls, at the same time as ``pwr_req``, and VDD_FT
 falls after them. ``scan_en`` must be low during the reset, because a scan
 flop takes its scan input while it is high and would not load the
-synchronous reset. Release 1.0 had no exit rule, and a shift that left the
+synchronous reset. ``presetn`` is asserted with ``rst_n``, because chain 11
+has shifted the register port. Release 1.0 had no exit rule, and a shift that left the
 open phase at 1 and the ``pwr_req`` flop at 0 kept the clamps open while the
 rail fell.
 
