@@ -42,9 +42,53 @@ $(BAD_DIR)/release_1_0/off_on.log: $(BAD_DIR)/release_1_0/$(CHECK_TOP).v $(BAD_D
 eco-test-off-on: $(BAD_DIR)/release_1_0/off_on.log
 	$(call expect_failure,$<,clamps opened before pwr_good was high across 2 edges)
 
-.PHONY: own-test-eco-scan-wait own-test-eco-off-on
-own-test-eco-scan-wait own-test-eco-off-on: own-test-eco-%: $(ECO_SRC)/applied
+.PHONY: own-test-eco-scan-wait own-test-eco-off-on own-test-eco-scan-exit
+own-test-eco-scan-wait own-test-eco-off-on own-test-eco-scan-exit: own-test-eco-%: $(ECO_SRC)/applied
 	@$(MAKE) --no-print-directory $(ECO_CHECK_VARS) eco-test-$*
+
+# SCAN EXIT FROM THE OPEN PHASE
+# The off-on run of the ECO loads the controller's open phase and rail
+# request through the chains, so it takes their chain, place from scan_in,
+# chain length and start inverter from the top's chain order, and probes
+# their QN.
+ECO_EXIT_FLOPS := OPEN=u_power.open_q REQUEST=u_power.pwr_req_q
+%/exit_flops.svh: $(CHECK_TOP_CHAINS)
+	@mkdir -p $(@D)
+	awk -v wanted='$(ECO_EXIT_FLOPS)' -v source=$< ' \
+	  BEGIN { print "// Generated from " source " for the scan exit of the off-on run."; count = split(wanted, pairs, " "); \
+	    for (i = 1; i <= count; i++) { split(pairs[i], pair, "="); prefix[pair[2]] = pair[1] } } \
+	  /^chain / { if (NF != 11 || $$2 !~ /^scan_in\[[0-9]+\]$$/) { print "unread line: " $$0 > "/dev/stderr"; exit 1 } \
+	    chain = $$2; gsub(/[^0-9]/, "", chain); clock = $$5; size = $$9; start = $$11 == "inverter"; place = 0; next } \
+	  NF != 1 || chain == "" { print "unread line: " $$0 > "/dev/stderr"; exit 1 } \
+	  { flop = $$1; gsub(/\\/, "", flop); base = flop; sub(/\$$.*/, "", base); \
+	    if (base in prefix) { name = prefix[base]; found[name]++; \
+	      if (clock != "clk") { print flop " is on a " clock " chain" > "/dev/stderr"; exit 1 } \
+	      printf "localparam int %s_CHAIN = %d;\nlocalparam int %s_PLACE = %d;\n", name, chain, name, place; \
+	      printf "localparam int %s_LENGTH = %d;\nlocalparam bit %s_START_INVERTER = %d;\n", name, size, name, start; \
+	      printf "wire %s_flop_qn = dut.\\%s .QN;\n", tolower(name), flop } \
+	    place++ } \
+	  END { for (base in prefix) if (found[prefix[base]] != 1) { \
+	    print base " is in " found[prefix[base]] + 0 " places of the chains" > "/dev/stderr"; exit 1 } }' \
+	  $< > $@.new
+	mv $@.new $@
+
+# Only the ECO's off-on bench includes them.
+ifeq ($(CHECK_TESTS),$(ECO_SRC)/tests)
+$(CHECKS_DIR)/off_on/off_on.log: $(CHECKS_DIR)/probes/exit_flops.svh
+$(BAD_DIR)/clamp_open/off_on.log: $(BAD_DIR)/clamp_open/exit_flops.svh
+$(BAD_DIR)/release_1_0/off_on.log: $(BAD_DIR)/release_1_0/exit_flops.svh
+endif
+
+# BAD INPUT OF THE SCAN EXIT
+# scan_mode lowered before rst_n is asserted
+$(BAD_DIR)/scan_exit/off_on.log: $(CHECKS_DIR)/probes/exit_flops.svh $(CHECKS_DIR)/probes/netlist_probes.svh $(POWER_BENCH) \
+    $(CHECK_TESTS)/power/off_on_tb.sv $(CHECK_GATES)
+	$(call checked_run,$(call sim_run,off_on_tb,$(CHECK_PACKAGE) $(POWER_BENCH) $(CHECK_TESTS)/power/off_on_tb.sv \
+	  $(CHECK_GATES),$(CHECKS_DIR)/probes,,+exit_order=mode_first),$@)
+
+.PHONY: eco-test-scan-exit
+eco-test-scan-exit: $(BAD_DIR)/scan_exit/off_on.log
+	$(call expect_failure,$<,clamps not shut with output 0 when pwr_req fell)
 
 # FUNCTIONAL EQUIVALENCE
 # The ECO's top netlist against 1.0's with scan_mode and scan_en held low.
@@ -81,4 +125,5 @@ own-checks-eco:
 	@$(MAKE) --no-print-directory -k $(ECO_OWN_CHECKS) own-eco-equivalence
 
 own-checks-eco-test:
-	@$(MAKE) --no-print-directory -k $(ECO_OWN_CHECK_TESTS) own-test-eco-scan-wait own-test-eco-off-on own-test-eco-equivalence
+	@$(MAKE) --no-print-directory -k $(ECO_OWN_CHECK_TESTS) own-test-eco-scan-wait own-test-eco-off-on own-test-eco-scan-exit \
+	  own-test-eco-equivalence
