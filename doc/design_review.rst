@@ -238,8 +238,10 @@ that ``rst_n`` has stopped, which must not reach ``evt_valid``.
        in test mode, shifts random patterns, runs the exit sequence and
        checks that ``pwr_req`` falls and no event passes while the rail falls
        to OFF. The state with the ``pwr_req`` flop at 0 can be loaded only
-       through the chains, which exist in the final netlist alone, so the
-       case covers the exit sequence and not that loaded state.
+       through the chains, which exist in the final netlist alone. The own
+       off-on run on the ECO's final netlist loads it there, leaves by the
+       protocol and checks every clamp at the fall of ``pwr_req``, and its
+       bad input with ``scan_mode`` lowered first fails.
    * - ECO-4
      - Minor
      - Test mode entered during a power sequence, such as DOWN_WAIT after

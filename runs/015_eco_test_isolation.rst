@@ -219,7 +219,8 @@ on the netlist.
 The ECO-3 case fails on 1.0 only at its entry. The state it aims at (the
 open phase loaded with the ``pwr_req`` flop at 0) can be loaded only through
 the chains, which exist in the final netlist alone, so the RTL case covers
-the exit sequence and not that loaded state.
+the exit sequence and not that loaded state. The own off-on run on the
+netlist loads it since :doc:`017_eco_scan_exit`.
 
 Own checks on the ECO's views
 -----------------------------

@@ -27,6 +27,7 @@ Run                                 Stage reached     WNS     TNS   Hold   Overf
 :doc:`014_release`                  release 1.0       +85.9   0     +12.8  0        0     85,242 um2 (16,365)
 :doc:`015_eco_test_isolation`       ECO, whole        +85.9   0     +12.8  0        0     85,243 um2 (16,373)
 :doc:`016_release_1_1`              release 1.1       +85.9   0     +12.8  0        0     85,243 um2 (16,373)
+:doc:`017_eco_scan_exit`            own check         +85.9   0     +12.8  0        0     85,243 um2 (16,373)
 =================================== ================= ======= ===== ====== ======== ===== =================
 
 The pictures ``carbon_lrc.png`` and ``flow_partition.png`` are copies of the

@@ -36,8 +36,11 @@ in func, func_off and shift at every corner, with the outline goals and the
 ECO's own goals met and nothing open. The project's own checks pass on the
 final views of 1.0 and of the ECO, and `make handoff` delivers the 1.1 top
 with the 1.0 partition. [signoff/pending](signoff/pending) is empty. Later
-commits change only documents (the README, `runs/`, `doc/` and the table of
-steps in `tools/README.rst`).
+commits change documents (the README, `runs/`, `doc/` and the table of
+steps in `tools/README.rst`) and add one step to the ECO's off-on run, which
+loads the controller's open phase with its rail request at 0 through the
+chains and leaves test mode by the protocol
+([runs/017_eco_scan_exit.rst](runs/017_eco_scan_exit.rst)).
 
 | Target | Limit | Measured (release 1.1 top with the 1.0 partition) | Run |
 |---|---|---|---|
