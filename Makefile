@@ -402,6 +402,7 @@ ci-eco: eco-sources
 CI_TARGETS += function unit-test ci-partition ci-eco
 -include flow/top.mk
 -include flow/eco.mk
+-include flow/spares.mk
 ci: $(CI_TARGETS)
 
 FORCE:
