@@ -250,31 +250,40 @@ unit-test:
 -include scripts/checks.mk
 
 # SIGN-OFF AND HAND-OFF
-# Both levels are built to GDS, ECO stages included, and so is the release
-# 1.1 ECO of the top. The partition is judged first, since each top counts
-# the partition at the power of the partition's own run, and then the 1.0 top
-# and the ECO side by side. Every run goes on past a failed check, and the
-# target fails at the end if any verdict was FAIL.
-.PHONY: signoff signoff-top handoff
+# Every configuration is built and judged: the partition of releases 1.0 and
+# 1.2, and the top of releases 1.0, 1.1 and 1.2. The partitions are judged
+# first, side by side, since each top counts its partition at the power of
+# the partition's own run, and then the three tops side by side. The own
+# checks then run on the final views of each release. Every run goes on past
+# a failed check, and the target fails at the end if any verdict was FAIL.
+.PHONY: signoff signoff-top
 # The layouts repeat exactly at the flow's thread count, and the sign-off runs
 # take their own core count. SIGNOFF_ARGS passes more options to every run,
 # such as --release and --record for a release.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := build/signoff/logs
-signoff: gds-partition views-partition macro-views gds-top gds-eco eco-sources
+SIGNOFF_PARTITIONS = $(PARTITION) $(SPARES_PARTITION)
+SIGNOFF_TOPS = $(TOP) $(ECO) $(SPARES_TOP)
+define signoff_side_by_side
+pids=; for name in $(1); do \
+  signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/$$name.toml > $(SIGNOFF_LOGS)/$$name.log 2>&1 & \
+  pids="$$pids $$!"; \
+done; \
+for pid in $$pids; do wait $$pid || failed=1; done; \
+for name in $(1); do cat $(SIGNOFF_LOGS)/$$name.log; done
+endef
+
+signoff: gds-partition views-partition macro-views gds-top gds-eco eco-sources \
+    gds-spares-partition views-spares-partition gds-spares-top
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=0; \
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/$(PARTITION).toml || failed=1; \
-	pids=; for name in $(TOP) $(ECO); do \
-	  signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/$$name.toml > $(SIGNOFF_LOGS)/$$name.log 2>&1 & \
-	  pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || failed=1; done; \
-	cat $(SIGNOFF_LOGS)/$(TOP).log $(SIGNOFF_LOGS)/$(ECO).log; \
+	$(call signoff_side_by_side,$(SIGNOFF_PARTITIONS)); \
+	$(call signoff_side_by_side,$(SIGNOFF_TOPS)); \
 	$(MAKE) --no-print-directory own-checks CHECK_DATA=final || failed=1; \
 	$(MAKE) --no-print-directory own-checks-eco || failed=1; \
-	for name in $(PARTITION) $(TOP) $(ECO); do \
+	$(MAKE) --no-print-directory own-checks-spares || failed=1; \
+	for name in $(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS); do \
 	  echo "$$name: $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
 	    build/signoff/$$name/report.json 2>/dev/null || echo 'no report')"; \
 	done; \
@@ -284,36 +293,18 @@ signoff-top: gds-top macro-views
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml
 
 # The views that chip integration takes, copied from each level's last stage
-# and its views. The partition's parasitics and the netlists of both levels
-# are written here from the routed databases. The top's names are set here
-# because flow/top.mk is read after this section.
+# and its views. The top's names are set here because flow/top.mk is read
+# after this section.
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_TOP := carbon_lrc
 HANDOFF_TOP_DIR := build/$(HANDOFF_TOP)
 HANDOFF_PARTITION_COPIES := 4
-HANDOFF_PARTITION_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(PARTITION)_$(corner).spef)
-$(HANDOFF_PARTITION_SPEF) &: $(PARTITION_DIR)/12_eco.odb flow/common/parasitics.tcl
-	$(call logged,$(PARTITION_ENV) SPEF_DIR=$(HANDOFF_DIR) SPEF_CORNERS="$(HANDOFF_CORNERS)" \
-	  $(LAYOUT_RUN) flow/common/parasitics.tcl,$(HANDOFF_DIR)/logs/parasitics_$(PARTITION).log)
-
-# NETLISTS
-# Each level once without fillers, taps and supply pins, for timing and
-# simulation, and once with all of them, for LVS and supply-aware simulation.
-HANDOFF_PARTITION_NETLISTS := $(HANDOFF_DIR)/$(PARTITION).v $(HANDOFF_DIR)/$(PARTITION)_pg.v
-$(HANDOFF_PARTITION_NETLISTS) &: $(PARTITION_DIR)/12_eco.odb scripts/handoff_netlists.tcl
-	$(call logged,FLOW_DIR=$(PARTITION_DIR) NETLIST_OUT=$(HANDOFF_DIR)/$(PARTITION) \
-	  $(LAYOUT_RUN) scripts/handoff_netlists.tcl,$(HANDOFF_DIR)/logs/netlists_$(PARTITION).log)
 
 # SCAN CHAINS
 # The stitch stage of each level writes its chain report.
 $(PARTITION_DIR)/scan_chains.txt: $(PARTITION_DIR)/6_scan_stitch.odb ;
 $(HANDOFF_TOP_DIR)/scan_chains.txt: $(HANDOFF_TOP_DIR)/6_scan_stitch.odb ;
-
-$(HANDOFF_DIR)/scan_chains.txt: $(PARTITION_DIR)/scan_chains.txt $(HANDOFF_TOP_DIR)/scan_chains.txt scripts/handoff_chains.py
-	@mkdir -p $(@D)
-	python3 scripts/handoff_chains.py $(PARTITION) $(PARTITION_DIR)/scan_chains.txt \
-	  $(HANDOFF_TOP) $(HANDOFF_TOP_DIR)/scan_chains.txt $(HANDOFF_PARTITION_COPIES) > $@
 
 # RELEASE 1.1 TOP
 # The hand-off carries the ECO's top with the unchanged partition. The view
@@ -343,6 +334,8 @@ $(HANDOFF_ECO_SPEF) &: $(HANDOFF_ECO_DB)/12_eco.odb flow/common/parasitics.tcl
 	$(call logged,$(TOP_ENV) FLOW_DIR=$(HANDOFF_ECO_DB) SPEF_DIR=$(HANDOFF_ECO_VIEWS) SPEF_CORNERS="$(HANDOFF_CORNERS)" \
 	  $(LAYOUT_RUN) flow/common/parasitics.tcl,$(HANDOFF_ECO_DIR)/logs/parasitics.log)
 
+# Each level once without fillers, taps and supply pins, for timing and
+# simulation, and once with all of them, for LVS and supply-aware simulation.
 HANDOFF_ECO_NETLISTS := $(HANDOFF_ECO_VIEWS)/$(HANDOFF_TOP).v $(HANDOFF_ECO_VIEWS)/$(HANDOFF_TOP)_pg.v
 $(HANDOFF_ECO_NETLISTS) &: $(HANDOFF_ECO_DB)/12_eco.odb scripts/handoff_netlists.tcl
 	$(call logged,FLOW_DIR=$(HANDOFF_ECO_DB) NETLIST_OUT=$(HANDOFF_ECO_VIEWS)/$(HANDOFF_TOP) \
@@ -353,44 +346,8 @@ HANDOFF_ECO_VIEW_FILES := $(HANDOFF_ECO_VIEWS)/$(HANDOFF_TOP).lef $(HANDOFF_ECO_
 .PHONY: views-eco
 views-eco: $(HANDOFF_ECO_VIEW_FILES)
 
-# CHECK RESULTS
-# The off-on four-state run and the idle power go out as the own checks found
-# them on the sign-off command's final views of the partition and the ECO's
-# top. Those views must hold the same routed layouts as the hand-off, so make
-# signoff comes first. A failed check stops the hand-off.
-HANDOFF_CHECKS := build/checks/eco_final
-.PHONY: handoff-checks
-handoff-checks: $(PARTITION_DIR)/12_eco.def $(HANDOFF_ECO_DIR)/1_eco.def
-	@cmp -s build/signoff/$(PARTITION)/layout/final.def $(PARTITION_DIR)/12_eco.def && \
-	  cmp -s build/signoff/$(HANDOFF_ECO)/layout/final.def $(HANDOFF_ECO_DIR)/1_eco.def || \
-	  { echo "handoff: the sign-off views are not the routed layouts: run make signoff"; exit 1; }
-	@$(MAKE) --no-print-directory own-eco-off-on own-eco-idle-power
-
-# Release 1.1: the ECO's top, its constraints and UPF, with the partition of
-# release 1.0
-handoff: gds-partition views-partition gds-eco views-eco handoff-checks $(HANDOFF_PARTITION_SPEF) \
-    $(HANDOFF_PARTITION_NETLISTS) $(HANDOFF_DIR)/scan_chains.txt
-	@rm -rf $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/results
-	@mkdir -p $(HANDOFF_DIR)/constraints/eco $(HANDOFF_DIR)/results
-	cp $(PARTITION_DIR)/12_eco.odb $(HANDOFF_DIR)/$(PARTITION).odb
-	cp $(PARTITION_DIR)/12_eco.def $(HANDOFF_DIR)/$(PARTITION).def
-	cp $(HANDOFF_ECO_DIR)/1_eco.odb $(HANDOFF_DIR)/$(TOP).odb
-	cp $(HANDOFF_ECO_DIR)/1_eco.def $(HANDOFF_DIR)/$(TOP).def
-	cp $(HANDOFF_ECO_DIR)/$(TOP).gds $(PARTITION_GDS) $(HANDOFF_DIR)/
-	cp $(HANDOFF_ECO_VIEWS)/$(TOP).lef $(PARTITION_VIEWS)/$(PARTITION).lef $(HANDOFF_DIR)/
-	cp $(HANDOFF_ECO_NETLISTS) $(HANDOFF_DIR)/
-	cp $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ECO_VIEWS)/$(TOP)_$(corner).lib $(HANDOFF_ECO_VIEWS)/$(TOP)_$(corner).spef \
-	  $(PARTITION_VIEWS)/$(PARTITION)_$(corner).lib) $(HANDOFF_DIR)/
-	cp $(TOP_SDC) $(PARTITION_SDC) $(HANDOFF_DIR)/constraints/
-	cp $(wildcard constraints/eco/*.sdc) $(HANDOFF_DIR)/constraints/eco/
-	cp $(ECO_SRC)/upf/$(TOP).upf $(HANDOFF_DIR)/
-	cp $(PARTITION_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(PARTITION)_scan_order.txt
-	cp $(TOP_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(TOP)_scan_order.txt
-	cp $(HANDOFF_CHECKS)/off_on/off_on.log $(HANDOFF_CHECKS)/power/idle_power.log $(HANDOFF_DIR)/results/
-	cp $(HANDOFF_CHECKS)/power/idle.tsv $(HANDOFF_DIR)/results/idle_power_idle.tsv
-	cp $(HANDOFF_CHECKS)/power/workload.tsv $(HANDOFF_DIR)/results/idle_power_workload.tsv
-	cd $(HANDOFF_DIR) && find . -type f ! -path './logs/*' ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	@ls -1 $(HANDOFF_DIR) $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/results
+# The release 1.2 hand-off (make handoff) is in flow/spares.mk, after the
+# names of its layouts.
 
 # CONTINUOUS INTEGRATION
 # The release 1.1 ECO adds its design description and testbench on the
@@ -399,10 +356,27 @@ handoff: gds-partition views-partition gds-eco views-eco handoff-checks $(HANDOF
 ci-eco: eco-sources
 	signoff run -j $(FUNCTION_JOBS) --out build/signoff/ci_eco signoff/carbon_lrc_eco.toml --only lock,design,bench
 
-CI_TARGETS += function unit-test ci-partition ci-eco
+# The release 1.2 configurations are read, and must include the locked
+# limits; their design and testbench are those of release 1.1.
+.PHONY: ci-spares
+ci-spares:
+	signoff validate signoff/$(PARTITION)_spares.toml
+	signoff validate signoff/$(TOP)_spares.toml
+	signoff run --out build/signoff/ci_spares_partition signoff/$(PARTITION)_spares.toml --only lock
+	signoff run --out build/signoff/ci_spares_top signoff/$(TOP)_spares.toml --only lock
+
+CI_TARGETS += function unit-test ci-partition ci-eco ci-spares
 -include flow/top.mk
 -include flow/eco.mk
 -include flow/spares.mk
-ci: $(CI_TARGETS)
+-include scripts/checks_spares.mk
+
+# The checks run side by side, each keeping its output together. The top's
+# early run reads the partition's placement in a make of its own, so that
+# placement is built here first, once for both.
+CI_JOBS ?= 5
+ci-top: $(PARTITION_DIR)/7_detail_place.odb
+ci:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target $(CI_TARGETS)
 
 FORCE:

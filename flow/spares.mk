@@ -109,3 +109,94 @@ $(SPARES_TOP_DIR)/$(SPARES_TOP).png: $(SPARES_TOP_DIR)/1_spares.def flow/common/
 .PHONY: spares-top gds-spares-top
 spares-top: $(SPARES_TOP_DIR)/1_spares.odb
 gds-spares-top: $(SPARES_TOP_GDS) $(SPARES_TOP_DIR)/$(SPARES_TOP).png
+
+# VIEWS FOR INTEGRATION
+# Written by the 1.0 scripts from each level's spare database, linked under
+# the name that they read: the partition's parasitics and netlists beside
+# its views, and the top's abstract, timing views of each corner with the
+# 1.2 partition's, parasitics and netlists.
+SPARES_PARTITION_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(SPARES_PARTITION_VIEWS)/$(PARTITION)_$(corner).spef)
+$(SPARES_PARTITION_SPEF) &: $(SPARES_PARTITION_DB)/12_eco.odb flow/common/parasitics.tcl
+	$(call logged,$(PARTITION_ENV) FLOW_DIR=$(SPARES_PARTITION_DB) SPEF_DIR=$(SPARES_PARTITION_VIEWS) \
+	  SPEF_CORNERS="$(HANDOFF_CORNERS)" $(LAYOUT_RUN) flow/common/parasitics.tcl,$(SPARES_PARTITION_DIR)/logs/parasitics.log)
+
+SPARES_PARTITION_NETLISTS := $(SPARES_PARTITION_VIEWS)/$(PARTITION).v $(SPARES_PARTITION_VIEWS)/$(PARTITION)_pg.v
+$(SPARES_PARTITION_NETLISTS) &: $(SPARES_PARTITION_DB)/12_eco.odb scripts/handoff_netlists.tcl
+	$(call logged,FLOW_DIR=$(SPARES_PARTITION_DB) NETLIST_OUT=$(SPARES_PARTITION_VIEWS)/$(PARTITION) \
+	  $(LAYOUT_RUN) scripts/handoff_netlists.tcl,$(SPARES_PARTITION_DIR)/logs/netlists.log)
+
+SPARES_TOP_VIEWS := $(SPARES_TOP_DIR)/views
+SPARES_TOP_DB := $(SPARES_TOP_VIEWS)/db
+$(SPARES_TOP_DB)/12_eco.odb: $(SPARES_TOP_DIR)/1_spares.odb
+	@mkdir -p $(@D)
+	ln -sfn ../../1_spares.odb $@
+
+$(SPARES_TOP_VIEWS)/$(TOP).lef: $(SPARES_TOP_DB)/12_eco.odb flow/common/abstract.tcl flow/common/abstract_supply.py
+	$(call logged,ABSTRACT_FILE=$(SPARES_TOP_VIEWS)/$(TOP)_blocked.lef $(SPARES_TOP_ENV) FLOW_DIR=$(SPARES_TOP_DB) \
+	  $(LAYOUT_RUN) flow/common/abstract.tcl,$(SPARES_TOP_DIR)/logs/abstract.log)
+	$(PYTHON) flow/common/abstract_supply.py $(SPARES_TOP_VIEWS)/$(TOP)_blocked.lef M9 0.08 $@
+
+$(SPARES_TOP_VIEWS)/$(TOP)_%.lib: $(SPARES_TOP_DB)/12_eco.odb flow/top/timing_view.tcl $(call SPARES_PARTITION_LIB,%)
+	$(call logged,$(SPARES_TOP_ENV) FLOW_DIR=$(SPARES_TOP_DB) \
+	  FLOW_LIBERTY="$(strip $(subst _SS_,_$*_,$(SLOW_CELL_LIBS)) $(TOP_MACRO_LIBS) $(call SPARES_PARTITION_LIB,$*))" \
+	  VIEW_CORNER=$* VIEW_FILE=$@ $(LAYOUT_RUN) flow/top/timing_view.tcl,$(SPARES_TOP_DIR)/logs/view_$*.log)
+
+SPARES_TOP_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(SPARES_TOP_VIEWS)/$(TOP)_$(corner).spef)
+$(SPARES_TOP_SPEF) &: $(SPARES_TOP_DB)/12_eco.odb flow/common/parasitics.tcl
+	$(call logged,$(SPARES_TOP_ENV) FLOW_DIR=$(SPARES_TOP_DB) SPEF_DIR=$(SPARES_TOP_VIEWS) SPEF_CORNERS="$(HANDOFF_CORNERS)" \
+	  $(LAYOUT_RUN) flow/common/parasitics.tcl,$(SPARES_TOP_DIR)/logs/parasitics.log)
+
+SPARES_TOP_NETLISTS := $(SPARES_TOP_VIEWS)/$(TOP).v $(SPARES_TOP_VIEWS)/$(TOP)_pg.v
+$(SPARES_TOP_NETLISTS) &: $(SPARES_TOP_DB)/12_eco.odb scripts/handoff_netlists.tcl
+	$(call logged,FLOW_DIR=$(SPARES_TOP_DB) NETLIST_OUT=$(SPARES_TOP_VIEWS)/$(TOP) \
+	  $(LAYOUT_RUN) scripts/handoff_netlists.tcl,$(SPARES_TOP_DIR)/logs/netlists.log)
+
+SPARES_VIEW_FILES := $(SPARES_PARTITION_VIEW_FILES) $(SPARES_PARTITION_SPEF) $(SPARES_PARTITION_NETLISTS) \
+  $(SPARES_TOP_VIEWS)/$(TOP).lef $(SPARES_TOP_SPEF) $(SPARES_TOP_NETLISTS) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(SPARES_TOP_VIEWS)/$(TOP)_$(corner).lib)
+.PHONY: views-spares
+views-spares: $(SPARES_VIEW_FILES)
+
+# HAND-OFF OF RELEASE 1.2
+# The off-on four-state run and the idle power go out as the own checks found
+# them on the sign-off command's final views of both 1.2 levels. Those views
+# must hold the same routed layouts as the hand-off, so make signoff comes
+# first. A failed check stops the hand-off.
+HANDOFF_CHECKS := build/checks/spares_final
+.PHONY: handoff handoff-checks
+handoff-checks: $(SPARES_PARTITION_DIR)/1_spares.def $(SPARES_TOP_DIR)/1_spares.def
+	@cmp -s build/signoff/$(SPARES_PARTITION)/layout/final.def $(SPARES_PARTITION_DIR)/1_spares.def && \
+	  cmp -s build/signoff/$(SPARES_TOP)/layout/final.def $(SPARES_TOP_DIR)/1_spares.def || \
+	  { echo "handoff: the sign-off views are not the routed layouts: run make signoff"; exit 1; }
+	@$(MAKE) --no-print-directory own-spares-off-on own-spares-idle-power spare-maps
+
+# Release 1.2: both levels with their spares, the spare maps, and the 1.1
+# constraints and UPF
+handoff: gds-spares-partition gds-spares-top views-spares handoff-checks $(PARTITION_DIR)/scan_chains.txt \
+    $(TOP_DIR)/scan_chains.txt scripts/handoff_chains.py
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)/constraints/eco $(HANDOFF_DIR)/results
+	cp $(SPARES_PARTITION_DIR)/1_spares.odb $(HANDOFF_DIR)/$(PARTITION).odb
+	cp $(SPARES_PARTITION_DIR)/1_spares.def $(HANDOFF_DIR)/$(PARTITION).def
+	cp $(SPARES_TOP_DIR)/1_spares.odb $(HANDOFF_DIR)/$(TOP).odb
+	cp $(SPARES_TOP_DIR)/1_spares.def $(HANDOFF_DIR)/$(TOP).def
+	cp $(SPARES_PARTITION_GDS) $(SPARES_TOP_GDS) $(HANDOFF_DIR)/
+	cp $(SPARES_PARTITION_VIEWS)/$(PARTITION).lef $(SPARES_TOP_VIEWS)/$(TOP).lef $(HANDOFF_DIR)/
+	cp $(SPARES_PARTITION_NETLISTS) $(SPARES_TOP_NETLISTS) $(HANDOFF_DIR)/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(call SPARES_PARTITION_LIB,$(corner)) \
+	  $(SPARES_PARTITION_VIEWS)/$(PARTITION)_$(corner).spef $(SPARES_TOP_VIEWS)/$(TOP)_$(corner).lib \
+	  $(SPARES_TOP_VIEWS)/$(TOP)_$(corner).spef) $(HANDOFF_DIR)/
+	cp $(SPARES_PARTITION_DIR)/spare_map.tsv $(HANDOFF_DIR)/spare_map_$(PARTITION).tsv
+	cp $(SPARES_TOP_DIR)/spare_map.tsv $(HANDOFF_DIR)/spare_map_$(TOP).tsv
+	cp $(TOP_SDC) $(PARTITION_SDC) $(HANDOFF_DIR)/constraints/
+	cp $(wildcard constraints/eco/*.sdc) $(HANDOFF_DIR)/constraints/eco/
+	cp $(ECO_SRC)/upf/$(TOP).upf $(HANDOFF_DIR)/
+	cp $(PARTITION_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(PARTITION)_scan_order.txt
+	cp $(TOP_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(TOP)_scan_order.txt
+	python3 scripts/handoff_chains.py $(PARTITION) $(PARTITION_DIR)/scan_chains.txt \
+	  $(TOP) $(TOP_DIR)/scan_chains.txt $(HANDOFF_PARTITION_COPIES) > $(HANDOFF_DIR)/scan_chains.txt
+	cp $(HANDOFF_CHECKS)/off_on/off_on.log $(HANDOFF_CHECKS)/power/idle_power.log $(HANDOFF_DIR)/results/
+	cp $(HANDOFF_CHECKS)/power/idle.tsv $(HANDOFF_DIR)/results/idle_power_idle.tsv
+	cp $(HANDOFF_CHECKS)/power/workload.tsv $(HANDOFF_DIR)/results/idle_power_workload.tsv
+	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $$(find $(HANDOFF_DIR) -type f | wc -l) files in $(HANDOFF_DIR)"
