@@ -33,6 +33,23 @@ carbon_lrc_eco,setup_slack_ns,0.085874
 carbon_lrc_eco,synth_cells,5467
 carbon_lrc_eco,timed_endpoints,16470
 carbon_lrc_eco,wire_length_um,204214
+carbon_lrc_spares,bench_descriptors_per_cycle,1
+carbon_lrc_spares,bench_uncontended_latency_cycles,13
+carbon_lrc_spares,bench_window_end_ns,5982.3
+carbon_lrc_spares,bench_window_start_ns,1278.3
+carbon_lrc_spares,cell_area_um2,1641.52
+carbon_lrc_spares,core_area_um2,109217
+carbon_lrc_spares,die_area_um2,110649
+carbon_lrc_spares,excepted_endpoints,544
+carbon_lrc_spares,exceptions,24
+carbon_lrc_spares,hold_slack_ns,0.012839
+carbon_lrc_spares,max_delays_ns,11.176
+carbon_lrc_spares,period_ns,1.176
+carbon_lrc_spares,power_mw,74.4481
+carbon_lrc_spares,setup_slack_ns,0.085869
+carbon_lrc_spares,synth_cells,5467
+carbon_lrc_spares,timed_endpoints,16470
+carbon_lrc_spares,wire_length_um,204241
 flow_partition,bench_descriptors_per_cycle,1
 flow_partition,bench_uncontended_latency_cycles,13
 flow_partition,bench_window_end_ns,5982.3
@@ -49,3 +66,19 @@ flow_partition,setup_slack_ns,0.039104
 flow_partition,synth_cells,18801
 flow_partition,timed_endpoints,28152
 flow_partition,wire_length_um,188722
+flow_partition_spares,bench_descriptors_per_cycle,1
+flow_partition_spares,bench_uncontended_latency_cycles,13
+flow_partition_spares,bench_window_end_ns,5982.3
+flow_partition_spares,bench_window_start_ns,1278.3
+flow_partition_spares,cell_area_um2,3365.65
+flow_partition_spares,core_area_um2,19735.5
+flow_partition_spares,die_area_um2,20458.4
+flow_partition_spares,excepted_endpoints,0
+flow_partition_spares,exceptions,4
+flow_partition_spares,hold_slack_ns,0.008061
+flow_partition_spares,period_ns,1.176
+flow_partition_spares,power_mw,16.8749
+flow_partition_spares,setup_slack_ns,0.039104
+flow_partition_spares,synth_cells,18801
+flow_partition_spares,timed_endpoints,28152
+flow_partition_spares,wire_length_um,188771

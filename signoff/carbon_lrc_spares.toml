@@ -24,6 +24,8 @@ gds = "build/carbon_lrc_spares/carbon_lrc.gds"
 [frozen]
 start = "build/carbon_lrc_eco/1_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+except = ["spare_*"]
+reason = "the logic and clock-tree checks count each spare flop as an added register and clock sink, though its clock is tied low; no other spare is counted"
 
 # MODES
 [[mode]]

@@ -18,6 +18,8 @@ gds = "build/flow_partition_spares/flow_partition.gds"
 [frozen]
 start = "build/flow_partition/12_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+except = ["spare_*"]
+reason = "the logic and clock-tree checks count each spare flop as an added register and clock sink, though its clock is tied low; no other spare is counted"
 
 # The kit's SRAM views are typical only. Sign-off reads copies without their
 # power groups (make macro-views), so that the drop analysis counts each SRAM

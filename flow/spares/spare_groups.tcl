@@ -614,8 +614,9 @@ proc write_group_report {file groups fillers_removed fillers_added tie_nets rero
     foreach place [lsort -index 0 $places] {
       lassign $place unit x y orient
       lassign $unit name master ties
-      puts $report [format "  %-28s %-26s (%.3f, %.3f) %s, ties %s" $name $master [microns $x] [microns $y] $orient \
-        [join [lmap tie $ties {lindex $tie 1}] {, }]]
+      lassign [[$::block findInst $name] getLocation] spare_x spare_y
+      puts $report [format "  %-28s %-26s (%.3f, %.3f) %s, ties %s" $name $master [microns $spare_x] [microns $spare_y] \
+        $orient [join [lmap tie $ties {lindex $tie 1}] {, }]]
     }
   }
   puts $report "fillers removed: $fillers_removed, added: $fillers_added"
