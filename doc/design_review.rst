@@ -296,3 +296,82 @@ that ``rst_n`` has stopped, which must not reach ``evt_valid``.
        the design uses ``scan_mode``.
      - The port table lists ``scan_mode`` with its case value in every mode.
      - The port table of :doc:`interface` (Ports).
+
+Release 1.2 review
+------------------
+
+Release 1.2 places groups of spare cells into the free sites of both routed
+levels, so that later fixes can be made in metal alone (:doc:`spec`, Spare
+cells). The review of the release 1.2 plan found the cases SP-1 to SP-4
+below. The stage's figures are those of the spare stages' reports
+(:doc:`floorplan`, Spare cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 27 28
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SP-1
+     - Serious
+     - A window chosen by free sites alone can lie under signal wires,
+       since fillers have no pins. A spare's M1 pins there have no access,
+       and its tie net either rips up the neighbouring net, which adds
+       rerouted nets and changes the parasitics of a timed path, or is left
+       open or shorted.
+     - A window is taken only where free sites hold the whole group and no
+       other net's wire or via touches any unit's box on M1 to M3, found
+       from the routed shapes. A grid point or anchor without such a window
+       moves to the nearest one. The sign-off goal on nets rerouted is the
+       tie-net count.
+     - The stage's check, which stops on any existing net routed again (0
+       at both levels, with 0 router markers). The sign-off goals of each
+       level, nets rerouted equal to the 216 and 112 tie nets, and the
+       frozen and lvs checks at each level.
+   * - SP-2
+     - Serious as written, not a fault of the tool
+     - The fillers taken out and put back were expected to count as cells
+       removed and added, and to fail the frozen placement check. The 1.1
+       sign-off showed that none of these counts them (1,775 fillers out
+       and 1,738 back, 8 cells added, runs/015).
+     - Fillers are physical-only and in no goal. The goals count the spares
+       and ties (432 cells added in the partition, 222 at the top), with no
+       cell removed or moved.
+     - The sign-off goals and the frozen placement check at each level. The
+       stage's filler counts, 1,213 out and 169 back in the partition and
+       639 out and 81 back at the top, with no start cell moved.
+   * - SP-3
+     - Minor
+     - The plan put the service counters' spares on the south side, while
+       the floorplan places the counters at the east end of the spine,
+       about 300 um away. No group sat by the partition pin fields, where
+       the clamps and clock gates are.
+     - The counters share the east-end group (g03) with the merge, event
+       buffer and export, and one group sits beside each partition's pin
+       field (g06 to g09). Every top anchor is found by a query on cell
+       names or on the partition instance's pins.
+     - The anchors and group places of the stage's report against the
+       floorplan (:doc:`floorplan`, Spare cells), and the stage's check that
+       every top spare is in the top's own rows, clear of the partitions.
+       The spare map of the top (:doc:`integration`, Release 1.2).
+   * - SP-4
+     - Minor
+     - A DFFASRHQNx1 is no scan flop, so a metal fix that needs a register
+       in the partition would add a flop on no chain, which the test rules
+       forbid.
+     - Every group holds an SDFHx1, the registers' scan flop, with CLK, D,
+       SI and SE tied low, so a fix can stitch it into a chain in metal. The
+       top's groups by the power controller (g04) and the APB port (g05)
+       also hold a DFFASRHQNx1 for fixes to the synchronizers.
+     - The stage's report, which lists an SDFHx1 in each of the 27 groups
+       and a DFFASRHQNx1 in g04 and g05 of the top alone, and its check that
+       every spare input is on a tie net and every output open. The spare
+       maps, and the test section of :doc:`spec` (Test).
+
+Status of every case: covered by the spare stage's checks; sign-off of
+release 1.2: see runs/018 and runs/019.
+
+Sign-off: (filled from the sign-off runs)

@@ -198,3 +198,125 @@ Chain Input         Output        Flops   Inverter at start
 0     scan_in[0]    scan_out[0]   2,161   yes
 1     scan_in[1]    scan_out[1]   2,161   yes
 ===== ============= ============= ======= ===================
+
+Spare cells
+-----------
+
+Release 1.2 places 18 groups of spare cells in the partition and 9 at the
+top. Their contents, counts and window rule are given in :doc:`spec` (Spare
+cells). The places below come from the spare stages, ``make spares-partition``
+and ``make spares-top``, and their reports (``reports/1_spares.txt`` in
+``build/flow_partition_spares`` and ``build/carbon_lrc_spares``). Places are
+in um from each level's origin, drawn in R0. A unit is a spare with its ties,
+from the left edge of its tie low to the right edge of the spare or its tie
+high. "Clear at anchor" is the number of units that the window at the anchor
+holds clear of other nets' M1 to M3 wires.
+
+================================ ================ ================
+Figure                           Partition        Top
+================================ ================ ================
+Groups                           18               9
+Spares and ties added            432              222
+Fillers removed                  1,213            639
+Fillers added                    169              81
+Tie nets routed                  216              112
+Other nets routed again          0                0
+Start cells moved                0                0
+Router markers                   0                0
+Utilization                      52.91% to 53.07% 78.05% to 78.07%
+================================ ================ ================
+
+Fillers are taken out wherever they overlap a unit and put back in the gaps
+left beside the units, so the two counts differ. Neither is a cell added or
+removed in the sense of the sign-off goals (:doc:`design_review`, SP-2).
+
+Partition
+~~~~~~~~~
+
+The stage found the lattice at a pitch of 27.01 um, 1.05 times the area
+pitch of 25.72 um, offset from the core's corner by 0.65 of the pitch in x
+and 0.15 in y. Its columns are at x = 18.418, 45.424, 72.429, 99.435 and
+126.441, and its rows at y = 6.211, 33.217, 60.223, 87.228 and 114.234. The
+18 points on rows are the anchors:
+
+- five in each of the middle and east pin channels (x = 72.429 and 126.441);
+- four at x = 99.435, where the band under the entry pair reaches further
+  north;
+- two in each of the two western columns, in the band under the west pair.
+
+===== ================ ================ ===== ================= ================ ================
+Group Anchor           Window centre    Move  Clear at anchor   Units, x         Units, y
+===== ================ ================ ===== ================= ================ ================
+g01   18.418, 6.211    16.258, 6.211    2.16  11 of 12          7.45 to 17.06    4.32 to 7.29
+g02   18.418, 33.217   18.418, 33.217   0     --                13.39 to 20.79   31.32 to 34.83
+g03   45.424, 6.211    43.264, 31.861   25.74 11 of 12          33.91 to 45.36   32.94 to 34.02
+g04   45.424, 33.217   37.864, 45.097   14.08 11 of 12, spacing 28.19 to 39.31   43.47 to 47.25
+g05   72.429, 6.211    73.509, 4.051    2.41  9 of 12           65.23 to 82.94   2.16 to 4.05
+g06   72.429, 33.217   89.709, 25.927   18.75 3 of 12           97.85 to 99.41   24.03 to 27.00
+g07   72.429, 60.223   72.429, 63.733   3.51  4 of 12           64.26 to 74.79   64.26 to 65.88
+g08   72.429, 87.228   72.429, 87.228   0     --                66.74 to 72.20   85.86 to 87.75
+g09   72.429, 114.234  72.429, 118.824  4.59  11 of 12          71.33 to 75.76   117.99 to 120.96
+g10   99.435, 6.211    99.435, 6.211    0     --                99.20 to 101.14  4.32 to 7.56
+g11   99.435, 33.217   100.515, 34.027  1.35  12 of 12, spacing 100.44 to 107.68 32.67 to 34.83
+g12   99.435, 60.223   99.435, 60.223   0     --                98.50 to 100.44  59.40 to 61.83
+g13   99.435, 87.228   99.435, 87.228   0     --                98.66 to 100.17  86.40 to 88.02
+g14   126.441, 6.211   126.441, 6.211   0     --                125.66 to 127.17 5.40 to 7.02
+g15   126.441, 33.217  126.441, 33.217  0     --                125.66 to 127.17 32.40 to 34.02
+g16   126.441, 60.223  126.441, 60.223  0     --                125.66 to 127.55 59.40 to 61.29
+g17   126.441, 87.228  126.441, 87.228  0     --                125.66 to 127.17 86.40 to 88.02
+g18   126.441, 114.234 126.441, 114.234 0     --                125.66 to 127.17 113.40 to 115.02
+===== ================ ================ ===== ================= ================ ================
+
+Ten groups sit at their grid point and three more within 2.5 um. A group
+moved where the window at its grid point held fewer than all 12 units clear
+of M1 to M3 wires. This happened in the dense areas of the partition: along
+the south edge under the descriptor and control pins (g01, g03, g05), and in
+the middle column under and beside the entry pair (g06, g07, g09), where the
+tag compare sits and the middle channel carries the entries' inputs. The
+largest move takes g03 25.74 um north from beside the descriptor pins.
+Two groups also moved for the spacing of 13.5 um between windows. g03's
+window lies 2.6 um from g04's grid point, so g04 went 14.08 um to the north
+west. g06's window lies 12.2 um from g11's grid point, where all 12 units
+were clear, so g11 moved 1.35 um to stand 13.5 um from it. In the east half
+every group is within 1.35 um of its grid point.
+
+The spares and ties add 32.8 um2 of cells. The partition's utilization rises
+from 52.91% to 53.07%, within 2% of the 52% that the floorplan check holds
+it to.
+
+Top
+~~~
+
+The top's floorplan is described in :doc:`integration` (Placement). Each
+cluster's anchor is the mean place of its cells, which are 1,033 in the
+ingress, 16 in the steering logic, 1,306 at the east end, 31 in the power
+controller and 105 in the APB port. Each pin field's anchor is the mean of
+the partition instance's 418 signal pins, and lies on the partition's edge
+(y = 137.928 and 194.712).
+
+===== ================ ================ ================ ===== =============== ================ ================
+Group Beside           Anchor           Window centre    Move  Clear at anchor Units, x         Units, y
+===== ================ ================ ================ ===== =============== ================ ================
+g01   Ingress          21.329, 161.078  21.329, 163.508  2.43  2 of 12         15.82 to 23.00   164.16 to 165.51
+g02   Steering         126.021, 145.699 126.021, 145.699 0     --              123.82 to 127.82 145.26 to 146.07
+g03   East end         287.168, 151.009 273.128, 163.699 18.93 2 of 12         263.47 to 264.98 162.54 to 165.78
+g04   Power controller 169.962, 138.880 169.962, 138.340 0.54  2 of 13         162.05 to 166.21 136.35 to 137.16
+g05   APB port         175.756, 128.156 171.436, 128.156 4.32  9 of 13         162.32 to 170.75 126.63 to 129.60
+g06   u_part0 pins     56.590, 194.712  45.790, 194.712  10.80 11 of 12        36.83 to 50.92   193.05 to 193.59
+g07   u_part1 pins     56.590, 137.928  70.630, 147.378  16.92 0 of 12         63.88 to 80.08   148.50 to 149.31
+g08   u_part2 pins     222.046, 194.712 222.046, 193.362 1.35  0 of 12         220.37 to 224.48 191.43 to 191.97
+g09   u_part3 pins     222.046, 137.928 222.046, 141.438 3.51  0 of 12         217.08 to 225.40 142.83 to 143.37
+===== ================ ================ ================ ===== =============== ================ ================
+
+At the top, six of the eight groups that moved had two units or fewer
+clear at the anchor. The windows at the pin fields lie among the clamps, and
+three of the four held no unit clear. Their groups sit in the spine 1.1 to
+10.5 um from the partition's edge, g07 furthest after a move of 16.92 um. The
+east end's group moved 18.93 um to the north west of its anchor, which lies
+among the merge, event buffer and counter logic. The groups of the power
+controller (g04) and the APB port (g05) stand in the channel between the
+south partitions (x = 160.488 to 171.936), just south of the spine. Most of
+the APB port's cells are placed in that channel, and most of the power
+controller's in the spine at its mouth. Every top spare is in the top's own
+rows, clear of the partitions, which the stage checks. The utilization, with
+the partitions counted as macros, rises from 78.05% to 78.07%.

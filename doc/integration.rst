@@ -8,9 +8,10 @@ link. The top logic runs on VDD_AON and the partitions on the switched rail
 VDD_FT, both at 0.7 V, with a common VSS. Signals are routed on M1 to M7,
 and the supplies reach the chip's bumps on M8 and M9.
 
-This note describes release 1.1. It differs from release 1.0 only in the
-test-mode isolation at the top (Test), and the partition and its views are
-those of release 1.0, unchanged.
+This note describes release 1.1, which differs from release 1.0 only in the
+test-mode isolation at the top (Test), and release 1.2, which adds spare
+cells to both levels for later metal-only fixes (Release 1.2). Release 1.2
+changes no function, pin, constraint, chain or placed cell of release 1.1.
 
 We list here what the chip must provide and what it gets. The ports and
 registers are described in :doc:`interface` and the partition's floorplan in
@@ -20,8 +21,10 @@ registers are described in :doc:`interface` and the partition's floorplan in
 Hand-off
 --------
 
-``make handoff`` fills ``build/handoff/`` with release 1.1: the top as the
-release 1.1 ECO leaves it, with the partition of release 1.0. The top's
+Since release 1.2, ``make handoff`` delivers release 1.2 (Release 1.2,
+Files). At release 1.1 (commit 1691e1d) it filled ``build/handoff/`` with
+the top as the release 1.1 ECO leaves it, with the partition of release
+1.0, as described here. The top's
 files come from the ECO's routed database and DEF
 (``build/carbon_lrc_eco/1_eco.odb`` and ``1_eco.def``), its GDS
 (``build/carbon_lrc_eco/carbon_lrc.gds``) and its netlist. The partition's
@@ -96,6 +99,127 @@ Notes on the views:
   ``carbon_lrc_pg.v`` keeps them and connects every supply pin. In the top's
   netlist the partitions' VDD is on VDD_FT, every other cell's VDD on
   VDD_AON.
+
+Release 1.2
+-----------
+
+Release 1.2 places groups of spare cells into the free sites of both routed
+levels, 18 groups (216 spares) in the partition and 9 groups (110 spares) at
+the top, 974 spares in the block. The partition's spares are on its VDD
+(VDD_FT) and VSS, and the top's on VDD_AON and VSS. The groups, their ties
+and their names are given in :doc:`spec` (Spare cells) and their places in
+:doc:`floorplan` (Spare cells). Everything else is as in release 1.1: the
+function, the pins, the constraints, the UPF and the scan chains.
+
+Files
+~~~~~
+
+``make handoff`` fills ``build/handoff/`` with release 1.2, after ``make
+signoff``. It keeps the file names of release 1.1 and adds the two spare
+maps. The partition's files come from its spare stage, which
+starts from the routed partition of release 1.0, and the top's from its
+spare stage, which starts from the release 1.1 ECO and reads the 1.2
+partition's views.
+
+=================================== ================================================= =============================== =================
+File                                Contents                                          Made by                         Corner, mode
+=================================== ================================================= =============================== =================
+``carbon_lrc.gds``                  Top layout with the 1.2 partitions merged         ``make gds-spares-top``         --
+``flow_partition.gds``              Partition layout                                  ``make gds-spares-partition``   --
+``carbon_lrc.lef``                  Top abstract, supply pins free on M9              ``make views-spares``           --
+``flow_partition.lef``              Partition abstract, supply pins free on M6        ``make views-spares``           --
+``carbon_lrc.odb``                  Routed top database of release 1.2                ``make spares-top``             --
+``flow_partition.odb``              Routed partition database of release 1.2          ``make spares-partition``       --
+``carbon_lrc.def``                  The same top layout as DEF                        ``make spares-top``             --
+``flow_partition.def``              The same partition layout as DEF                  ``make spares-partition``       --
+``carbon_lrc.v``                    Top netlist without fillers, taps or supplies,    ``make views-spares``           --
+                                    spares and ties included
+``flow_partition.v``                Partition netlist, the same way                   ``make views-spares``           --
+``carbon_lrc_pg.v``                 Top netlist with every cell and supply pin        ``make views-spares``           --
+``flow_partition_pg.v``             Partition netlist, the same way                   ``make views-spares``           --
+``carbon_lrc_SS.lib``, TT, FF       Top timing view of each corner                    ``make views-spares``           that corner, func
+``flow_partition_SS.lib``, TT, FF   Partition timing view of each corner              ``make views-spares``           that corner, func
+``carbon_lrc_SS.spef``, TT, FF      Top parasitics                                    ``make views-spares``           one extraction
+``flow_partition_SS.spef``, TT, FF  Partition parasitics                              ``make views-spares``           one extraction
+``spare_map_flow_partition.tsv``    Every spare and tie of the partition (Spare map)  ``make spare-maps``             --
+``spare_map_carbon_lrc.tsv``        Every spare and tie of the top (Spare map)        ``make spare-maps``             --
+``constraints/...``                 The constraint files of release 1.1, unchanged    source files                    every corner
+``carbon_lrc.upf``                  Power intent of the block, release 1.1            ``make eco-sources``            --
+``scan_chains.txt`` and the         The chains of release 1.1, unchanged              as in release 1.1               --
+two order files
+``results/off_on.log``              Off-on four-state run of the 1.2 final netlists,  ``make handoff``                no timing
+                                    with a test-mode entry and the scan exit
+``results/idle_power.log``          Idle against workload power of the standard cells ``make handoff``                SS, func
+``results/idle_power_idle.tsv``     Idle power by level and group, in W               ``make handoff``                SS, func
+``results/idle_power_workload.tsv`` Workload power by level and group, in W           ``make handoff``                SS, func
+``SHA256SUMS``                      Hash of every file above                          ``make handoff``                --
+=================================== ================================================= =============================== =================
+
+The check results are those of the own checks on the sign-off command's
+final views of release 1.2. Notes on the views:
+
+- The partition's abstract is the same file as in releases 1.0 and 1.1,
+  since the spares change no pin or blockage of the partition. The top's
+  spare stage stops if it differs.
+- The netlists, timing views and parasitics of both levels hold the spares,
+  their ties and the tie nets. Every spare input is on a tie net and every
+  spare output is open, so no timed path passes through a spare.
+- The spares are on no chain, so the chain list and both order files are
+  those of release 1.0.
+
+Spare map
+~~~~~~~~~
+
+Each level has a spare map, a tab-separated file with one line for each
+spare and each tie. Its first line, which begins with ``#``, names the script
+and the database that wrote it, and its second line holds the column names:
+
+============ ================================================================================
+Column       Contents
+============ ================================================================================
+name         Instance name (``spare_g07_nand2_1``, ``spare_g07_nand2_1_tielo``)
+master       Cell (``NAND2x1_ASAP7_75t_R``)
+x_um, y_um   Place of the cell in um as the DEF gives it, in the level's own coordinates
+orient       Orientation of the cell in its row (R0 or MX)
+supply       Net of the cell's VDD pin
+ground       Net of the cell's VSS pin
+group        Group (``g07``)
+kind         ``spare`` or ``tie``
+============ ================================================================================
+
+The partition's map is drawn in the partition's coordinates. For a copy in
+the block, its places are moved by the instance's origin and orientation
+(Placement). The partition's map has 432 cell lines (216 spares and 216
+ties in 18 groups) and the top's 222 (110 spares and 112 ties in 9 groups).
+
+Metal-only ECOs
+~~~~~~~~~~~~~~~
+
+A later fix on release 1.2 may change only these layers, which are the
+levels' signal routing layers and the vias to the cells' pins:
+
+- in the partition, V1 and M2 up to M6, with the vias between them;
+- at the top, V1 and M2 up to M7, with the vias between them.
+
+It never changes a cell, the cells' M1 or anything below it, or the power
+grid. To take a spare into use, the fix cuts the spare's own tie net and
+routes the spare's inputs and output in metal. The spare's other inputs stay
+on the tie, so they are held low. A spare SDFHx1 that is taken into use must
+be joined to a clock leaf and stitched into a chain of its own clock and
+power domain, and the chain list and order files then change with it. The
+spare map gives each spare's place and supply.
+
+The first candidate for such a fix is the scan-exit hazard that runs/017
+shows. When ``scan_mode`` is lowered before ``rst_n`` is asserted, a loaded
+open phase leaves 260 of the 268 clamps open while ``pwr_req`` falls and the
+rail is cut. The test protocol covers it today (Test, step 5), and release
+1.2 does not fix it.
+
+Open weaknesses
+~~~~~~~~~~~~~~~
+
+- The scan-exit hazard above is still in the design. Only the test
+  protocol's exit order keeps the clamps shut when VDD_FT falls.
 
 Placement
 ---------
@@ -370,7 +494,8 @@ Chain Port in      Port out      Flops  Clock Domain Flops in
 
 The lengths are those of runs/014. Release 1.1 adds no flop to a chain,
 because its rail synchronizer is left off the chains like the other
-synchronizers. A chain of odd length starts with an
+synchronizers. Release 1.2 adds none either, since its spare flops are on
+no chain (Release 1.2). A chain of odd length starts with an
 inverter, so every ``scan_out`` repeats its ``scan_in`` uninverted as many
 shifts later as the chain is long. ``scan_chains.txt`` in the hand-off lists the chains of both levels,
 and the two order files list the flops of each chain.

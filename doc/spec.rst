@@ -333,7 +333,9 @@ ports (partition p chain c on top chain 2p+c), with the partition's
 and one on ``pclk`` (11). Flops are swapped after the floorplan and stitched
 by location after the first global placement. A chain visits the flops
 behind each clock gate in turn, so that most links share the clock path down
-to their gate.
+to their gate. The spare cells of release 1.2 (Spare cells) are on no chain.
+A metal fix that takes a spare SDFHx1 into use must stitch it into a chain of
+its own clock and power domain, in metal.
 
 Test mode is entered only from OFF or SERVING, not during a power
 sequence, and the clamps open only once the rail term has risen. The wait
@@ -361,6 +363,150 @@ has shifted the register port. Release 1.0 had no exit rule, and a shift that le
 open phase at 1 and the ``pwr_req`` flop at 0 kept the clamps open while the
 rail fell.
 
+Spare cells
+-----------
+
+Release 1.2 adds groups of spare cells to the free sites of both routed
+levels, so that a later fix can be made in metal alone. The spares change no
+function, timing path or placed cell of release 1.1. A group holds the kit
+cells that small fixes usually need, all of the threshold that most of the
+logic uses (RVT, ``_ASAP7_75t_R``):
+
+========== ============== ===== ==================================================
+Kind       Cell           Count Inputs and their ties
+========== ============== ===== ==================================================
+inv        INVx2          2     A low
+nand2      NAND2x1        2     A, B low
+nor2       NOR2x1         2     A, B low
+and2       AND2x2         1     A, B low
+or2        OR2x2          1     A, B low
+ao21       AO21x1         1     A1, A2, B low
+oa21       OA21x2         1     A1, A2, B low
+buf        BUFx4          1     A low
+sdfh       SDFHx1         1     CLK, D, SI, SE low
+dffasrhqn  DFFASRHQNx1    1     CLK and D low, SETN and RESETN high, in the top
+                                groups g04 and g05 only
+========== ============== ===== ==================================================
+
+A group therefore has 12 spares, and the two top groups beside the power
+controller (g04) and the APB port (g05) have 13. The SDFHx1 is the scan flop
+of the registers, so a fix that needs a register can stitch it into a chain
+in metal. The DFFASRHQNx1 is the asynchronous-clear flop of the reset
+synchronizers, for fixes to those.
+
+The inputs are tied by these rules:
+
+- Every spare has a TIELOx1 of its own, placed abutting on its left, which
+  drives a net of its own to the spare's inputs. A fix then cuts only the
+  tie net of the spare that it takes into use.
+- The DFFASRHQNx1 also has a TIEHIx1 on its right, for SETN and RESETN. Both
+  are active low and tied high, so the flop is never held in set and clear
+  at once.
+- Every other input is tied low. The spare flops' CLK, D, SI and SE are
+  among them, so a spare flop is no clock sink.
+- Outputs (Y, QN) are left unconnected.
+
+Instance names begin with ``spare_`` and name the group and the cell, so that
+sign-off exceptions, the spare map and later ECO scripts find them by query:
+
+=========== ========================== ============================
+Object      Name                       Example
+=========== ========================== ============================
+Spare       ``spare_gNN_<kind>_<i>``   ``spare_g07_nand2_1``
+Tie cells   ``<spare>_tielo``,         ``spare_g07_nand2_1_tielo``
+            ``<spare>_tiehi``
+Tie nets    ``<spare>_lo``,            ``spare_g07_nand2_1_lo``
+            ``<spare>_hi``
+=========== ========================== ============================
+
+Counts
+~~~~~~
+
+Each level gets about 1% of the logic cells of its start in spares, rounded
+to the nearest whole number of groups:
+
+- Partition: 1% of the 21,362 logic cells of the routed release 1.0
+  partition is 214, which is 17.8 groups of 12, so 18 groups.
+- Top: 1% of the 11,337 logic cells of the release 1.1 top is 113, which is
+  9.4 groups, so 9 groups.
+
+================= ====== ====== ===== =========== ========
+Level             Groups Spares Ties  Cells added Tie nets
+================= ====== ====== ===== =========== ========
+Partition         18     216    216   432         216
+Top               9      110    112   222         112
+Block, four       81     974    976   1,950       976
+partitions
+================= ====== ====== ===== =========== ========
+
+These counts were derived from the start databases before the spare stages
+were written, and the sign-off configurations of release 1.2 took them as
+their goals before the first sign-off run judged a layout: cells added equal
+to the spares and ties, nets rerouted equal to the tie nets, and no cell
+removed or moved (runs/018 gives the order of the work).
+
+Distribution
+~~~~~~~~~~~~
+
+In the partition the groups stand on a square lattice over the
+standard-cell rows, so that every register is near one. The pitch is the
+side of a square of the rows' area per group, 11,907 um2 over 18, which is
+25.72 um. A lattice point counts only where it lies on a row, which keeps the
+groups out of the SRAMs and their halos. The partition's spare stage scales
+the pitch in steps of 0.5% and moves the lattice's offset from the core's
+corner in steps of 5% of the pitch, nearest first, until exactly 18 points
+lie on rows. The lattice that it finds is given in :doc:`floorplan` (Spare
+cells).
+
+At the top there is one group beside each unit cluster as the floorplan
+places it, and one beside each partition's pin field, where that partition's
+clamps and clock gate sit. A cluster's anchor is the mean place of its cells,
+found by their hierarchical names. A pin field's anchor is the mean place of
+the partition instance's signal pins.
+
+===== ============================================ ===========================================
+Group Beside                                       Anchor query
+===== ============================================ ===========================================
+g01   Ingress, on the west edge                    ``u_ingress.entry*``, ``u_ingress.dl_data*``
+g02   Steering logic, on the spine                 ``u_ingress.dl_valid*``,
+                                                   ``u_ingress.gen_credit*``
+g03   East end: merge, event buffer, export and    ``u_merge.*``, ``u_fifo.*``,
+      service counters                             ``u_counters.*``
+g04   Power controller                             ``u_power.*``
+g05   APB port                                     ``u_apb.*``
+g06   Pin field of ``u_part0``                     signal pins of the instance
+g07   Pin field of ``u_part1``                     signal pins of the instance
+g08   Pin field of ``u_part2``                     signal pins of the instance
+g09   Pin field of ``u_part3``                     signal pins of the instance
+===== ============================================ ===========================================
+
+Windows
+~~~~~~~
+
+A group is placed only in a window of 19.44 x 4.32 um (16 rows) where free
+sites hold every unit of the group (a spare with its ties) and no wire or via
+of another net touches any unit's box on M1 to M3, as read from the routed
+shapes. Where the window at the anchor fails this, the group takes the
+nearest window that passes, searched in steps of 1.08 um along the rows and
+one row across, out to 40 um in the partition and 60 um at the top. In the
+partition a window must also be at least 13.5 um, half the pitch, from the
+groups placed before it. The router therefore reaches every spare pin without
+touching an existing net (:doc:`design_review`, SP-1).
+
+The fillers under the units come out and go back around them. Every other
+cell keeps its place and status, and only the tie nets are routed.
+
+Supplies and other rules
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Partition spares are on the partition's VDD, which is VDD_FT at the top,
+  and on VSS.
+- Top spares stand only in the top's own rows, clear of every partition,
+  and are on VDD_AON and VSS.
+- Spares are on no scan chain (Test) and on no clock tree.
+- Spares, ties and tie nets are dont_touch, so repair steps leave them as
+  they are.
+
 Size
 ----
 
@@ -369,22 +515,25 @@ SRAMs placed, that is about 25,000 cells in each partition and 12,000 at the
 top. Those figures were estimates made before trial synthesis. The frozen
 RTL measures:
 
-=============================== =========== ========= =====================
-Figure                          Partition   Top       Block, four partitions
-=============================== =========== ========= =====================
-Cells at synthesis              18,801      5,438     80,642
-Registers                       4,322       2,442     19,730
-Logic cells routed              21,362      11,329    96,777
-SRAMs placed                    6           3         27
-=============================== =========== ========= =====================
+=============================== ================ ================ ======================
+Figure                          Partition        Top              Block, four partitions
+=============================== ================ ================ ======================
+Cells at synthesis              18,801           5,438            80,642
+Registers                       4,322            2,442            19,730
+Logic cells routed              21,362           11,329           96,777
+SRAMs placed                    6                3                27
+Spare cells, with their ties    432 (216 spares) 222 (110 spares) 1,950 (974 spares)
+=============================== ================ ================ ======================
 
 The routed counts leave out taps, fill and the SRAMs, and include the clock
 trees, scan ends, and repair and hold buffers. ``SACK_INTERVALS`` is 4, the
 largest value allowed, and every table, queue and port of the plan is built.
 No logic was added to reach the estimate and none was cut. The figures are
 those of release 1.0. Release 1.1 adds only the rail synchronizer and the
-kept gates of the clamp enables at the top, and leaves the partition as it
-is.
+kept gates of the clamp enables at the top, eight cells that make 11,337
+logic cells routed, and leaves the partition as it is. The spare cells and
+ties of release 1.2 (Spare cells) are counted on their own line and in no
+other, so the spare flops are not among the registers.
 
 The plan's estimate is corrected to the measured 80,642 cells at synthesis. It
 came from the area, about 3,000 um2 of logic in a partition at 0.12 um2 a
@@ -405,6 +554,9 @@ from a report, a review finding or a failing test, named in its commit.
 Release 1.1 leaves ``rtl/`` as frozen. Its change to the top is a patch in
 ``eco/``, applied to a copy of the sources, and its reason is the findings
 ECO-1 and ECO-2 of :doc:`design_review` (Release 1.1).
+
+Release 1.2 changes no RTL. Its spare cells are added to the routed layouts
+alone.
 
 ================================= =============================================
 Item                              Value at the freeze
