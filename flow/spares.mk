@@ -200,3 +200,16 @@ handoff: gds-spares-partition gds-spares-top views-spares handoff-checks $(PARTI
 	cp $(HANDOFF_CHECKS)/power/workload.tsv $(HANDOFF_DIR)/results/idle_power_workload.tsv
 	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(find $(HANDOFF_DIR) -type f | wc -l) files in $(HANDOFF_DIR)"
+
+# Pictures of where the groups sit, over the macros and the placed cells
+SPARES_PICTURE_LEFS := $(foreach vt,$(patsubst %VT,%,$(CELL_VT)),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+$(SPARES_PARTITION_DIR)/spare_groups.png: $(SPARES_PARTITION_DIR)/1_spares.def scripts/spare_picture.py
+	python3 scripts/spare_picture.py --def $< --lef $(SPARES_PICTURE_LEFS) $(foreach macro,$(PARTITION_MACROS),$(LEF_DIR)/$(macro).lef) \
+	  --scale 3 --out $@
+
+$(SPARES_TOP_DIR)/spare_groups.png: $(SPARES_TOP_DIR)/1_spares.def $(SPARES_PARTITION_LEF) scripts/spare_picture.py
+	python3 scripts/spare_picture.py --def $< --lef $(SPARES_PICTURE_LEFS) $(foreach macro,$(TOP_MACROS),$(LEF_DIR)/$(macro).lef) \
+	  $(SPARES_PARTITION_LEF) --scale 1.5 --out $@
+
+.PHONY: spare-pictures
+spare-pictures: $(SPARES_PARTITION_DIR)/spare_groups.png $(SPARES_TOP_DIR)/spare_groups.png
