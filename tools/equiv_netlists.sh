@@ -1,7 +1,8 @@
 #!/bin/bash
 # tools/equiv_netlists.sh DIR TOP GOLDEN CANDIDATE "LIBERTY..."
 # EQUIV_CLOCKS and EQUIV_RESETS (active low) name the clock and reset inputs,
-# and EQUIV_CONSTANTS (NAME=VALUE) the inputs held through the proof.
+# and EQUIV_CONSTANTS (NAME=VALUE) the inputs held through the proof, or
+# none to hold no input.
 set -euo pipefail
 work=$1
 top=$2
@@ -43,7 +44,12 @@ map() {
 }
 clocks=$(list ${EQUIV_CLOCKS:-clk})
 resets=$(map $(for reset in ${EQUIV_RESETS:-rst_n}; do echo "$reset=0"; done))
-constants=$(map ${EQUIV_CONSTANTS:-scan_en=0})
+held=${EQUIV_CONSTANTS:-scan_en=0}
+if [ "$held" = none ]; then
+  constants=""
+else
+  constants=$(map $held)
+fi
 
 # JOB
 # Both designs start from the reset. The macros, the partition included, are
@@ -79,4 +85,4 @@ if [ "$status" -ne 0 ]; then
   echo "equivalence: not proved (exit $status), see $work/run.log" >&2
   exit 1
 fi
-echo "equivalence: $candidate equals $golden with ${EQUIV_CONSTANTS:-scan_en=0} held"
+echo "equivalence: $candidate equals $golden with $held held"
