@@ -29,11 +29,18 @@ puts [format "activity: %s toggles %.4g times a ns, %.3f per period of %s ps" $:
   [expr {$clock_density / 1e9}] [expr {$clock_density * $period * 1e-12}] $period]
 
 # Every leaf pin must have its activity from the dump, or from the clock
-# that drives it straight from a port, or the power is a guess.
+# that drives it straight from a port, or the power is a guess. A pin on no
+# net, such as a spare cell's open output, switches nothing and is counted
+# apart.
 set unannotated {}
 set pins 0
+set open 0
 foreach pin [get_pins -hierarchical *] {
   if {[get_property $pin is_hierarchical]} {
+    continue
+  }
+  if {![llength [get_nets -quiet -of_objects $pin]]} {
+    incr open
     continue
   }
   incr pins
@@ -41,7 +48,8 @@ foreach pin [get_pins -hierarchical *] {
     lappend unannotated [get_full_name $pin]
   }
 }
-puts [format "activity: %d of %d leaf pins from the dump or a clock" [expr {$pins - [llength $unannotated]}] $pins]
+puts [format "activity: %d of %d leaf pins from the dump or a clock, %d pins on no net" \
+  [expr {$pins - [llength $unannotated]}] $pins $open]
 if {[llength $unannotated]} {
   error "power: [llength $unannotated] pins have no activity from the dump, such as [lrange $unannotated 0 4]"
 }

@@ -193,6 +193,222 @@ if {$::env(CHECK_LEVEL) eq "partition"} {
   check_layers $::env(CHECK_SIGNAL_TOP) $::env(CHECK_SUPPLY_TOP)
 }
 
+# SPARE CELLS
+# Spares (spare_*) and their ties stand apart from the logic. Every spare input
+# is on a net of its own, driven by a tie of the spare's own, every output is
+# open, and no pin of either is on a clock net. They stand in the level's own
+# rows, clear of every macro and partition, on the level's always-on supply.
+set spare_supply [expr {$::env(CHECK_LEVEL) eq "top" ? "VDD_AON" : "VDD"}]
+set spare_ground VSS
+set spares {}
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  if {[string match *_tie?? [$inst getName]]} {
+    lappend ties $inst
+  } else {
+    lappend spares $inst
+  }
+}
+
+if {![llength $spares] && ![llength $ties]} {
+  puts "spares: none"
+  if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) eq "required"} {
+    fault "the layout holds no spare cells"
+  }
+} else {
+  # Clock nets: those the clock tree marks as such, every net on the clock pin
+  # of a cell or macro other than a spare, and back from these through each
+  # driver's clock input, or its only input, up to the ports.
+  proc is_clock_pin {iterm} {
+    expr {![string match spare_* [[$iterm getInst] getName]] && ([[$iterm getMTerm] getSigType] eq "CLOCK" ||
+      ([[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] in {clk CLK}))}
+  }
+  set clock_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      dict set clock_nets [$net getName] $net
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[is_clock_pin $iterm]} {
+        dict set clock_nets [$net getName] $net
+        break
+      }
+    }
+  }
+  set queue [dict values $clock_nets]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver_inputs [lmap pin [[$iterm getInst] getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
+      set clock_inputs [lmap pin $driver_inputs { expr {[is_clock_pin $pin] ? $pin : [continue]} }]
+      if {[llength $clock_inputs]} {
+        set driver_inputs $clock_inputs
+      } elseif {[llength $driver_inputs] != 1} {
+        continue
+      }
+      foreach pin $driver_inputs {
+        set source [$pin getNet]
+        if {$source ne "NULL" && ![dict exists $clock_nets [$source getName]]} {
+          dict set clock_nets [$source getName] $source
+          lappend queue $source
+        }
+      }
+    }
+  }
+
+  set row_spans {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+  }
+  set blocks [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+
+  set groups {}
+  set inputs 0
+  set tied 0
+  set outputs 0
+  set driven 0
+  set clocked 0
+  set boxed 0
+  foreach inst [concat $spares $ties] {
+    set name [$inst getName]
+    if {[regexp {^spare_(g\d+)_} $name -> group]} {
+      dict set groups $group 1
+    } else {
+      fault "spare $name has no group in its name"
+    }
+
+    # Supply
+    foreach {pin wanted} [list VDD $spare_supply VSS $spare_ground] {
+      set iterm [$inst findITerm $pin]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+      set found [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+      if {$found ne $wanted} {
+        fault "spare $name pin $pin is on $found, not $wanted"
+      }
+    }
+
+    # Rows and macros
+    set box [$inst getBBox]
+    set in_row 0
+    if {[dict exists $row_spans [$box yMin]]} {
+      foreach span [dict get $row_spans [$box yMin]] {
+        lassign $span x0 x1 y1
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMax] == $y1} {
+          set in_row 1
+        }
+      }
+    }
+    if {!$in_row} {
+      fault [format "spare %s at (%.3f, %.3f) is not in a row" $name [um [$box xMin]] [um [$box yMin]]]
+    }
+    foreach other $blocks {
+      set area [$other getBBox]
+      if {[$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
+        fault [format "spare %s at (%.3f, %.3f) is inside the box of %s" $name [um [$box xMin]] [um [$box yMin]] [$other getName]]
+        incr boxed
+      }
+    }
+
+    # Clock nets
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getSigType] ni {POWER GROUND} && $net ne "NULL" && [dict exists $clock_nets [$net getName]]} {
+        fault "spare $name pin [[$iterm getMTerm] getName] is on clock net [$net getName]"
+        incr clocked
+      }
+    }
+  }
+
+  # Inputs on ties, outputs open
+  foreach inst $spares {
+    set name [$inst getName]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        incr outputs
+        if {$net ne "NULL"} {
+          fault "spare $name output $pin is on net [$net getName]"
+          incr driven
+        }
+        continue
+      }
+      incr inputs
+      if {$net eq "NULL"} {
+        fault "spare $name input $pin is open, not on a tie"
+        continue
+      }
+      set others {}
+      set drivers {}
+      foreach other [$net getITerms] {
+        set owner [$other getInst]
+        if {$owner eq $inst} {
+          continue
+        }
+        if {[$other isOutputSignal] && [[$owner getMaster] getType] in {CORE_TIELOW CORE_TIEHIGH} &&
+            [string match ${name}_tie?? [$owner getName]]} {
+          lappend drivers [$owner getName]
+        } else {
+          lappend others "[$owner getName]/[[$other getMTerm] getName]"
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        lappend others "port [$bterm getName]"
+      }
+      if {[llength $drivers] != 1} {
+        fault "spare $name input $pin is not on a tie of its own: net [$net getName] is driven by\
+          [expr {[llength $drivers] ? [join $drivers {, }] : "no tie of the spare"}]"
+      }
+      if {[llength $others] > 3} {
+        set others [list {*}[lrange $others 0 2] "[expr {[llength $others] - 3}] more"]
+      }
+      if {[llength $others]} {
+        fault "spare $name input $pin shares net [$net getName] with [join $others {, }]"
+      } else {
+        incr tied [expr {[llength $drivers] == 1}]
+      }
+    }
+  }
+
+  # Each tie drives its own spare alone
+  foreach inst $ties {
+    set name [$inst getName]
+    set owner [regsub {_tie..$} $name {}]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        fault "tie $name drives no net"
+        continue
+      }
+      set loads [lmap other [$net getITerms] {
+        expr {[[$other getInst] getName] in [list $name $owner] ? [continue] : "[[$other getInst] getName]/[[$other getMTerm] getName]"}
+      }]
+      lappend loads {*}[lmap bterm [$net getBTerms] { string cat "port " [$bterm getName] }]
+      if {[llength $loads]} {
+        fault "tie $name drives [join [lrange $loads 0 2] {, }] on net [$net getName], beside its spare"
+      }
+    }
+  }
+  puts [format "spares: %d cells and %d ties in %d groups, on %s and %s" [llength $spares] [llength $ties] \
+    [dict size $groups] $spare_supply $spare_ground]
+  puts "spares: $tied of $inputs inputs on ties of their own, $driven of $outputs outputs connected"
+  puts "spares: $clocked pins on the [dict size $clock_nets] clock nets, $boxed cells in the [llength $blocks] macro boxes"
+}
+
 # RESULT
 if {[llength $faults]} {
   puts "FLOORPLAN TARGETS FAILED"
