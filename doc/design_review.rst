@@ -371,7 +371,9 @@ below. The stage's figures are those of the spare stages' reports
        every spare input is on a tie net and every output open. The spare
        maps, and the test section of :doc:`spec` (Test).
 
-Status of every case: covered by the spare stage's checks; sign-off of
-release 1.2: see runs/018 and runs/019.
-
-Sign-off: (filled from the sign-off runs)
+Every case is covered by the spare stages' checks and by the sign-off of
+both 1.2 configurations, which say SIGNOFF PASS with frozen, goals, lvs and,
+at the top, levels passing (runs/018 and runs/019). The goals measured 432
+and 222 cells added, none removed or moved, and 216 and 112 nets rerouted,
+which are the tie nets. The own floorplan check's spare rules and the spare
+maps pass on the final views, and each rule fails on its bad input.

@@ -91,11 +91,15 @@ ports, pins, pin order, outline, placement and clock tree kept. Only the
 rail synchronizer's two flops are excepted, as the two new clock sinks. The
 fillers need no entry, since the placement check does not count them.
 
-The goals were set from the patch before the layout was judged. The patch
-adds eight cells (two flops, an inverter on each QN, a tie cell, the three
-kept gates). No cell is removed or moved, because the chain-clamp enable
-takes over the existing branch. Eight new nets and four changed ones are
-routed again. Sign-off measured exactly that::
+The goals follow from the patch. It adds eight cells (two flops, an
+inverter on each QN, a tie cell, the three kept gates). No cell is removed
+or moved, because the chain-clamp enable takes over the existing branch.
+Eight new nets and four changed ones are routed again. They were not written
+before the layout was judged, though. The layout stage's first run (commit
+817b87f) printed 8 cells added, 0 moved and 12 nets rerouted, a sign-off run
+of the frozen check on that layout followed (916fd5e), and the goals were
+committed after both (99d04b7), before the first whole sign-off run. The
+whole run measured exactly those counts::
 
   goals cells_added pass 8 (at most 8)
   goals cells_removed pass 0 (at most 0)
