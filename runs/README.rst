@@ -28,9 +28,17 @@ Run                                 Stage reached     WNS     TNS   Hold   Overf
 :doc:`015_eco_test_isolation`       ECO, whole        +85.9   0     +12.8  0        0     85,243 um2 (16,373)
 :doc:`016_release_1_1`              release 1.1       +85.9   0     +12.8  0        0     85,243 um2 (16,373)
 :doc:`017_eco_scan_exit`            own check         +85.9   0     +12.8  0        0     85,243 um2 (16,373)
+:doc:`018_spares_partition`         partition spares  +39.1   0     +8.1   0        0     10,474 um2 (24,760)
+:doc:`019_spares_top`               top spares        +85.9   0     +12.8  0        0     85,260 um2 (16,595)
+:doc:`020_release_1_2`              release 1.2       +85.9   0     +12.8  0        0     85,260 um2 (16,595)
 =================================== ================= ======= ===== ====== ======== ===== =================
 
 The pictures ``carbon_lrc.png`` and ``flow_partition.png`` are copies of the
 layout pictures that the finish stage of each level writes (``make gds-top``
 and ``make gds-partition``), and ``carbon_lrc_eco.png`` is the release 1.1
-top's (``make gds-eco``).
+top's (``make gds-eco``). ``flow_partition_spares.png`` and
+``carbon_lrc_spares.png`` are those of release 1.2 (``make
+gds-spares-partition`` and ``make gds-spares-top``). ``spare_groups_*.png``
+mark each spare group of release 1.2 in red over the macros in blue and the
+placed cells in grey; ``scripts/spare_picture.py`` writes them from each
+level's DEF (``make spare-pictures``).
