@@ -233,6 +233,10 @@ removed in the sense of the sign-off goals (:doc:`design_review`, SP-2).
 Partition
 ~~~~~~~~~
 
+.. image:: ../runs/spare_groups_flow_partition.png
+   :width: 320
+   :alt: The partition's spare groups in red, over the SRAMs in blue and the placed cells in grey
+
 The stage found the lattice at a pitch of 27.01 um, 1.05 times the area
 pitch of 25.72 um, offset from the core's corner by 0.65 of the pitch in x
 and 0.15 in y. Its columns are at x = 18.418, 45.424, 72.429, 99.435 and
@@ -286,6 +290,10 @@ it to.
 
 Top
 ~~~
+
+.. image:: ../runs/spare_groups_carbon_lrc.png
+   :width: 320
+   :alt: The top's spare groups in red, over the partitions and SRAMs in blue and the placed cells in grey
 
 The top's floorplan is described in :doc:`integration` (Placement). Each
 cluster's anchor is the mean place of its cells, which are 1,033 in the
