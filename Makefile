@@ -369,6 +369,7 @@ CI_TARGETS += function unit-test ci-partition ci-eco ci-spares
 -include flow/top.mk
 -include flow/eco.mk
 -include flow/spares.mk
+-include flow/scan_exit.mk
 -include scripts/checks_spares.mk
 
 # The checks run side by side, each keeping its output together. The top's

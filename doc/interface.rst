@@ -189,14 +189,38 @@ only once ``pwr_good`` has been seen low.
   SERVING. A later command replaces a kept one. POWER_UP in SERVING and
   POWER_DOWN in OFF do nothing.
 - ``pwr_good`` is synchronized through two registers, whose reset value is 1,
-  so that a low must be seen after reset. A fall of ``pwr_good`` while the
-  state is SERVING is shown in STATUS and not acted on.
+  so that a low must be seen after reset.
+
+Rail loss
+~~~~~~~~~
+
+The partition outputs pass only while ``pwr_req`` is high and the rail term
+is high (release 1.3). The rail term falls as soon as ``pwr_good`` falls,
+also with ``clk`` stopped, and rises only after ``pwr_good`` has been high
+across two rising ``clk`` edges. No partition output passes while ``pwr_req``
+or the rail term is low, in any state or mode.
+
+A fall of ``pwr_good`` outside a power sequence (in CLEAR, SERVING or DRAIN)
+is a rail failure:
+
+- every clamp closes at once, and the partition outputs read 0;
+- STATUS.pwr_good reads 0 two ``clk`` edges later, and the controller stays
+  in its state with ``pwr_req`` high;
+- events and credits in flight across the clamps are lost, and the flow
+  tables and counts of the partitions are undefined;
+- if ``pwr_good`` rises again, the clamps open two ``clk`` edges later onto
+  partitions whose state is undefined.
+
+The system answers a rail failure with ``rst_n`` and a new POWER_UP, after
+which the design serves from cleared tables. Releases 1.0 to 1.2 left the
+clamps open in this case while the rail collapsed, and showed the fall only
+in STATUS.
 
 Test mode
 ~~~~~~~~~
 
 With ``scan_mode`` high, ``pwr_req`` is high whatever the controller's state.
-The partition outputs pass only while the rail term is high, that is once
+The partition outputs pass only while the rail term is high (Rail loss), that is once
 ``pwr_good`` has been high across two rising ``clk`` edges and for as long as
 it stays high. A fall of ``pwr_good`` closes every clamp at once, also with
 ``clk`` stopped, and ``rst_n`` has no effect on the rail term. In release 1.0
@@ -223,6 +247,17 @@ same time as ``pwr_req`` falls. VDD_FT is then turned off, and the
 controller reaches OFF once ``pwr_good`` is seen low. A session therefore
 always ends in OFF, with the flow tables and the counts lost, whichever
 state it began in.
+
+The exit order remains the rule in release 1.3. If ``scan_mode`` is lowered
+before ``rst_n``, the controller runs on from the state that the last unload
+left in its flops until ``rst_n`` is asserted. From release 1.3 the clamps
+are shut whenever that state holds the ``pwr_req`` flop at 0, and whenever
+the rail term is low, so no partition output passes while ``pwr_req`` or the
+rail is down. A loaded state with both the open phase and the ``pwr_req`` flop
+at 1 still keeps the rail requested and the clamps open, with the controller
+and the partitions in shifted, not reset, states. In releases 1.0 to 1.2 a
+load with the open phase at 1 and the ``pwr_req`` flop at 0 kept 260 clamps
+open while ``pwr_req`` and the rail fell.
 
 Resets
 ------

@@ -299,9 +299,19 @@ The controller drives two clamp enables, built from kept kit cells:
 - ``scan_open``, for the two chain outputs of each partition, is
   ``scan_mode`` AND the rail term (``u_rail_and``).
 - ``clamp_open``, for the 65 functional outputs of each partition, is the
-  open phase AND NOT ``scan_mode`` (``u_test_inv``, ``u_open_and``), OR
-  ``scan_open`` (``u_open_or``). The open phase is the controller's register
-  that is high in CLEAR, SERVING and DRAIN.
+  rail term AND ((open phase AND ``pwr_req`` flop) OR ``scan_mode``). In
+  gates, ``u_req_and`` takes the open phase and the ``pwr_req`` flop,
+  ``u_open_and`` takes its output and the rail term, and ``u_open_or`` adds
+  ``scan_open``. The open phase is the controller's register that is high in
+  CLEAR, SERVING and DRAIN, and the ``pwr_req`` flop is high from UP_WAIT to
+  DRAIN.
+
+``pwr_req`` is the ``pwr_req`` flop OR ``scan_mode``, so each enable is low
+whenever ``pwr_req`` is low or the rail term is low, in every state and mode.
+This is the property that release 1.3 adds. Releases 1.1 and 1.2 had
+``clamp_open`` = (open phase AND NOT ``scan_mode``) OR ``scan_open``
+(``u_test_inv``, ``u_open_and``, ``u_open_or``). In release 1.3 ``u_test_inv``
+stays in the layout with no load.
 
 The rail term (``rail_on``) is the output of a ``reset_sync``
 (``u_rail_sync``) on ``clk`` with ``pwr_good`` as its asynchronous clear. It
@@ -310,12 +320,28 @@ only after ``pwr_good`` has been high across two rising ``clk`` edges, so a
 short high pulse of ``pwr_good`` does not open a clamp. ``rst_n`` does not
 clear it.
 
-With ``scan_mode`` low, ``clamp_open`` is the open phase and ``scan_open`` is
-0, exactly as in release 1.0. With ``scan_mode`` high the clamps follow the
-rail term alone, and the open phase, which shift and capture can load, no
-longer reaches them. Release 1.0 opened every clamp on ``scan_mode`` alone,
-so a test that began in OFF let unpowered partition outputs through while
-VDD_FT ramped.
+With ``scan_mode`` high the clamps follow the rail term alone, and the open
+phase, which shift and capture can load, no longer reaches them. Release 1.0
+opened every clamp on ``scan_mode`` alone, so a test that began in OFF let
+unpowered partition outputs through while VDD_FT ramped.
+
+With ``scan_mode`` low, ``scan_open`` is 0 and ``clamp_open`` is the open
+phase as in releases 1.0 to 1.2 in every state that a functional edge
+reaches, while the regulator keeps its contract: ``pwr_good`` rises only
+while ``pwr_req`` is high and falls only after ``pwr_req`` is low. Both flops
+take their next value from the same next state, every state that sets the
+open phase also sets the ``pwr_req`` flop, and CLEAR comes 16 cycles after
+``pwr_good`` is seen, when the rail term is already high. The enable differs
+from that of release 1.2 only where the ``pwr_req`` flop is low or the rail
+term has fallen, and there every clamp is shut:
+
+- A fall of ``pwr_good`` in CLEAR, SERVING or DRAIN closes every clamp at
+  once. Events and credits in flight across the clamps are lost, and the flow
+  state is undefined until ``rst_n`` and a new POWER_UP (:doc:`interface`,
+  Rail loss). Releases 1.0 to 1.2 showed the fall in STATUS and left the
+  clamps open.
+- A state loaded through the chains with the open phase at 1 and the
+  ``pwr_req`` flop at 0 keeps the clamps shut after ``scan_mode`` falls (Test).
 
 The two flops of the rail synchronizer are synchronizers, so they are left
 off the scan chains. They are clocked from the same ungated ``clk`` leaf as
@@ -362,6 +388,20 @@ synchronous reset. ``presetn`` is asserted with ``rst_n``, because chain 11
 has shifted the register port. Release 1.0 had no exit rule, and a shift that left the
 open phase at 1 and the ``pwr_req`` flop at 0 kept the clamps open while the
 rail fell.
+
+The exit order stays the rule in release 1.3, because a state left by the
+last unload runs on until ``rst_n``. What the wrong order, ``scan_mode``
+lowered before ``rst_n``, now does:
+
+- With the ``pwr_req`` flop loaded at 0, ``pwr_req`` falls and every clamp
+  enable falls with it, whatever the open phase holds.
+- If ``clk`` then stops until the rail is off and restarts before ``rst_n``,
+  a loaded SERVING state may set the open phase and the ``pwr_req`` flop
+  again at the first edge, but the rail term holds every clamp shut until
+  ``pwr_good`` has been high across two edges.
+- With both flops loaded at 1, the rail stays requested and the clamps stay
+  open, onto partitions that hold shifted, not reset, states. Release 1.3
+  does not change this case, which only the exit order avoids.
 
 Spare cells
 -----------
@@ -506,6 +546,52 @@ Supplies and other rules
 - Spares are on no scan chain (Test) and on no clock tree.
 - Spares, ties and tie nets are dont_touch, so repair steps leave them as
   they are.
+
+Metal change of release 1.3
+---------------------------
+
+Release 1.3 makes the clamp term of Power in the routed 1.2 top by a change
+in metal alone, on two spare cells of group g04, the group beside the power
+controller in the 1.2 spare map. The partition is that of release 1.2.
+
+- ``spare_g04_and2_1`` (AND2x2) is ``u_req_and``. It takes the open phase
+  and the ``pwr_req`` flop and drives the first input of ``u_open_and``,
+  whose second input moves from ``u_test_inv``'s output to the rail term.
+- ``spare_g04_inv_1`` (INVx2) gives the AND2 the ``pwr_req`` flop from its
+  QN. The flop's true output exists only at the INVxp33 beside the
+  ``pwr_req`` port, 37 um away, and a branch from it to the AND2 misses setup
+  in func by 158.6 ps at the slow corner (slew 273 ps at the INVxp33).
+- ``u_test_inv`` and the two spares' tie cells stay in place, their outputs
+  on nets with no load and no wire. No cell is added, removed, moved or
+  resized, fillers included.
+
+The change rewires exactly these 8 nets, named as in the 1.2 database:
+
+=================================== ===================================== ================================================
+Net                                 Driver                                Change
+=================================== ===================================== ================================================
+``_03819_``                         ``_06816_`` (open phase)              leaves ``u_open_and/A`` for ``spare_g04_and2_1/A``
+``_02442_``                         ``u_power.pwr_req_q`` QN              adds ``spare_g04_inv_1/A``
+``eco_req_inv_Y``                   ``spare_g04_inv_1/Y``                 new, to ``spare_g04_and2_1/B``
+``eco_req_and_Y``                   ``spare_g04_and2_1/Y``                new, to ``u_open_and/A``
+``eco_rail_sync_reset_out_n_inv_Y`` rail term                             adds ``u_open_and/B``
+``eco_test_inv_Y``                  ``u_test_inv``                        loses ``u_open_and/B``, no load left
+``spare_g04_and2_1_lo``             ``spare_g04_and2_1_tielo``            loses A and B, no load left
+``spare_g04_inv_1_lo``              ``spare_g04_inv_1_tielo``             loses A, no load left
+=================================== ===================================== ================================================
+
+The sign-off configuration of release 1.3 takes these counts as its goals:
+no cell added, removed, moved or resized, and 8 nets rerouted. The layout
+stage finds every cell and net by query (the group nearest the controller's
+cells, its AND2 and nearest INVx2, and each net by tracing its driver back to
+the flop), and stops if a name differs from this table.
+
+The change is routed on M1 to M7 with vias V1 to V6. The router is given
+guides on M1 to M4, but around the controller M2 to M4 are full and it takes
+M5 to M7 for parts of three nets. The layers V7, M8, V8, M9, V9 and Pad, and
+every base layer, are unchanged. These nets and layers were written here,
+and the goals committed, before any sign-off run judged the layout
+(runs/021).
 
 Size
 ----
