@@ -586,10 +586,11 @@ stage finds every cell and net by query (the group nearest the controller's
 cells, its AND2 and nearest INVx2, and each net by tracing its driver back to
 the flop), and stops if a name differs from this table.
 
-The change is routed on M1 to M7 with vias V1 to V6. The router is given
-guides on M1 to M4, but around the controller M2 to M4 are full and it takes
-M5 to M7 for parts of three nets. The layers V7, M8, V8, M9, V9 and Pad, and
-every base layer, are unchanged. These nets and layers were written here,
+The change is routed on M2 to M7 with vias V1 to V6, the top's signal
+layers (:doc:`integration`, Metal-only ECOs), and draws nothing on M1. The
+router is given guides on M2 to M4, but around the controller M2 to M4 are
+full and it takes M5 to M7 for parts of three nets. The layers V7, M8, V8,
+M9, V9 and Pad, and every base layer, are unchanged. These nets and layers were written here,
 and the goals committed, before any sign-off run judged the layout
 (runs/021).
 

@@ -21,7 +21,7 @@ set modes [list \
 # layers.
 set spare_name spare_g04_and2_1
 set inverter_name spare_g04_inv_1
-set eco_layers {M1 M2 M3 M4 M5 M6 M7}
+set eco_layers {M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6}
 set new_net_name eco_req_and_Y
 set inverter_net_name eco_req_inv_Y
 
@@ -240,9 +240,11 @@ foreach name [list $new_net_name $inverter_net_name] {
 }
 
 # TIMING BEFORE
+# The modes are read again once the wires are extracted, because the port
+# budgets take their reference arrival at the clock pins when they are read.
 read_corners
-read_modes_after_tree
 extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules -for_timing
+read_modes_after_tree
 set before {}
 foreach {mode sdc} $modes {
   dict set before $mode [list [worst_slack -max -scene $mode] [worst_slack -min -scene ${mode}_fast]]
@@ -308,7 +310,7 @@ set changed_names [lmap net $changed {$net getName}]
 
 # ROUTING
 # The changed nets are routed again whole, with every other wire loaded as it
-# stands. Their guides lie on M1 to M4, but the router leaves them for M5 to M7
+# stands. Their guides lie on M2 to M4 (M1 at the pins), but the router leaves them for M5 to M7
 # where M2 to M4 are full around the controller. It is given the full range
 # of layers, since a narrower one makes it route every net again.
 foreach net [list $open_net $request_net $rail_net] {
@@ -387,10 +389,11 @@ proc wire_layers {net} {
       if {$via eq "NULL"} {
         error "a via of [$net getName] has no layers to read"
       }
-      foreach layer [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]] {
-        dict incr lengths $layer 0
+      set bottom [[$via getBottomLayer] getName]
+      if {![regexp {^M(\d+)$} $bottom -> level]} {
+        error "a via of [$net getName] stands on $bottom"
       }
-      dict incr lengths vias
+      dict incr lengths V$level
       continue
     }
     set length [expr {max([$shape getDX], [$shape getDY]) - min([$shape getDX], [$shape getDY])}]
@@ -412,17 +415,16 @@ foreach net $changed {
   }
   set parts {}
   set length 0
-  dict for {layer value} $layers {
-    if {$layer eq "vias"} {
-      lappend parts "$value vias"
+  foreach layer [lsort -dictionary [dict keys $layers]] {
+    set value [dict get $layers $layer]
+    if {$layer ni $eco_layers} {
+      error "net [$net getName] has a wire or via on $layer, outside $eco_layers"
+    }
+    if {[string match V* $layer]} {
+      lappend parts "$value $layer"
       continue
     }
-    if {$layer ni $eco_layers} {
-      error "net [$net getName] has a wire on $layer, outside $eco_layers"
-    }
-    if {$value} {
-      lappend parts [format "%s %.2f" $layer [microns $value]]
-    }
+    lappend parts [format "%s %.2f" $layer [microns $value]]
     incr length $value
   }
   incr total $length
@@ -437,6 +439,7 @@ write_verilog $::env(FLOW_DIR)/1_metal.v
 # Every mode at the slow corner for setup and the fast one for hold, on
 # extracted wires, and the paths through the changed gates
 extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules -for_timing
+read_modes_after_tree
 report_scenes 1_metal "metal ECO: slow corner for setup, fast for hold, extracted wires, propagated clocks"
 
 set report [open $report_dir/1_metal.txt w]
