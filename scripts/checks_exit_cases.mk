@@ -41,7 +41,7 @@ EXIT_CASES_FAILING_1_2 := $(filter exit-%-10-a exit-%-10-b exit-%-10-c exit-serv
 .PHONY: exit-cases exit-cases-release-1-2
 exit-cases: $(SCAN_EXIT_SRC)/applied
 	@$(EXIT_CASES_MAKE) $(EXIT_CASES_VARS) CHECKS_DIR=$(EXIT_CASES_DIR)/release_1_3 \
-	  CHECK_TOP_VIEWS=build/signoff/$(SCAN_EXIT) EXIT_CASES_FAILING= exit-case-verdicts
+	  CHECK_TOP_VIEWS=$(or $(SCAN_EXIT_CHECK_VIEWS),build/signoff/$(SCAN_EXIT)) EXIT_CASES_FAILING= exit-case-verdicts
 
 EXIT_CASES_1_2_VARS = CHECK_TOP_VIEWS=build/signoff/$(SPARES_TOP) CHECK_TOP_NETLIST=build/signoff/$(SPARES_TOP)/layout/final.v \
   CHECK_PARTITION_NETLIST=build/signoff/$(SPARES_PARTITION)/layout/final.v

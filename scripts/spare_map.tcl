@@ -15,9 +15,44 @@ proc pin_net {inst pin} {
   [$iterm getNet] getName
 }
 
+# A spare is in use once a metal change has taken it off its ties: an input
+# driven by anything but a tie of its own, or an output with a load.
+proc in_use {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst && [$other isInputSignal]} {
+          return 1
+        }
+      }
+      if {[llength [$net getBTerms]]} {
+        return 1
+      }
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && ![string match [$inst getName]_tie?? [[$other getInst] getName]]} {
+        return 1
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # SPARES AND TIES
+# A used spare keeps its place in the map with the kind "used".
 set rows {}
 set counts [dict create spare 0 tie 0]
+set used 0
 set groups {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -29,6 +64,10 @@ foreach inst [$block getInsts] {
   }
   set kind [expr {[string match *_tie?? $name] ? "tie" : "spare"}]
   dict incr counts $kind
+  if {$kind eq "spare" && [in_use $inst]} {
+    set kind used
+    incr used
+  }
   dict incr groups $group
   lassign [$inst getLocation] x y
   lappend rows [list $name [[$inst getMaster] getName] [format %.3f [expr {double($x) / $dbu}]] \
@@ -36,16 +75,22 @@ foreach inst [$block getInsts] {
 }
 set spares [dict get $counts spare]
 set ties [dict get $counts tie]
-puts "spare map: $spares spares and $ties ties in [dict size $groups] groups"
+puts "spare map: $spares spares ($used used) and $ties ties in [dict size $groups] groups"
 if {!$spares} {
   fail "no spare cells in $::env(SPARE_MAP_DB)"
 }
 
 # COUNTS
+# Spares, ties, groups and, where a fourth count is given, spares in use.
+# Without it no spare may be in use.
 if {[info exists ::env(SPARE_MAP_COUNTS)]} {
-  lassign $::env(SPARE_MAP_COUNTS) want_spares want_ties want_groups
-  if {$spares != $want_spares || $ties != $want_ties || [dict size $groups] != $want_groups} {
-    fail "$spares spares, $ties ties and [dict size $groups] groups, not $want_spares, $want_ties and $want_groups"
+  lassign $::env(SPARE_MAP_COUNTS) want_spares want_ties want_groups want_used
+  if {$want_used eq ""} {
+    set want_used 0
+  }
+  if {$spares != $want_spares || $ties != $want_ties || [dict size $groups] != $want_groups || $used != $want_used} {
+    fail "$spares spares, $ties ties, [dict size $groups] groups and $used used,\
+      not $want_spares, $want_ties, $want_groups and $want_used"
   }
 }
 

@@ -213,10 +213,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+set used_names [expr {[info exists ::env(CHECK_SPARES_USED)] ? $::env(CHECK_SPARES_USED) : ""}]
 if {![llength $spares] && ![llength $ties]} {
   puts "spares: none"
   if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) eq "required"} {
     fault "the layout holds no spare cells"
+  }
+  foreach name $used_names {
+    fault "$name is listed as a used spare, but the layout holds no spare of that name"
   }
 } else {
   # Clock nets: those the clock tree marks as such, every net on the clock pin
@@ -327,9 +331,112 @@ if {![llength $spares] && ![llength $ties]} {
     }
   }
 
-  # Inputs on ties, outputs open
+  # SPARES IN USE
+  # CHECK_SPARES_USED names the spares that a metal change has taken into the
+  # logic. Each must be a spare of the layout with every input on a live net,
+  # its output loaded and its own ties left open. Every other spare keeps the
+  # rules of a free spare below.
+  set spare_names [lmap inst $spares { $inst getName }]
+  foreach name $used_names {
+    if {$name ni $spare_names} {
+      fault "$name is listed as a used spare, but the layout holds no spare of that name"
+    }
+  }
+  proc is_tie {inst} {
+    expr {[[$inst getMaster] getType] in {CORE_TIELOW CORE_TIEHIGH}}
+  }
+  set live 0
+  set used_inputs 0
+  set loaded 0
+  set open_ties 0
+  set used_ties 0
   foreach inst $spares {
     set name [$inst getName]
+    if {$name ni $used_names} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        set loads {}
+        if {$net ne "NULL"} {
+          set loads [lmap other [$net getITerms] {
+            expr {[$other getInst] ne $inst && [$other isInputSignal] ? $other : [continue]}
+          }]
+          lappend loads {*}[lmap bterm [$net getBTerms] { expr {[$bterm getIoType] eq "OUTPUT" ? $bterm : [continue]} }]
+        }
+        if {![llength $loads]} {
+          fault "used spare $name output $pin drives no load[expr {$net eq "NULL" ? "" : " on net [$net getName]"}]"
+        } else {
+          incr loaded
+        }
+        continue
+      }
+      incr used_inputs
+      if {$net eq "NULL"} {
+        fault "used spare $name input $pin is open"
+        continue
+      }
+      set drivers [lmap other [$net getITerms] { expr {[$other isOutputSignal] ? [$other getInst] : [continue]} }]
+      set ports [lmap bterm [$net getBTerms] { expr {[$bterm getIoType] eq "INPUT" ? $bterm : [continue]} }]
+      set constant 0
+      foreach driver $drivers {
+        if {![is_tie $driver]} {
+          continue
+        }
+        set constant 1
+        set tie [$driver getName]
+        if {[string match ${name}_tie?? $tie]} {
+          fault "used spare $name input $pin is still on its tie $tie (net [$net getName])"
+        } elseif {[string match spare_* $tie]} {
+          fault "used spare $name input $pin is on net [$net getName] of $tie, the tie of another spare"
+        } else {
+          fault "used spare $name input $pin is on net [$net getName], held constant by $tie"
+        }
+      }
+      if {![llength $drivers] && ![llength $ports]} {
+        fault "used spare $name input $pin is on net [$net getName], which has no driver"
+      } elseif {!$constant && ![dict exists $clock_nets [$net getName]]} {
+        incr live
+      }
+    }
+  }
+
+  # A used spare's ties stay in place with nothing on their outputs.
+  foreach inst $ties {
+    set name [$inst getName]
+    set owner [regsub {_tie..$} $name {}]
+    if {$owner ni $used_names} {
+      continue
+    }
+    incr used_ties
+    set held {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set held [lmap other [$net getITerms] {
+        expr {[$other getInst] eq $inst ? [continue] : "[[$other getInst] getName]/[[$other getMTerm] getName]"}
+      }]
+      lappend held {*}[lmap bterm [$net getBTerms] { string cat "port " [$bterm getName] }]
+      if {[llength $held]} {
+        fault "tie $name of used spare $owner is not open: net [$net getName] holds [join [lrange $held 0 2] {, }]"
+      }
+    }
+    incr open_ties [expr {![llength $held]}]
+  }
+
+  # FREE SPARES
+  # Inputs on ties, outputs open
+  set free [lmap inst $spares { expr {[$inst getName] in $used_names ? [continue] : $inst} }]
+  foreach inst $free {
+    set name [$inst getName]
+    set in_use 0
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} {
         continue
@@ -341,6 +448,10 @@ if {![llength $spares] && ![llength $ties]} {
         if {$net ne "NULL"} {
           fault "spare $name output $pin is on net [$net getName]"
           incr driven
+          foreach other [$net getITerms] {
+            set in_use [expr {$in_use || ([$other getInst] ne $inst && [$other isInputSignal])}]
+          }
+          set in_use [expr {$in_use || [llength [$net getBTerms]]}]
         }
         continue
       }
@@ -356,15 +467,16 @@ if {![llength $spares] && ![llength $ties]} {
         if {$owner eq $inst} {
           continue
         }
-        if {[$other isOutputSignal] && [[$owner getMaster] getType] in {CORE_TIELOW CORE_TIEHIGH} &&
-            [string match ${name}_tie?? [$owner getName]]} {
+        if {[$other isOutputSignal] && [is_tie $owner] && [string match ${name}_tie?? [$owner getName]]} {
           lappend drivers [$owner getName]
         } else {
           lappend others "[$owner getName]/[[$other getMTerm] getName]"
+          set in_use [expr {$in_use || [$other isOutputSignal]}]
         }
       }
       foreach bterm [$net getBTerms] {
         lappend others "port [$bterm getName]"
+        set in_use [expr {$in_use || [$bterm getIoType] eq "INPUT"}]
       }
       if {[llength $drivers] != 1} {
         fault "spare $name input $pin is not on a tie of its own: net [$net getName] is driven by\
@@ -379,12 +491,18 @@ if {![llength $spares] && ![llength $ties]} {
         incr tied [expr {[llength $drivers] == 1}]
       }
     }
+    if {$in_use} {
+      fault "spare $name is in use but not listed as used"
+    }
   }
 
   # Each tie drives its own spare alone
   foreach inst $ties {
     set name [$inst getName]
     set owner [regsub {_tie..$} $name {}]
+    if {$owner in $used_names} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal]} {
         continue
@@ -406,6 +524,10 @@ if {![llength $spares] && ![llength $ties]} {
   puts [format "spares: %d cells and %d ties in %d groups, on %s and %s" [llength $spares] [llength $ties] \
     [dict size $groups] $spare_supply $spare_ground]
   puts "spares: $tied of $inputs inputs on ties of their own, $driven of $outputs outputs connected"
+  if {[llength $used_names]} {
+    puts "spares: [llength $used_names] used ([join $used_names {, }]), $live of $used_inputs inputs on live nets,\
+      $loaded loaded outputs, $open_ties of $used_ties ties open"
+  }
   puts "spares: $clocked pins on the [dict size $clock_nets] clock nets, $boxed cells in the [llength $blocks] macro boxes"
 }
 
