@@ -250,21 +250,25 @@ unit-test:
 -include scripts/checks.mk
 
 # SIGN-OFF AND HAND-OFF
-# Every configuration is built and judged: the partition of releases 1.0 and
-# 1.2, and the top of releases 1.0, 1.1 and 1.2. The partitions are judged
-# first, side by side, since each top counts its partition at the power of
-# the partition's own run, and then the three tops side by side. The own
-# checks then run on the final views of each release. Every run goes on past
-# a failed check, and the target fails at the end if any verdict was FAIL.
-.PHONY: signoff signoff-top
+# make signoff builds every release and judges the newest of each level: the
+# partition of release 1.2, then the top of release 1.3, which counts its
+# partition at the power of the partition's own run, and then the own checks
+# of release 1.3. make signoff-earlier judges the partition of release 1.0
+# and the tops of releases 1.0, 1.1 and 1.2 (the 1.2 top reads the run of the
+# 1.2 partition, so it comes after make signoff), with the own checks of
+# those releases. Every run goes on past a failed check, and the target fails
+# at the end if any verdict was FAIL.
+.PHONY: signoff signoff-earlier signoff-top
 # The layouts repeat exactly at the flow's thread count, and the sign-off runs
 # take their own core count. SIGNOFF_ARGS passes more options to every run,
 # such as --release and --record for a release.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := build/signoff/logs
-SIGNOFF_PARTITIONS = $(PARTITION) $(SPARES_PARTITION)
-SIGNOFF_TOPS = $(TOP) $(ECO) $(SPARES_TOP)
+SIGNOFF_PARTITIONS = $(SPARES_PARTITION)
+SIGNOFF_TOPS = $(SCAN_EXIT)
+EARLIER_PARTITIONS = $(PARTITION)
+EARLIER_TOPS = $(TOP) $(ECO) $(SPARES_TOP)
 define signoff_side_by_side
 pids=; for name in $(1); do \
   signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/$$name.toml > $(SIGNOFF_LOGS)/$$name.log 2>&1 & \
@@ -274,19 +278,33 @@ for pid in $$pids; do wait $$pid || failed=1; done; \
 for name in $(1); do cat $(SIGNOFF_LOGS)/$$name.log; done
 endef
 
+define signoff_verdicts
+for name in $(1); do \
+  echo "$$name: $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+    build/signoff/$$name/report.json 2>/dev/null || echo 'no report')"; \
+done
+endef
+
 signoff: gds-partition views-partition macro-views gds-top gds-eco eco-sources \
-    gds-spares-partition views-spares-partition gds-spares-top
+    gds-spares-partition views-spares-partition gds-spares-top scan-exit-sources synth-scan-exit gds-scan-exit
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=0; \
 	$(call signoff_side_by_side,$(SIGNOFF_PARTITIONS)); \
 	$(call signoff_side_by_side,$(SIGNOFF_TOPS)); \
+	$(MAKE) --no-print-directory own-checks-scan-exit || failed=1; \
+	$(call signoff_verdicts,$(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS)); \
+	exit $$failed
+
+signoff-earlier: gds-partition views-partition macro-views gds-top gds-eco eco-sources \
+    gds-spares-partition views-spares-partition gds-spares-top
+	@mkdir -p $(SIGNOFF_LOGS)
+	@failed=0; \
+	$(call signoff_side_by_side,$(EARLIER_PARTITIONS)); \
+	$(call signoff_side_by_side,$(EARLIER_TOPS)); \
 	$(MAKE) --no-print-directory own-checks CHECK_DATA=final || failed=1; \
 	$(MAKE) --no-print-directory own-checks-eco || failed=1; \
 	$(MAKE) --no-print-directory own-checks-spares || failed=1; \
-	for name in $(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS); do \
-	  echo "$$name: $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
-	    build/signoff/$$name/report.json 2>/dev/null || echo 'no report')"; \
-	done; \
+	$(call signoff_verdicts,$(EARLIER_PARTITIONS) $(EARLIER_TOPS)); \
 	exit $$failed
 
 signoff-top: gds-top macro-views
@@ -365,12 +383,24 @@ ci-spares:
 	signoff run --out build/signoff/ci_spares_partition signoff/$(PARTITION)_spares.toml --only lock
 	signoff run --out build/signoff/ci_spares_top signoff/$(TOP)_spares.toml --only lock
 
-CI_TARGETS += function unit-test ci-partition ci-eco ci-spares
+# Release 1.3 adds its design description, its testbench on the patched RTL,
+# and the proofs on the RTL of releases 1.1 and 1.3. The proofs on the layout
+# netlists run with the own checks.
+.PHONY: ci-scan-exit
+ci-scan-exit: scan-exit-sources eco-sources
+	signoff validate signoff/$(SCAN_EXIT).toml
+	signoff run -j $(FUNCTION_JOBS) --out build/signoff/ci_scan_exit signoff/$(SCAN_EXIT).toml --only lock,design,bench
+	$(MAKE) --no-print-directory -k proofs CLAMP_ENABLE_NETLIST= CLAMP_ENABLE_BAD_NETLIST=
+
+CI_TARGETS += function unit-test ci-partition ci-eco ci-spares ci-scan-exit
 -include flow/top.mk
 -include flow/eco.mk
 -include flow/spares.mk
 -include flow/scan_exit.mk
 -include scripts/checks_spares.mk
+-include scripts/checks_scan_exit.mk
+-include scripts/checks_exit_cases.mk
+-include formal/formal.mk
 
 # The checks run side by side, each keeping its output together. The top's
 # early run reads the partition's placement in a make of its own, so that

@@ -94,3 +94,80 @@ gds-scan-exit: $(SCAN_EXIT_GDS) $(SCAN_EXIT_DIR)/$(SCAN_EXIT).png
 .PHONY: scan-exit-path
 scan-exit-path:
 	$(SCAN_EXIT_ENV) PROBE_DB=$(PATH_DB) PROBE_PIN=$(PATH_PIN) $(LAYOUT_RUN) scripts/path_through.tcl
+
+# VIEWS FOR INTEGRATION
+# Written by the 1.0 scripts from the 1.3 database, linked under the name
+# that they read, with the 1.2 partition's timing views
+SCAN_EXIT_VIEWS := $(SCAN_EXIT_DIR)/views
+SCAN_EXIT_DB := $(SCAN_EXIT_VIEWS)/db
+$(SCAN_EXIT_DB)/12_eco.odb: $(SCAN_EXIT_DIR)/1_metal.odb
+	@mkdir -p $(@D)
+	ln -sfn ../../1_metal.odb $@
+
+$(SCAN_EXIT_VIEWS)/$(TOP).lef: $(SCAN_EXIT_DB)/12_eco.odb flow/common/abstract.tcl flow/common/abstract_supply.py
+	$(call logged,ABSTRACT_FILE=$(SCAN_EXIT_VIEWS)/$(TOP)_blocked.lef $(SPARES_TOP_ENV) FLOW_DIR=$(SCAN_EXIT_DB) \
+	  $(LAYOUT_RUN) flow/common/abstract.tcl,$(SCAN_EXIT_DIR)/logs/abstract.log)
+	$(PYTHON) flow/common/abstract_supply.py $(SCAN_EXIT_VIEWS)/$(TOP)_blocked.lef M9 0.08 $@
+
+$(SCAN_EXIT_VIEWS)/$(TOP)_%.lib: $(SCAN_EXIT_DB)/12_eco.odb flow/top/timing_view.tcl $(call SPARES_PARTITION_LIB,%)
+	$(call logged,$(SPARES_TOP_ENV) FLOW_DIR=$(SCAN_EXIT_DB) \
+	  FLOW_LIBERTY="$(strip $(subst _SS_,_$*_,$(SLOW_CELL_LIBS)) $(TOP_MACRO_LIBS) $(call SPARES_PARTITION_LIB,$*))" \
+	  VIEW_CORNER=$* VIEW_FILE=$@ $(LAYOUT_RUN) flow/top/timing_view.tcl,$(SCAN_EXIT_DIR)/logs/view_$*.log)
+
+SCAN_EXIT_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(SCAN_EXIT_VIEWS)/$(TOP)_$(corner).spef)
+$(SCAN_EXIT_SPEF) &: $(SCAN_EXIT_DB)/12_eco.odb flow/common/parasitics.tcl
+	$(call logged,$(SPARES_TOP_ENV) FLOW_DIR=$(SCAN_EXIT_DB) SPEF_DIR=$(SCAN_EXIT_VIEWS) SPEF_CORNERS="$(HANDOFF_CORNERS)" \
+	  $(LAYOUT_RUN) flow/common/parasitics.tcl,$(SCAN_EXIT_DIR)/logs/parasitics.log)
+
+SCAN_EXIT_NETLISTS := $(SCAN_EXIT_VIEWS)/$(TOP).v $(SCAN_EXIT_VIEWS)/$(TOP)_pg.v
+$(SCAN_EXIT_NETLISTS) &: $(SCAN_EXIT_DB)/12_eco.odb scripts/handoff_netlists.tcl
+	$(call logged,FLOW_DIR=$(SCAN_EXIT_DB) NETLIST_OUT=$(SCAN_EXIT_VIEWS)/$(TOP) \
+	  $(LAYOUT_RUN) scripts/handoff_netlists.tcl,$(SCAN_EXIT_DIR)/logs/netlists.log)
+
+SCAN_EXIT_VIEW_FILES := $(SCAN_EXIT_VIEWS)/$(TOP).lef $(SCAN_EXIT_SPEF) $(SCAN_EXIT_NETLISTS) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(SCAN_EXIT_VIEWS)/$(TOP)_$(corner).lib)
+.PHONY: views-scan-exit
+views-scan-exit: $(SPARES_PARTITION_VIEW_FILES) $(SPARES_PARTITION_SPEF) $(SPARES_PARTITION_NETLISTS) $(SCAN_EXIT_VIEW_FILES)
+
+# HAND-OFF OF RELEASE 1.3
+# The 1.3 top with the 1.2 partition. The off-on four-state run and the idle
+# power go out as the own checks found them on the sign-off command's final
+# views of the 1.2 partition and the 1.3 top, so make signoff comes first. A
+# failed check stops the hand-off.
+HANDOFF_CHECKS := build/checks/scan_exit_final
+.PHONY: handoff handoff-checks
+handoff-checks: $(SPARES_PARTITION_DIR)/1_spares.def $(SCAN_EXIT_DIR)/1_metal.def
+	@cmp -s build/signoff/$(SPARES_PARTITION)/layout/final.def $(SPARES_PARTITION_DIR)/1_spares.def && \
+	  cmp -s build/signoff/$(SCAN_EXIT)/layout/final.def $(SCAN_EXIT_DIR)/1_metal.def || \
+	  { echo "handoff: the sign-off views are not the routed layouts: run make signoff"; exit 1; }
+	@$(MAKE) --no-print-directory own-scan-exit-off-on own-scan-exit-idle-power spare-maps spare-map-scan-exit
+
+handoff: gds-spares-partition gds-scan-exit views-scan-exit handoff-checks scan-exit-sources \
+    $(PARTITION_DIR)/scan_chains.txt $(TOP_DIR)/scan_chains.txt scripts/handoff_chains.py
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)/constraints/eco $(HANDOFF_DIR)/constraints/scan_exit $(HANDOFF_DIR)/results
+	cp $(SPARES_PARTITION_DIR)/1_spares.odb $(HANDOFF_DIR)/$(PARTITION).odb
+	cp $(SPARES_PARTITION_DIR)/1_spares.def $(HANDOFF_DIR)/$(PARTITION).def
+	cp $(SCAN_EXIT_DIR)/1_metal.odb $(HANDOFF_DIR)/$(TOP).odb
+	cp $(SCAN_EXIT_DIR)/1_metal.def $(HANDOFF_DIR)/$(TOP).def
+	cp $(SPARES_PARTITION_GDS) $(SCAN_EXIT_GDS) $(HANDOFF_DIR)/
+	cp $(SPARES_PARTITION_VIEWS)/$(PARTITION).lef $(SCAN_EXIT_VIEWS)/$(TOP).lef $(HANDOFF_DIR)/
+	cp $(SPARES_PARTITION_NETLISTS) $(SCAN_EXIT_NETLISTS) $(HANDOFF_DIR)/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(call SPARES_PARTITION_LIB,$(corner)) \
+	  $(SPARES_PARTITION_VIEWS)/$(PARTITION)_$(corner).spef $(SCAN_EXIT_VIEWS)/$(TOP)_$(corner).lib \
+	  $(SCAN_EXIT_VIEWS)/$(TOP)_$(corner).spef) $(HANDOFF_DIR)/
+	cp $(SPARES_PARTITION_DIR)/spare_map.tsv $(HANDOFF_DIR)/spare_map_$(PARTITION).tsv
+	cp $(SCAN_EXIT_DIR)/spare_map.tsv $(HANDOFF_DIR)/spare_map_$(TOP).tsv
+	cp $(TOP_SDC) $(PARTITION_SDC) $(HANDOFF_DIR)/constraints/
+	cp $(wildcard constraints/eco/*.sdc) $(HANDOFF_DIR)/constraints/eco/
+	cp $(wildcard constraints/scan_exit/*.sdc) $(HANDOFF_DIR)/constraints/scan_exit/
+	cp $(SCAN_EXIT_SRC)/upf/$(TOP).upf $(HANDOFF_DIR)/
+	cp $(PARTITION_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(PARTITION)_scan_order.txt
+	cp $(TOP_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(TOP)_scan_order.txt
+	python3 scripts/handoff_chains.py $(PARTITION) $(PARTITION_DIR)/scan_chains.txt \
+	  $(TOP) $(TOP_DIR)/scan_chains.txt $(HANDOFF_PARTITION_COPIES) > $(HANDOFF_DIR)/scan_chains.txt
+	cp $(HANDOFF_CHECKS)/off_on/off_on.log $(HANDOFF_CHECKS)/power/idle_power.log $(HANDOFF_DIR)/results/
+	cp $(HANDOFF_CHECKS)/power/idle.tsv $(HANDOFF_DIR)/results/idle_power_idle.tsv
+	cp $(HANDOFF_CHECKS)/power/workload.tsv $(HANDOFF_DIR)/results/idle_power_workload.tsv
+	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $$(find $(HANDOFF_DIR) -type f | wc -l) files in $(HANDOFF_DIR)"

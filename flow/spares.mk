@@ -162,17 +162,18 @@ views-spares: $(SPARES_VIEW_FILES)
 # them on the sign-off command's final views of both 1.2 levels. Those views
 # must hold the same routed layouts as the hand-off, so make signoff comes
 # first. A failed check stops the hand-off.
-HANDOFF_CHECKS := build/checks/spares_final
-.PHONY: handoff handoff-checks
-handoff-checks: $(SPARES_PARTITION_DIR)/1_spares.def $(SPARES_TOP_DIR)/1_spares.def
+# Since release 1.3 this is make handoff-1-2, which fills the same folder.
+HANDOFF_CHECKS_1_2 := build/checks/spares_final
+.PHONY: handoff-1-2 handoff-checks-1-2
+handoff-checks-1-2: $(SPARES_PARTITION_DIR)/1_spares.def $(SPARES_TOP_DIR)/1_spares.def
 	@cmp -s build/signoff/$(SPARES_PARTITION)/layout/final.def $(SPARES_PARTITION_DIR)/1_spares.def && \
 	  cmp -s build/signoff/$(SPARES_TOP)/layout/final.def $(SPARES_TOP_DIR)/1_spares.def || \
-	  { echo "handoff: the sign-off views are not the routed layouts: run make signoff"; exit 1; }
+	  { echo "handoff: the sign-off views are not the routed layouts: run make signoff and make signoff-earlier"; exit 1; }
 	@$(MAKE) --no-print-directory own-spares-off-on own-spares-idle-power spare-maps
 
 # Release 1.2: both levels with their spares, the spare maps, and the 1.1
 # constraints and UPF
-handoff: gds-spares-partition gds-spares-top views-spares handoff-checks $(PARTITION_DIR)/scan_chains.txt \
+handoff-1-2: gds-spares-partition gds-spares-top views-spares handoff-checks-1-2 $(PARTITION_DIR)/scan_chains.txt \
     $(TOP_DIR)/scan_chains.txt scripts/handoff_chains.py
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)/constraints/eco $(HANDOFF_DIR)/results
@@ -195,9 +196,9 @@ handoff: gds-spares-partition gds-spares-top views-spares handoff-checks $(PARTI
 	cp $(TOP_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(TOP)_scan_order.txt
 	python3 scripts/handoff_chains.py $(PARTITION) $(PARTITION_DIR)/scan_chains.txt \
 	  $(TOP) $(TOP_DIR)/scan_chains.txt $(HANDOFF_PARTITION_COPIES) > $(HANDOFF_DIR)/scan_chains.txt
-	cp $(HANDOFF_CHECKS)/off_on/off_on.log $(HANDOFF_CHECKS)/power/idle_power.log $(HANDOFF_DIR)/results/
-	cp $(HANDOFF_CHECKS)/power/idle.tsv $(HANDOFF_DIR)/results/idle_power_idle.tsv
-	cp $(HANDOFF_CHECKS)/power/workload.tsv $(HANDOFF_DIR)/results/idle_power_workload.tsv
+	cp $(HANDOFF_CHECKS_1_2)/off_on/off_on.log $(HANDOFF_CHECKS_1_2)/power/idle_power.log $(HANDOFF_DIR)/results/
+	cp $(HANDOFF_CHECKS_1_2)/power/idle.tsv $(HANDOFF_DIR)/results/idle_power_idle.tsv
+	cp $(HANDOFF_CHECKS_1_2)/power/workload.tsv $(HANDOFF_DIR)/results/idle_power_workload.tsv
 	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(find $(HANDOFF_DIR) -type f | wc -l) files in $(HANDOFF_DIR)"
 
