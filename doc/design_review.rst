@@ -377,3 +377,82 @@ at the top, levels passing (runs/018 and runs/019). The goals measured 432
 and 222 cells added, none removed or moved, and 216 and 112 nets rerouted,
 which are the tie nets. The own floorplan check's spare rules and the spare
 maps pass on the final views, and each rule fails on its bad input.
+
+Release 1.3 review
+------------------
+
+Release 1.3 makes every clamp enable follow the rail request and the rail
+term, as a metal-only change of the routed 1.2 top on its spares
+(:doc:`spec`, Power and Metal change of release 1.3). The review of the
+release 1.3 plan worked through the controller's RTL, the 1.1 patch, the
+power and test sections and the runs of releases 1.1 and 1.2, and found the
+cases EX-1 to EX-6 below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 27 28
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - EX-1
+     - Serious
+     - The plan listed in the [frozen] table's ``layers`` the layers that
+       the change uses. The sign-off command keeps unchanged what [frozen]
+       names, so the change's own wires would fail the check.
+     - ``layers`` names the layers that must stay unchanged, those above
+       the change's highest routing layer with their vias (V7, M8, V8, M9,
+       V9, Pad). ``base_layers`` keeps the metal-only rule. The layers that
+       the change may use, M2 to M7 with V1 to V6, are stated in the
+       specification.
+     - The frozen check of ``carbon_lrc_scan_exit`` (runs/021).
+   * - EX-2
+     - Serious
+     - A goal on rerouted nets derived from the RTL patch misses the spares'
+       tie nets, whose loads are removed, and the net that loses
+       ``u_open_and``'s second input; release 1.2 counted every tie net as
+       rerouted.
+     - The specification names every net whose connections change in the
+       layout, 8 with the second spare, the two tie nets and the output of
+       ``u_test_inv`` included, and the goal is that count.
+     - The goals of ``carbon_lrc_scan_exit``, and the layout stage's own
+       check that exactly these 8 nets changed (runs/021).
+   * - EX-3
+     - Serious
+     - Gating by the request alone leaves an exit with ``clk`` stopped open:
+       with SERVING loaded, ``open_q`` at 1 and ``pwr_req_q`` at 0,
+       ``scan_mode`` lowered with ``clk`` stopped, the first edge after the
+       rail is off sets both flops again and opens 260 clamps onto a rail at
+       0 V.
+     - The functional enable also takes the rail term:
+       ``clamp_open`` = rail term AND ((``open_q`` AND ``pwr_req_q``) OR
+       ``scan_mode``). The same term closes the clamps when ``pwr_good``
+       falls in SERVING, which the specification now defines.
+     - The four-state exit cases on the 1.3 and 1.2 netlists, variants b and
+       c, and the ``pwr_good`` fall and pulse cases (runs/021).
+   * - EX-4
+     - Minor
+     - "The clamps close in the same gate delays as ``pwr_req`` falls" holds
+       only at zero delay, since the enable passes more gates and the spine's
+       buffers than ``pwr_req`` does.
+     - The property is stated as a logic implication, no clamp enable high
+       while ``pwr_req`` or the rail term is low, and the runs judge unknowns
+       at the clamp outputs while the rail model is off or ramping.
+     - Proof (1) and the four-state exit cases (runs/021).
+   * - EX-5
+     - Minor
+     - The invariant "``open_q`` implies ``pwr_req_q`` after a functional
+       edge" holds on releases 1.1, 1.2 and 1.3 alike, so a proof of it
+       cannot be seen to fail.
+     - It is replaced by the proof that the 1.3 enable equals the 1.2 one
+       under the regulator's contract, which fails with the contract
+       dropped.
+     - Proof (2) and its run without the contract (runs/021).
+   * - EX-6
+     - Minor
+     - "Before the first sign-off run" is weaker than the 1.2 rule.
+     - The nets, their count and the layers are written in the
+       specification, and the goals committed, before the layout is judged.
+     - The order of the commits in runs/021.

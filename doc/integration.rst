@@ -9,9 +9,12 @@ VDD_FT, both at 0.7 V, with a common VSS. Signals are routed on M1 to M7,
 and the supplies reach the chip's bumps on M8 and M9.
 
 This note describes release 1.1, which differs from release 1.0 only in the
-test-mode isolation at the top (Test), and release 1.2, which adds spare
-cells to both levels for later metal-only fixes (Release 1.2). Release 1.2
-changes no function, pin, constraint, chain or placed cell of release 1.1.
+test-mode isolation at the top (Test), release 1.2, which adds spare
+cells to both levels for later metal-only fixes (Release 1.2), and release
+1.3, which makes every clamp enable follow the rail request and the rail
+term by a metal-only change of the 1.2 top on two of its spares (Release
+1.3). Release 1.2 changes no function, pin, constraint, chain or placed cell
+of release 1.1, and release 1.3 no cell, pin or chain of release 1.2.
 
 We list here what the chip must provide and what it gets. The ports and
 registers are described in :doc:`interface` and the partition's floorplan in
@@ -21,8 +24,9 @@ registers are described in :doc:`interface` and the partition's floorplan in
 Hand-off
 --------
 
-Since release 1.2, ``make handoff`` delivers release 1.2 (Release 1.2,
-Files). At release 1.1 (commit 1691e1d) it filled ``build/handoff/`` with
+Since release 1.3, ``make handoff`` delivers release 1.3 (Release 1.3,
+Files), and ``make handoff-1-2`` release 1.2 (Release 1.2, Files). At
+release 1.1 (commit 1691e1d) it filled ``build/handoff/`` with
 the top as the release 1.1 ECO leaves it, with the partition of release
 1.0, as described here. The top's
 files come from the ECO's routed database and DEF
@@ -114,8 +118,8 @@ function, the pins, the constraints, the UPF and the scan chains.
 Files
 ~~~~~
 
-``make handoff`` fills ``build/handoff/`` with release 1.2, after ``make
-signoff``. It keeps the file names of release 1.1 and adds the two spare
+``make handoff-1-2`` fills ``build/handoff/`` with release 1.2, after ``make
+signoff`` and ``make signoff-earlier``. It keeps the file names of release 1.1 and adds the two spare
 maps. The partition's files come from its spare stage, which
 starts from the routed partition of release 1.0, and the top's from its
 spare stage, which starts from the release 1.1 ECO and reads the 1.2
@@ -209,17 +213,94 @@ be joined to a clock leaf and stitched into a chain of its own clock and
 power domain, and the chain list and order files then change with it. The
 spare map gives each spare's place and supply.
 
-The first candidate for such a fix is the scan-exit hazard that runs/017
-shows. When ``scan_mode`` is lowered before ``rst_n`` is asserted, a loaded
-open phase leaves 260 of the 268 clamps open while ``pwr_req`` falls and the
-rail is cut. The test protocol covers it today (Test, step 5), and release
-1.2 does not fix it.
+The first such fix is release 1.3 (Release 1.3), which closes the
+scan-exit hazard that runs/017 shows. Release 1.2 keeps that hazard: when
+``scan_mode`` is lowered before ``rst_n`` is asserted, a loaded open phase
+leaves 260 of the 268 clamps open while ``pwr_req`` falls and the rail is
+cut.
+
+Release 1.3
+-----------
+
+Release 1.3 closes the scan-exit hazard and the rail-loss opening that
+releases 1.1 and 1.2 leave, by one change at the top made in metal alone.
+Every functional clamp enable is now the rail term AND ((open phase AND
+``pwr_req`` flop) OR ``scan_mode``), so no partition output passes while
+``pwr_req`` or the rail term is low, in any state or mode (:doc:`spec`,
+Power). A fall of ``pwr_good`` outside a power sequence closes every clamp
+at once, and the system answers it with ``rst_n`` and a new POWER_UP
+(:doc:`interface`, Rail loss). The test protocol and its exit order are
+unchanged. The partition is that of release 1.2, with its views and its
+run.
+
+The change takes two spares of group g04, beside the power controller, into
+use: ``spare_g04_and2_1`` (AND2x2) and ``spare_g04_inv_1`` (INVx2). Their
+tie cells stay in place with unloaded outputs, and so does ``u_test_inv``.
+Eight nets change their connections (:doc:`spec`, Metal change of release
+1.3). No cell is added, removed, moved or resized, fillers included, so the
+base layers and M1 are those of release 1.2.
+
+The change is routed on M2 to M7 with vias V1 to V6. V7, M8, V8, M9, V9 and
+Pad are unchanged, so the power grid is that of release 1.2. A mask set for
+1.3 therefore differs from 1.2's in M2 to M7 and V1 to V6 alone.
+
+Files
+~~~~~
+
+``make handoff`` fills ``build/handoff/`` with release 1.3, after ``make
+signoff``, under the file names of release 1.2. The top's files come from
+the 1.3 layout stage (``make scan-exit-layout``), the partition's from the
+1.2 spare stage.
+
+=================================== ================================================= =============================== =================
+File                                Contents                                          Made by                         Corner, mode
+=================================== ================================================= =============================== =================
+``carbon_lrc.gds``                  Top layout with the 1.2 partitions merged         ``make gds-scan-exit``          --
+``flow_partition.gds``              Partition layout of release 1.2                   ``make gds-spares-partition``   --
+``carbon_lrc.lef``                  Top abstract, supply pins free on M9              ``make views-scan-exit``        --
+``flow_partition.lef``              Partition abstract, supply pins free on M6        ``make views-spares``           --
+``carbon_lrc.odb``                  Routed top database of release 1.3                ``make scan-exit-layout``       --
+``flow_partition.odb``              Routed partition database of release 1.2          ``make spares-partition``       --
+``carbon_lrc.def``                  The same top layout as DEF                        ``make scan-exit-layout``       --
+``flow_partition.def``              The same partition layout as DEF                  ``make spares-partition``       --
+``carbon_lrc.v``, ``_pg.v``         Top netlists without and with physical cells      ``make views-scan-exit``        --
+``flow_partition.v``, ``_pg.v``     Partition netlists, the same way                  ``make views-spares``           --
+``carbon_lrc_SS.lib``, TT, FF       Top timing view of each corner                    ``make views-scan-exit``        that corner, func
+``flow_partition_SS.lib``, TT, FF   Partition timing view of each corner              ``make views-spares``           that corner, func
+``carbon_lrc_SS.spef``, TT, FF      Top parasitics                                    ``make views-scan-exit``        one extraction
+``flow_partition_SS.spef``, TT, FF  Partition parasitics                              ``make views-spares``           one extraction
+``spare_map_flow_partition.tsv``    Every spare and tie of the partition, all free    ``make spare-maps``             --
+``spare_map_carbon_lrc.tsv``        Every spare and tie of the top, the two in use    ``make spare-map-scan-exit``    --
+                                    marked ``used``
+``constraints/...``                 The constraint files of releases 1.0, 1.1 and     source files                    every corner
+                                    1.3; the 1.3 mode files are in
+                                    ``constraints/scan_exit/``
+``carbon_lrc.upf``                  Power intent of the block, release 1.3            ``make scan-exit-sources``      --
+``scan_chains.txt`` and the         The chains of release 1.0, unchanged              as in release 1.1               --
+two order files
+``results/off_on.log``              Off-on four-state run of the 1.3 final netlists,  ``make handoff``                no timing
+                                    with a test-mode entry and the scan exit
+``results/idle_power.log``          Idle against workload power of the standard cells ``make handoff``                SS, func
+``results/idle_power_idle.tsv``     Idle power by level and group, in W               ``make handoff``                SS, func
+``results/idle_power_workload.tsv`` Workload power by level and group, in W           ``make handoff``                SS, func
+``SHA256SUMS``                      Hash of every file above                          ``make handoff``                --
+=================================== ================================================= =============================== =================
+
+In the top's spare map the kind of a spare in use is ``used``, and its
+counts are 110 spares (2 used), 112 ties and 9 groups. The 1.3 mode files
+source those of release 1.1 and keep their case values, each rechecked
+against the new term in a comment. The UPF names the same two isolation
+signals as in release 1.1.
 
 Open weaknesses
 ~~~~~~~~~~~~~~~
 
-- The scan-exit hazard above is still in the design. Only the test
-  protocol's exit order keeps the clamps shut when VDD_FT falls.
+- A loaded state with both the open phase and the ``pwr_req`` flop at 1
+  still keeps the rail requested and the clamps open after a wrong-order
+  exit, onto partitions in shifted states. Only the exit order avoids it.
+- If ``pwr_good`` rises again after a rail failure without ``rst_n``, the
+  clamps open two ``clk`` edges later onto partitions whose state is
+  undefined. The system must answer every rail failure with ``rst_n``.
 
 Placement
 ---------
@@ -427,9 +508,11 @@ The regulator must follow these rules:
 
 - ``pwr_good`` rises only once VDD_FT is within its operating range, and
   falls when the rail is switched off.
-- VDD_FT stays on while ``pwr_req`` is high. A fall of ``pwr_good`` in
-  SERVING is shown in STATUS and not acted on, so the partitions are not
-  isolated then.
+- VDD_FT stays on while ``pwr_req`` is high. From release 1.3 a fall of
+  ``pwr_good`` in CLEAR, SERVING or DRAIN isolates every partition at once,
+  through the rail term, and must be answered with ``rst_n`` and a new
+  POWER_UP (:doc:`interface`, Rail loss). Releases 1.0 to 1.2 showed it in
+  STATUS only and left the partitions unisolated.
 - ``pwr_good`` is sampled by two ``clk`` registers, so each level must last
   at least two ``clk`` periods to be seen. The controller leaves DOWN_WAIT
   only once it has seen ``pwr_good`` low.
