@@ -547,6 +547,10 @@ Supplies and other rules
 - Spares, ties and tie nets are dont_touch, so repair steps leave them as
   they are.
 
+Release 1.3 takes two spares of the top's group g04 into use,
+``spare_g04_and2_1`` and ``spare_g04_inv_1`` (Metal change of release 1.3).
+Every other spare of both levels is still free.
+
 Metal change of release 1.3
 ---------------------------
 
@@ -644,6 +648,11 @@ ECO-1 and ECO-2 of :doc:`design_review` (Release 1.1).
 
 Release 1.2 changes no RTL. Its spare cells are added to the routed layouts
 alone.
+
+Release 1.3 leaves ``rtl/`` as frozen too. Its change to the controller is
+a patch in ``eco/scan_exit/``, applied after those of release 1.1, and its
+reason is the scan-exit hazard of runs/017 and the finding EX-3 of
+:doc:`design_review` (Release 1.3 review).
 
 ================================= =============================================
 Item                              Value at the freeze

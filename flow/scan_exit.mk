@@ -171,3 +171,17 @@ handoff: gds-spares-partition gds-scan-exit views-scan-exit handoff-checks scan-
 	cp $(HANDOFF_CHECKS)/power/workload.tsv $(HANDOFF_DIR)/results/idle_power_workload.tsv
 	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(find $(HANDOFF_DIR) -type f | wc -l) files in $(HANDOFF_DIR)"
+
+# A close view of the change: the two spares in red, the controller's gates,
+# flops and drivers in orange, and the five routed nets by layer
+SCAN_EXIT_PICTURE_NETS := _03819_ _02442_ eco_req_inv_Y eco_req_and_Y eco_rail_sync_reset_out_n_inv_Y
+SCAN_EXIT_PICTURE_GATES := u_power.u_open_and.u_cell u_power.u_rail_and.u_cell u_power.u_open_or.u_cell \
+  u_power.u_test_inv.u_cell u_power.open_q$$_SDFF_PP0_ u_power.pwr_req_q$$_SDFF_PP0_ \
+  u_power.u_rail_sync.reset_out_n$$_DFF_PN0_ eco_rail_sync_reset_out_n_inv _06816_
+$(SCAN_EXIT_DIR)/change.png: $(SCAN_EXIT_DIR)/1_metal.def scripts/change_picture.py scripts/spare_picture.py
+	python3 scripts/change_picture.py --def $< --lef $(SPARES_PICTURE_LEFS) --window 155 90 182 156 \
+	  --nets $(SCAN_EXIT_PICTURE_NETS) --marked spare_g04_and2_1 spare_g04_inv_1 \
+	  --gates $(foreach gate,$(SCAN_EXIT_PICTURE_GATES),'$(gate)') --scale 12 --out $@
+
+.PHONY: scan-exit-picture
+scan-exit-picture: $(SCAN_EXIT_DIR)/change.png
