@@ -33,6 +33,23 @@ carbon_lrc_eco,setup_slack_ns,0.085874
 carbon_lrc_eco,synth_cells,5467
 carbon_lrc_eco,timed_endpoints,16470
 carbon_lrc_eco,wire_length_um,204214
+carbon_lrc_scan_exit,bench_descriptors_per_cycle,1
+carbon_lrc_scan_exit,bench_uncontended_latency_cycles,13
+carbon_lrc_scan_exit,bench_window_end_ns,5982.3
+carbon_lrc_scan_exit,bench_window_start_ns,1278.3
+carbon_lrc_scan_exit,cell_area_um2,1641.52
+carbon_lrc_scan_exit,core_area_um2,109217
+carbon_lrc_scan_exit,die_area_um2,110649
+carbon_lrc_scan_exit,excepted_endpoints,544
+carbon_lrc_scan_exit,exceptions,24
+carbon_lrc_scan_exit,hold_slack_ns,0.012839
+carbon_lrc_scan_exit,max_delays_ns,11.176
+carbon_lrc_scan_exit,period_ns,1.176
+carbon_lrc_scan_exit,power_mw,74.4481
+carbon_lrc_scan_exit,setup_slack_ns,0.039008
+carbon_lrc_scan_exit,synth_cells,5468
+carbon_lrc_scan_exit,timed_endpoints,16470
+carbon_lrc_scan_exit,wire_length_um,204252
 carbon_lrc_spares,bench_descriptors_per_cycle,1
 carbon_lrc_spares,bench_uncontended_latency_cycles,13
 carbon_lrc_spares,bench_window_end_ns,5982.3
