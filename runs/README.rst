@@ -31,6 +31,7 @@ Run                                 Stage reached     WNS     TNS   Hold   Overf
 :doc:`018_spares_partition`         partition spares  +39.1   0     +8.1   0        0     10,474 um2 (24,760)
 :doc:`019_spares_top`               top spares        +85.9   0     +12.8  0        0     85,260 um2 (16,595)
 :doc:`020_release_1_2`              release 1.2       +85.9   0     +12.8  0        0     85,260 um2 (16,595)
+:doc:`021_scan_exit_metal`         metal ECO, whole  +39.0   0     +12.8  0        0     85,260 um2 (16,595)
 =================================== ================= ======= ===== ====== ======== ===== =================
 
 The pictures ``carbon_lrc.png`` and ``flow_partition.png`` are copies of the
@@ -41,4 +42,9 @@ top's (``make gds-eco``). ``flow_partition_spares.png`` and
 gds-spares-partition`` and ``make gds-spares-top``). ``spare_groups_*.png``
 mark each spare group of release 1.2 in red over the macros in blue and the
 placed cells in grey; ``scripts/spare_picture.py`` writes them from each
-level's DEF (``make spare-pictures``).
+level's DEF (``make spare-pictures``). ``carbon_lrc_scan_exit.png`` is the release 1.3 top's
+(``make gds-scan-exit``), and ``scan_exit_change.png`` a close view of its
+change beside the power controller (``make scan-exit-picture``): the two
+spares in use in red, the controller's gates, flops and drivers in orange,
+and the five routed nets by layer (M2 blue, M3 green, M4 yellow, M5 pink,
+M6 violet, M7 cyan), drawn from the DEF by ``scripts/change_picture.py``.
