@@ -99,4 +99,7 @@ func, with every path from an input port arriving 4.35 ps later and the
 required times unchanged. That points at the port budgets' reference
 register, which the constraints choose by the clock arrivals of the
 extracted layout, but it was not traced further. Sign-off reads a change of
-0.005 ps in func.
+0.005 ps in func. Runs/021 traced it later to the stage itself: it
+read its mode constraints before extraction, and the 1.1 stage after it.
+Read the same way, the 1.1 and 1.2 databases give the same figures (86.65
+ps in func after extraction, 83.74 ps before), so the spares change neither.
