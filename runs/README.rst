@@ -32,6 +32,7 @@ Run                                 Stage reached     WNS     TNS   Hold   Overf
 :doc:`019_spares_top`               top spares        +85.9   0     +12.8  0        0     85,260 um2 (16,595)
 :doc:`020_release_1_2`              release 1.2       +85.9   0     +12.8  0        0     85,260 um2 (16,595)
 :doc:`021_scan_exit_metal`         metal ECO, whole  +39.0   0     +12.8  0        0     85,260 um2 (16,595)
+:doc:`022_release_1_3`              release 1.3       +39.0   0     +12.8  0        0     85,260 um2 (16,595)
 =================================== ================= ======= ===== ====== ======== ===== =================
 
 The pictures ``carbon_lrc.png`` and ``flow_partition.png`` are copies of the
