@@ -52,8 +52,9 @@ on the same routed DEFs, and `make signoff-earlier` judges them again.
 [signoff/pending](signoff/pending) is empty. Later commits change documents
 only.
 
-CI (`.ci/run` on a clean clone of commit 300f960, with an empty HOME)
-passed in 12.2 minutes while a sign-off run shared the machine.
+CI (`.ci/run` on a clean clone of commit 5c1261f, with an empty HOME and
+the machine otherwise idle) passed in 11.4 minutes, with the 1.3 testbench
+and the proofs on the RTL added to its parts.
 
 | Target | Limit | Measured (release 1.3) | Run |
 |---|---|---|---|
