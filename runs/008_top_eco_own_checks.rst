@@ -74,8 +74,8 @@ data clamp's enable tied open (``make own-test-off-on``) it still fails::
 
   OFF-ON FAIL: clamp u_clamp0.gen_bit[1].u_and.u_cell unknown in 13410 of 13721 samples, from 208.2 to 16342.9 ns
 
-Rebuilt from a clean checkout
------------------------------
+Rebuilt from a fresh clone with an empty build folder
+-----------------------------------------------------
 
 A clone of commit f6fc4cf with an empty build folder ran
 ``make gds-partition views-partition macro-views gds-top THREADS=4`` in

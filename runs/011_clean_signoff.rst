@@ -1,5 +1,5 @@
-Both levels from a clean checkout
-=================================
+Both levels from a fresh clone with an empty build folder
+=========================================================
 
 A clone of commit 6c06630 with an empty build folder ran::
 

@@ -1,5 +1,5 @@
-Both levels from a clean checkout, figures recorded
-===================================================
+Both levels from a fresh clone with an empty build folder, figures recorded
+===========================================================================
 
 A clone of commit 5c69773, with the locked limits copied in and an empty
 build folder, ran::

@@ -7,33 +7,33 @@ in picoseconds, with ideal clocks and the slow corner for hold before the tree;
 cells count taps but no fillers, and the area is that of
 report_design_area, macros included.
 
-=================================== ================= ======= ===== ====== ======== ===== =================
-Run                                 Stage reached     WNS     TNS   Hold   Overflow DRC   Area (cells)
-=================================== ================= ======= ===== ====== ======== ===== =================
-:doc:`001_top_place_checks`         detailed place    +41.0   0     +31.7  --       --    84,976 um2 (12,901)
-:doc:`002_top_clock_tree`           clock tree        +35.4   0     +7.5   --       --    85,055 um2 (13,568)
-:doc:`003_top_route`                ECO and GDS       +148.9  0     +8.6   0        0     85,199 um2 (15,581)
-:doc:`004_top_signoff`              sign-off, partial +141.9  0     +8.2   0        0     85,202 um2 (15,658)
-:doc:`005_partition_route`          partition ECO     +40.0   0     +8.2   0        0     10,481 um2 (24,809)
-:doc:`006_partition_signoff`        sign-off, whole   +52.1   0     +9.5   0        0     10,481 um2 (24,809)
-:doc:`007_top_ir`                   sign-off, partial +85.3   0     +10.9  0        0     85,207 um2 (15,787)
-:doc:`008_top_eco_own_checks`       top ECO           +76.0   0     +13.3  0        0     85,250 um2 (16,518)
-:doc:`009_partition_signoff`        sign-off, whole   +52.1   0     +9.5   0        0     10,481 um2 (24,809)
-:doc:`010_top_signoff`              sign-off, whole   +84.1   0     +8.3   0        0     85,285 um2 (17,137)
-:doc:`011_clean_signoff`            clean checkout    +84.1   0     +8.3   0        0     85,285 um2 (17,137)
-:doc:`012_clock_slew_hold`          partition, whole  +39.1   0     +8.1   0        0     10,442 um2 (24,328)
-:doc:`012_clock_slew_hold`          top, whole        +85.9   0     +12.8  0        0     85,242 um2 (16,365)
-:doc:`013_clean_record`             clean checkout    +85.9   0     +12.8  0        0     85,242 um2 (16,365)
-:doc:`014_release`                  release 1.0       +85.9   0     +12.8  0        0     85,242 um2 (16,365)
-:doc:`015_eco_test_isolation`       ECO, whole        +85.9   0     +12.8  0        0     85,243 um2 (16,373)
-:doc:`016_release_1_1`              release 1.1       +85.9   0     +12.8  0        0     85,243 um2 (16,373)
-:doc:`017_eco_scan_exit`            own check         +85.9   0     +12.8  0        0     85,243 um2 (16,373)
-:doc:`018_spares_partition`         partition spares  +39.1   0     +8.1   0        0     10,474 um2 (24,760)
-:doc:`019_spares_top`               top spares        +85.9   0     +12.8  0        0     85,260 um2 (16,595)
-:doc:`020_release_1_2`              release 1.2       +85.9   0     +12.8  0        0     85,260 um2 (16,595)
-:doc:`021_scan_exit_metal`         metal ECO, whole  +39.0   0     +12.8  0        0     85,260 um2 (16,595)
-:doc:`022_release_1_3`              release 1.3       +39.0   0     +12.8  0        0     85,260 um2 (16,595)
-=================================== ================= ======= ===== ====== ======== ===== =================
+=================================== ========================= ======= ===== ====== ======== ===== =================
+Run                                 Stage reached             WNS     TNS   Hold   Overflow DRC   Area (cells)
+=================================== ========================= ======= ===== ====== ======== ===== =================
+:doc:`001_top_place_checks`         detailed place            +41.0   0     +31.7  --       --    84,976 um2 (12,901)
+:doc:`002_top_clock_tree`           clock tree                +35.4   0     +7.5   --       --    85,055 um2 (13,568)
+:doc:`003_top_route`                ECO and GDS               +148.9  0     +8.6   0        0     85,199 um2 (15,581)
+:doc:`004_top_signoff`              sign-off, partial         +141.9  0     +8.2   0        0     85,202 um2 (15,658)
+:doc:`005_partition_route`          partition ECO             +40.0   0     +8.2   0        0     10,481 um2 (24,809)
+:doc:`006_partition_signoff`        sign-off, whole           +52.1   0     +9.5   0        0     10,481 um2 (24,809)
+:doc:`007_top_ir`                   sign-off, partial         +85.3   0     +10.9  0        0     85,207 um2 (15,787)
+:doc:`008_top_eco_own_checks`       top ECO                   +76.0   0     +13.3  0        0     85,250 um2 (16,518)
+:doc:`009_partition_signoff`        sign-off, whole           +52.1   0     +9.5   0        0     10,481 um2 (24,809)
+:doc:`010_top_signoff`              sign-off, whole           +84.1   0     +8.3   0        0     85,285 um2 (17,137)
+:doc:`011_clean_signoff`            clone, empty build folder +84.1   0     +8.3   0        0     85,285 um2 (17,137)
+:doc:`012_clock_slew_hold`          partition, whole          +39.1   0     +8.1   0        0     10,442 um2 (24,328)
+:doc:`012_clock_slew_hold`          top, whole                +85.9   0     +12.8  0        0     85,242 um2 (16,365)
+:doc:`013_clean_record`             clone, empty build folder +85.9   0     +12.8  0        0     85,242 um2 (16,365)
+:doc:`014_release`                  release 1.0               +85.9   0     +12.8  0        0     85,242 um2 (16,365)
+:doc:`015_eco_test_isolation`       ECO, whole                +85.9   0     +12.8  0        0     85,243 um2 (16,373)
+:doc:`016_release_1_1`              release 1.1               +85.9   0     +12.8  0        0     85,243 um2 (16,373)
+:doc:`017_eco_scan_exit`            own check                 +85.9   0     +12.8  0        0     85,243 um2 (16,373)
+:doc:`018_spares_partition`         partition spares          +39.1   0     +8.1   0        0     10,474 um2 (24,760)
+:doc:`019_spares_top`               top spares                +85.9   0     +12.8  0        0     85,260 um2 (16,595)
+:doc:`020_release_1_2`              release 1.2               +85.9   0     +12.8  0        0     85,260 um2 (16,595)
+:doc:`021_scan_exit_metal`          metal ECO, whole          +39.0   0     +12.8  0        0     85,260 um2 (16,595)
+:doc:`022_release_1_3`              release 1.3               +39.0   0     +12.8  0        0     85,260 um2 (16,595)
+=================================== ========================= ======= ===== ====== ======== ===== =================
 
 The pictures ``carbon_lrc.png`` and ``flow_partition.png`` are copies of the
 layout pictures that the finish stage of each level writes (``make gds-top``

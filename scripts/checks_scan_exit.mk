@@ -101,10 +101,10 @@ own-test-scan-exit-spare-map: $(SCAN_EXIT_BAD_MAP_DIR)/release_1_2.map.log
 # that every mode is covered. Synthesis has no scan chains, so the reference
 # takes the chains of the chain report: each listed flop becomes its scan twin,
 # linked QN to SI in the report's order. The partition is a box compared at
-# its pins. The synthesis is named by its real path so that the check never
-# starts it.
+# its pins. The synthesis is named by its absolute path, which no rule makes,
+# so that the check never starts it.
 SCAN_EXIT_EQUIV_DIR := $(SCAN_EXIT_CHECKS_DIR)/equiv
-SCAN_EXIT_EQUIV_SYNTH ?= $(realpath build)/$(SCAN_EXIT)/synth/synth.v
+SCAN_EXIT_EQUIV_SYNTH ?= $(abspath build)/$(SCAN_EXIT)/synth/synth.v
 SCAN_EXIT_EQUIV_CHAINS ?= build/$(TOP)/scan_chains.txt
 SCAN_EXIT_EQUIV_NETLIST ?= $(SCAN_EXIT_CHECK_VIEWS)/layout/final.v
 SCAN_EXIT_BASE_NETLIST ?= build/signoff/$(SPARES_TOP)/layout/final.v

@@ -136,9 +136,10 @@ own-test-spares-equivalence: $(SPARES_BAD_EQUIV_DIR)/partition.log $(SPARES_BAD_
 # of spares, ties and groups are those the release sets for each level.
 SPARE_MAP_COUNTS_$(SPARES_PARTITION) := 216 216 18
 SPARE_MAP_COUNTS_$(SPARES_TOP) := 110 112 9
-# The databases are named by their real paths, which no rule makes, so that
-# a map never starts a layout stage.
-spare_database = $(realpath build)/$(1)
+# The databases are named by absolute paths, which no rule makes, so that
+# a map never starts a layout stage. The path is not resolved, because build/
+# need not exist yet when make reads this file.
+spare_database = $(abspath build)/$(1)
 SPARE_MAPS := $(SPARES_PARTITION_DIR)/spare_map.tsv $(SPARES_TOP_DIR)/spare_map.tsv
 $(SPARE_MAPS): build/%/spare_map.tsv: $(call spare_database,%/1_spares.odb) scripts/spare_map.tcl
 	$(call logged,SPARE_MAP_DB=build/$*/1_spares.odb SPARE_MAP_OUT=$@ SPARE_MAP_COUNTS="$(SPARE_MAP_COUNTS_$*)" \

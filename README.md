@@ -36,7 +36,7 @@ rebuilt from the same sources.
 
 <img src="runs/scan_exit_change.png" width="110" alt="Close view of the release 1.3 change beside the power controller: the two spares in use in red, the controller's gates and flops in orange, and the five routed nets coloured by layer (M2 blue, M3 green, M4 yellow, M5 pink, M6 violet, M7 cyan)">
 
-`make signoff` with `--release` from a clean checkout of commit bb67aaa
+`make signoff` with `--release`, from a fresh clone of commit bb67aaa with an empty build folder,
 rebuilt every release, and the sign-off command's whole runs say SIGNOFF
 PASS for the 1.2 partition and the 1.3 top, in func, func_off and shift at
 every corner, with frozen (13 of 13), goals (0 cells added, removed, moved
