@@ -44,6 +44,9 @@ PARTITION_MACRO_LIBS := $(foreach macro,$(PARTITION_MACROS),$(LIB_DIR)/$(macro).
 PARTITION_LIBERTY := $(SLOW_CELL_LIBS) $(PARTITION_MACRO_LIBS)
 PARTITION_LEFS := $(CELL_LEFS) $(foreach macro,$(PARTITION_MACROS),$(LEF_DIR)/$(macro).lef)
 PARTITION_NETLIST := $(PARTITION_DIR)/synth/synth.v
+PARTITION_INCLUDES := rtl
+PARTITION_SYNTH_SDC := constraints/$(PARTITION)_func.sdc
+PARTITION_CONFIG := signoff/$(PARTITION).toml
 
 # Setup is timed at the slow corner and hold at the fast one. The SRAM views
 # are typical only and serve every corner.
@@ -62,9 +65,9 @@ $(PARTITION_DIR)/1_synth.stamp: FORCE $(PARTITION_RTL) $(PARTITION_SDC) tools/sy
 
 $(PARTITION_NETLIST): $(PARTITION_DIR)/1_synth.stamp
 	@rm -rf $(PARTITION_DIR)/synth
-	$(call logged,SYNTH_TOP=$(PARTITION) SYNTH_SOURCES="$(PARTITION_RTL)" SYNTH_INCLUDES=rtl \
+	$(call logged,SYNTH_TOP=$(PARTITION) SYNTH_SOURCES="$(PARTITION_RTL)" SYNTH_INCLUDES=$(PARTITION_INCLUDES) \
 	  SYNTH_LIBS="$(strip $(SLOW_CELL_LIBS))" SYNTH_MACRO_LIBS="$(strip $(PARTITION_MACRO_LIBS))" \
-	  SYNTH_SDC=constraints/$(PARTITION)_func.sdc SYNTH_SDC_DIRS="constraints /opt/signoff" \
+	  SYNTH_SDC=$(PARTITION_SYNTH_SDC) SYNTH_SDC_DIRS="constraints /opt/signoff" \
 	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_THREADS=$(THREADS) \
 	  SYNTH_OUT=$(PARTITION_DIR)/synth $(SYNTH_RUN),$(PARTITION_DIR)/logs/1_synth.log)
 
@@ -146,7 +149,7 @@ MACRO_VIEW_FILES := $(foreach macro,$(MACRO_VIEW_NAMES),$(MACRO_VIEWS)/$(macro).
 # Sign-off of the routed partition, on the flow's thread count
 .PHONY: signoff-partition
 signoff-partition: $(PARTITION_DIR)/12_eco.def $(PARTITION_GDS) $(PARTITION_NETLIST) $(MACRO_VIEW_FILES)
-	signoff run -j $(SIGNOFF_JOBS) signoff/$(PARTITION).toml
+	signoff run -j $(SIGNOFF_JOBS) $(PARTITION_CONFIG)
 
 # Equivalence of the stitched netlist with the RTL, scan held off
 $(PARTITION_DIR)/equiv.stamp: FORCE $(PARTITION_DIR)/6_scan_stitch.v $(PARTITION_NETLIST) $(PARTITION_RTL) tools/equiv.sh
@@ -158,12 +161,12 @@ $(PARTITION_DIR)/equiv.pass: $(PARTITION_DIR)/equiv.stamp
 	@touch $@
 
 # Early sign-off of the constraints and taps on the stitched placement
-PARTITION_SIGNOFF := signoff/$(PARTITION).toml signoff/$(PARTITION).limits.toml designs/$(PARTITION).json
+PARTITION_SIGNOFF := $(PARTITION_CONFIG) signoff/$(PARTITION).limits.toml designs/$(PARTITION).json
 $(PARTITION_DIR)/early.stamp: FORCE $(PARTITION_DIR)/6_scan_stitch.def $(PARTITION_SDC) $(PARTITION_SIGNOFF)
 	$(call stamp,$(PARTITION_DIR)/6_scan_stitch.def $(PARTITION_SDC) $(PARTITION_SIGNOFF),)
 
 $(PARTITION_DIR)/early.pass: $(PARTITION_DIR)/early.stamp $(MACRO_VIEW_FILES)
-	$(call logged,signoff run -j $(THREADS) signoff/$(PARTITION).toml --early $(PARTITION_DIR)/6_scan_stitch.def,$(PARTITION_DIR)/logs/early.log)
+	$(call logged,signoff run -j $(THREADS) $(PARTITION_CONFIG) --early $(PARTITION_DIR)/6_scan_stitch.def,$(PARTITION_DIR)/logs/early.log)
 	@tail -1 $(PARTITION_DIR)/logs/early.log
 	@touch $@
 
@@ -397,6 +400,7 @@ CI_TARGETS += function unit-test ci-partition ci-eco ci-spares ci-scan-exit
 -include flow/eco.mk
 -include flow/spares.mk
 -include flow/scan_exit.mk
+-include flow/grade_950.mk
 -include scripts/checks_spares.mk
 -include scripts/checks_scan_exit.mk
 -include scripts/checks_exit_cases.mk

@@ -598,6 +598,35 @@ M9, V9 and Pad, and every base layer, are unchanged. These nets and layers were 
 and the goals committed, before any sign-off run judged the layout
 (runs/021).
 
+Speed grades
+------------
+
+The block is built in two grades of the same function, outline, pins and
+bumps, so that chip integration can place either in the same slot. The
+850 MHz grade is the 1.2 partition with the 1.3 top. The 950 MHz grade
+(release 2.0) is the function of release 1.3 built again from synthesis at
+both levels, with clk at 1,052 ps in func and func_off. Shift stays at
+10 ns and pclk at 10 ns.
+
+=============== ================ =====================================
+Figure          850 MHz          950 MHz
+=============== ================ =====================================
+clk period      1,176 ps         1,052 ps (1/950 MHz, rounded down)
+Partition       1.2              ``flow_partition_950``
+Top             1.3              ``carbon_lrc_950``
+=============== ================ =====================================
+
+Spares of the 950 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level of the grade gets the groups, ties, rules and window test of
+Spare cells, placed by the same stages on its routed database, with 1% of
+its own routed logic cells rounded to the nearest whole number of groups:
+
+- Partition: the routed partition of the grade has 22,064 logic cells
+  (counted as in Size), 1% is 221, which is 18.4 groups of 12, so 18 groups,
+  216 spares, 432 cells added and 216 tie nets, as in release 1.2.
+
 Size
 ----
 

@@ -58,6 +58,9 @@ TOP_LIBERTY := $(SLOW_CELL_LIBS) $(TOP_MACRO_LIBS) $(TOP_PARTITION_LIB)
 TOP_FAST_LIBERTY := $(TOP_FAST_CELL_LIBS) $(TOP_MACRO_LIBS) $(TOP_PARTITION_LIB_FAST)
 TOP_LEFS := $(CELL_LEFS) $(foreach macro,$(TOP_MACROS),$(LEF_DIR)/$(macro).lef) $(TOP_PARTITION_LEF)
 TOP_NETLIST := $(TOP_DIR)/synth/synth.v
+TOP_INCLUDES := rtl
+TOP_SYNTH_SDC := constraints/$(TOP)_func.sdc
+TOP_CONFIG := signoff/$(TOP).toml
 
 TOP_ENV = FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_DIR=$(TOP_DIR) \
   FLOW_PLATFORM=$(PLATFORM) FLOW_THREADS=$(THREADS) FLOW_NETLIST=$(TOP_NETLIST) \
@@ -71,9 +74,9 @@ $(TOP_DIR)/1_synth.stamp: FORCE $(TOP_RTL) $(TOP_SDC) $(TOP_PARTITION_LIB) tools
 
 $(TOP_NETLIST): $(TOP_DIR)/1_synth.stamp
 	@rm -rf $(TOP_DIR)/synth
-	$(call logged,SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(TOP_RTL)" SYNTH_INCLUDES=rtl \
+	$(call logged,SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(TOP_RTL)" SYNTH_INCLUDES=$(TOP_INCLUDES) \
 	  SYNTH_LIBS="$(strip $(SLOW_CELL_LIBS))" SYNTH_MACRO_LIBS="$(strip $(TOP_MACRO_LIBS) $(TOP_PARTITION_LIB))" \
-	  SYNTH_RESETS="rst_n presetn" SYNTH_SDC=constraints/$(TOP)_func.sdc SYNTH_SDC_DIRS="constraints /opt/signoff" \
+	  SYNTH_RESETS="rst_n presetn" SYNTH_SDC=$(TOP_SYNTH_SDC) SYNTH_SDC_DIRS="constraints /opt/signoff" \
 	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_THREADS=$(THREADS) \
 	  SYNTH_OUT=$(TOP_DIR)/synth $(SYNTH_RUN),$(TOP_DIR)/logs/1_synth.log)
 
@@ -155,13 +158,13 @@ TOP_VIEW_FILES := $(TOP_VIEWS)/$(TOP).lef $(TOP_SPEF_FILES) \
 
 # Early sign-off of the constraints on the synthesized netlist, which needs no
 # placement of the top
-TOP_SIGNOFF := signoff/$(TOP).toml signoff/$(TOP).limits.toml designs/$(TOP).json
+TOP_SIGNOFF := $(TOP_CONFIG) signoff/$(TOP).limits.toml designs/$(TOP).json
 TOP_PARTITION_VIEW_FILES := $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB) $(TOP_PARTITION_LIB_TYPICAL) $(TOP_PARTITION_LIB_FAST)
 $(TOP_DIR)/early.stamp: FORCE $(TOP_NETLIST) $(TOP_SDC) $(TOP_SIGNOFF) $(TOP_PARTITION_VIEW_FILES)
 	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_SIGNOFF) $(TOP_PARTITION_VIEW_FILES),)
 
 $(TOP_DIR)/early.pass: $(TOP_DIR)/early.stamp
-	$(call logged,signoff run signoff/$(TOP).toml --early $(TOP_NETLIST) -D partition_lef=$(TOP_PARTITION_LEF) \
+	$(call logged,signoff run $(TOP_CONFIG) --early $(TOP_NETLIST) -D partition_lef=$(TOP_PARTITION_LEF) \
 	  -D partition_slow=$(TOP_PARTITION_LIB) -D partition_typical=$(TOP_PARTITION_LIB_TYPICAL) \
 	  -D partition_fast=$(TOP_PARTITION_LIB_FAST),$(TOP_DIR)/logs/early.log)
 	@tail -1 $(TOP_DIR)/logs/early.log
