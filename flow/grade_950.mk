@@ -28,7 +28,7 @@ GRADE_950_PARTITION_DIR := build/$(PARTITION)_950
 GRADE_950_TOP_DIR := build/$(TOP)_950
 GRADE_950_JSON = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))'
 GRADE_950_PARTITION_RTL = $(shell $(GRADE_950_JSON) designs/$(PARTITION)_950.json)
-GRADE_950_TOP_RTL = $(filter-out $(GRADE_950_PARTITION_RTL),$(shell $(GRADE_950_JSON) designs/$(TOP)_950.json))
+GRADE_950_TOP_RTL = $(filter-out $(addprefix $(GRADE_950_SRC)/,$(TOP_PARTITION_RTL)),$(shell $(GRADE_950_JSON) designs/$(TOP)_950.json))
 GRADE_950_PARTITION_SDC := $(addprefix constraints/grade_950/$(PARTITION)_,func.sdc func_off.sdc) \
   constraints/$(PARTITION)_shift.sdc constraints/$(PARTITION)_ports.sdc
 GRADE_950_TOP_SDC := $(addprefix constraints/grade_950/$(TOP)_,func.sdc func_off.sdc shift.sdc common.sdc) \
@@ -55,7 +55,7 @@ GRADE_950_MAKE = $(MAKE) --no-print-directory \
   TOP_CONFIG=signoff/$(TOP)_950.toml \
   TOP_SIGNOFF="signoff/$(TOP)_950.toml signoff/$(TOP)_950.limits.toml designs/$(TOP)_950.json" \
   SPARES_PARTITION_DIR=$(GRADE_950_PARTITION_DIR)_spares SPARES_TOP_DIR=$(GRADE_950_TOP_DIR)_spares \
-  SPARES_TOP_START=$(GRADE_950_TOP_DIR)/12_eco.odb \
+  SPARES_TOP_START=$(GRADE_950_TOP_DIR)/12_eco.odb ECO_SDC="$(GRADE_950_TOP_SDC)" \
   TOP_PARTITION_LEF=$(GRADE_950_PARTITION_DIR)_spares/views/$(PARTITION).lef \
   TOP_PARTITION_LIB=$(GRADE_950_PARTITION_DIR)_spares/views/$(PARTITION)_SS.lib \
   TOP_PARTITION_LIB_TYPICAL=$(GRADE_950_PARTITION_DIR)_spares/views/$(PARTITION)_TT.lib \
