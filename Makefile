@@ -208,6 +208,14 @@ flow-checks-test: $(PARTITION_DIR)/4_scan_swap.odb
 	  echo "flow-checks-test: $$fault stopped: $$(grep -m1 -A1 'Error' $$log | tail -1 | sed 's/^ *//')"; \
 	done
 
+# Worst setup slack of each path class on one stage, for the run records
+CLASS_STAGE ?= 7_detail_place
+.PHONY: class-slack-partition
+class-slack-partition: $(PARTITION_DIR)/$(CLASS_STAGE).odb scripts/class_slack.tcl
+	$(call logged,$(PARTITION_ENV) CLASS_STAGE=$(CLASS_STAGE) CLASS_LEVEL=partition \
+	  $(LAYOUT_RUN) scripts/class_slack.tcl,$(PARTITION_DIR)/reports/class_slack_$(CLASS_STAGE).log)
+	@sed -n '/^class/,$$p' $(PARTITION_DIR)/reports/class_slack_$(CLASS_STAGE).log
+
 .PHONY: synth-partition floorplan-partition power-grid-partition global-place-partition \
   stitch-partition place-partition clock-tree-partition global-route-partition route-partition \
   finish-partition eco-partition gds-partition views-partition macro-views \
@@ -253,13 +261,14 @@ unit-test:
 -include scripts/checks.mk
 
 # SIGN-OFF AND HAND-OFF
-# make signoff builds every release and judges the newest of each level: the
-# partition of release 1.2, then the top of release 1.3, which counts its
-# partition at the power of the partition's own run, and then the own checks
-# of release 1.3. make signoff-earlier judges the partition of release 1.0
-# and the tops of releases 1.0, 1.1 and 1.2 (the 1.2 top reads the run of the
-# 1.2 partition, so it comes after make signoff), with the own checks of
-# those releases. Every run goes on past a failed check, and the target fails
+# make signoff builds every release and judges the newest of each level in
+# each grade: the partitions of release 1.2 and of the 950 MHz grade side by
+# side, then the top of release 1.3 and the grade's top, each of which counts
+# its partition at the power of the partition's own run, and then the own
+# checks of release 1.3 and of the grade. make signoff-earlier judges the
+# partition of release 1.0 and the tops of releases 1.0, 1.1 and 1.2 (the 1.2
+# top reads the run of the 1.2 partition, so it comes after make signoff),
+# with the own checks of those releases. Every run goes on past a failed check, and the target fails
 # at the end if any verdict was FAIL.
 .PHONY: signoff signoff-earlier signoff-top
 # The layouts repeat exactly at the flow's thread count, and the sign-off runs
@@ -268,8 +277,8 @@ unit-test:
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := build/signoff/logs
-SIGNOFF_PARTITIONS = $(SPARES_PARTITION)
-SIGNOFF_TOPS = $(SCAN_EXIT)
+SIGNOFF_PARTITIONS = $(SPARES_PARTITION) $(PARTITION)_950
+SIGNOFF_TOPS = $(SCAN_EXIT) $(TOP)_950
 EARLIER_PARTITIONS = $(PARTITION)
 EARLIER_TOPS = $(TOP) $(ECO) $(SPARES_TOP)
 define signoff_side_by_side
@@ -289,12 +298,14 @@ done
 endef
 
 signoff: gds-partition views-partition macro-views gds-top gds-eco eco-sources \
-    gds-spares-partition views-spares-partition gds-spares-top scan-exit-sources synth-scan-exit gds-scan-exit
+    gds-spares-partition views-spares-partition gds-spares-top scan-exit-sources synth-scan-exit gds-scan-exit \
+    grade-950-layouts
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=0; \
 	$(call signoff_side_by_side,$(SIGNOFF_PARTITIONS)); \
 	$(call signoff_side_by_side,$(SIGNOFF_TOPS)); \
 	$(MAKE) --no-print-directory own-checks-scan-exit || failed=1; \
+	$(MAKE) --no-print-directory own-checks-950 || failed=1; \
 	$(call signoff_verdicts,$(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS)); \
 	exit $$failed
 
@@ -405,6 +416,7 @@ CI_TARGETS += function unit-test ci-partition ci-eco ci-spares ci-scan-exit
 -include scripts/checks_scan_exit.mk
 -include scripts/checks_exit_cases.mk
 -include formal/formal.mk
+-include scripts/checks_950.mk
 
 # The checks run side by side, each keeping its output together. The top's
 # early run reads the partition's placement in a make of its own, so that

@@ -40,7 +40,7 @@ GRADE_950_TOP_SETTINGS := flow/grade_950/top.tcl flow/top/settings.tcl
 # on the views of the partition with its spares, as the 1.2 top was. Every
 # folder of the first grade that a rule of the grade's make could reach is
 # named anew under the grade's own folder.
-GRADE_950_MAKE = $(MAKE) --no-print-directory \
+GRADE_950_BASE_MAKE = $(MAKE) --no-print-directory \
   PARTITION_DIR=$(GRADE_950_PARTITION_DIR) TOP_DIR=$(GRADE_950_TOP_DIR) \
   PARTITION_RTL="$(GRADE_950_PARTITION_RTL)" PARTITION_INCLUDES=$(GRADE_950_SRC)/rtl \
   PARTITION_SDC="$(GRADE_950_PARTITION_SDC)" PARTITION_SYNTH_SDC=constraints/grade_950/$(PARTITION)_func.sdc \
@@ -56,15 +56,39 @@ GRADE_950_MAKE = $(MAKE) --no-print-directory \
   TOP_SIGNOFF="signoff/$(TOP)_950.toml signoff/$(TOP)_950.limits.toml designs/$(TOP)_950.json" \
   SPARES_PARTITION_DIR=$(GRADE_950_PARTITION_DIR)_spares SPARES_TOP_DIR=$(GRADE_950_TOP_DIR)_spares \
   SPARES_TOP_START=$(GRADE_950_TOP_DIR)/12_eco.odb ECO_SDC="$(GRADE_950_TOP_SDC)" \
+  ECO_DIR=$(GRADE_950_DIR)/no_eco SCAN_EXIT_DIR=$(GRADE_950_DIR)/no_scan_exit \
+  HANDOFF_TOP_DIR=$(GRADE_950_TOP_DIR) HANDOFF_ECO_DIR=$(GRADE_950_DIR)/no_eco_views
+GRADE_950_MAKE = $(GRADE_950_BASE_MAKE) \
+  top_2_floorplan_input="$(GRADE_950_TOP_DIR)/synth/synth.v $(GRADE_950_PARTITION_DIR)_spares/views/$(PARTITION).lef $(GRADE_950_PIN_PLACES)" \
   TOP_PARTITION_LEF=$(GRADE_950_PARTITION_DIR)_spares/views/$(PARTITION).lef \
   TOP_PARTITION_LIB=$(GRADE_950_PARTITION_DIR)_spares/views/$(PARTITION)_SS.lib \
   TOP_PARTITION_LIB_TYPICAL=$(GRADE_950_PARTITION_DIR)_spares/views/$(PARTITION)_TT.lib \
-  TOP_PARTITION_LIB_FAST=$(GRADE_950_PARTITION_DIR)_spares/views/$(PARTITION)_FF.lib \
-  ECO_DIR=$(GRADE_950_DIR)/no_eco SCAN_EXIT_DIR=$(GRADE_950_DIR)/no_scan_exit \
-  HANDOFF_TOP_DIR=$(GRADE_950_TOP_DIR) HANDOFF_ECO_DIR=$(GRADE_950_DIR)/no_eco_views
+  TOP_PARTITION_LIB_FAST=$(GRADE_950_PARTITION_DIR)_spares/views/$(PARTITION)_FF.lib
+
+# The grade's top takes its pin places from the floorplan of the 850 MHz
+# grade's top (flow/grade_950/top.tcl).
+GRADE_950_PIN_PLACES := $(TOP_DIR)/2_floorplan.def
 
 # make grade-950 GOAL=NAME runs one goal of the grade's make, such as
 # place-partition or gds-spares-top.
 .PHONY: grade-950
-grade-950: grade-950-sources
+grade-950: grade-950-sources $(GRADE_950_PIN_PLACES)
 	@$(GRADE_950_MAKE) $(GOAL)
+
+# The grade's final layouts, which make signoff judges: both levels with
+# their spares, the partition's views and both GDS
+GRADE_950_LAYOUTS := gds-spares-partition views-spares-partition gds-spares-top
+.PHONY: grade-950-layouts
+grade-950-layouts: grade-950-sources $(GRADE_950_PIN_PLACES)
+	@$(GRADE_950_MAKE) $(GRADE_950_LAYOUTS)
+
+# CONTINUOUS INTEGRATION
+# The grade's partition through placement, with the equivalence of its
+# stitched netlist, its early sign-off and the floorplan check, and the early
+# sign-off of the grade's top on views of that placement, in a folder of its
+# own as for the 850 MHz grade
+.PHONY: ci-950
+ci-950: grade-950-sources
+	@$(GRADE_950_MAKE) equiv-partition early-partition check-floorplan
+	@$(GRADE_950_BASE_MAKE) TOP_PARTITION_VIEWS=abstract TOP_DIR=$(GRADE_950_TOP_DIR)/ci early-top
+CI_TARGETS += ci-950

@@ -196,6 +196,13 @@ ci-top:
 	$(MAKE) early-top TOP_PARTITION_VIEWS=abstract TOP_DIR=$(TOP_DIR)/ci
 CI_TARGETS += ci-top
 
+# Worst setup slack of each path class on one stage, for the run records
+.PHONY: class-slack-top
+class-slack-top: $(TOP_DIR)/$(CLASS_STAGE).odb scripts/class_slack.tcl
+	$(call logged,$(TOP_ENV) CLASS_STAGE=$(CLASS_STAGE) CLASS_LEVEL=top \
+	  $(LAYOUT_RUN) scripts/class_slack.tcl,$(TOP_DIR)/reports/class_slack_$(CLASS_STAGE).log)
+	@sed -n '/^class/,$$p' $(TOP_DIR)/reports/class_slack_$(CLASS_STAGE).log
+
 # HOLD BUFFERS
 # The top's hold buffers counted by the paths they sit on, with the clock
 # arrivals behind each class, on the routed database or another stage's

@@ -166,6 +166,7 @@ own-reset-x: $(CHECKS_DIR)/reset_x/rtl.log $(CHECKS_DIR)/reset_x/netlist.log
 # corner, the limits' power corner, with each level's parasitics.
 CHECK_IDLE_LIMIT_PCT := 15
 CHECK_POWER_RUNS := idle workload
+CHECK_BENCH_PLUSARGS ?=                 # such as another grade's clk period
 CHECK_POWER_ENV = CHECK_CLOCKS=$(CHECK_CLOCKS) CHECK_LIBERTY="$(call check_liberty,SS)" CHECK_NETLISTS="$(CHECK_NETLISTS)" \
   CHECK_TOP=$(CHECK_TOP) CHECK_PARTITION=$(PARTITION) CHECK_TOP_SPEF=$(call check_top_spef,SS) \
   CHECK_PARTITION_SPEF=$(call check_partition_spef,SS) CHECK_SDC=$(CHECK_SDC_DIR)/$(CHECK_TOP)_func.sdc \
@@ -173,7 +174,7 @@ CHECK_POWER_ENV = CHECK_CLOCKS=$(CHECK_CLOCKS) CHECK_LIBERTY="$(call check_liber
 
 $(foreach run,$(CHECK_POWER_RUNS),$(CHECKS_DIR)/power/$(run).bench.log): $(CHECKS_DIR)/power/%.bench.log: \
     $(CHECK_BENCH) $(CHECK_GATES)
-	$(call logged,$(call sim_run,carbon_lrc_tb,$(CHECK_BENCH) $(CHECK_GATES),,,+test=$*),$@)
+	$(call logged,$(call sim_run,carbon_lrc_tb,$(CHECK_BENCH) $(CHECK_GATES),,,+test=$* $(CHECK_BENCH_PLUSARGS)),$@)
 	@grep -q '^BENCH PASS' $@ || { echo "the $* run did not pass on the netlist: see $@"; exit 1; }
 
 $(foreach run,$(CHECK_POWER_RUNS),$(CHECKS_DIR)/power/$(run).vcd): %.vcd: %.bench.log $(CHECK_TESTS)/power/bench_activity.sv
@@ -181,7 +182,7 @@ $(foreach run,$(CHECK_POWER_RUNS),$(CHECKS_DIR)/power/$(run).vcd): %.vcd: %.benc
 	if [ -z "$$start" ] || [ -z "$$end" ]; then echo "no measurement window in $<"; exit 1; fi; \
 	echo "$(notdir $@): $$start to $$end ns"; \
 	$(call sim_run,bench_activity,$(CHECK_BENCH) $(CHECK_TESTS)/power/bench_activity.sv $(CHECK_GATES),,, \
-	  +test=$(notdir $*) +activity_file=$@ +activity_start_ns=$$start +activity_end_ns=$$end) > $*.dump.log 2>&1 || \
+	  +test=$(notdir $*) $(CHECK_BENCH_PLUSARGS) +activity_file=$@ +activity_start_ns=$$start +activity_end_ns=$$end) > $*.dump.log 2>&1 || \
 	  { tail -20 $*.dump.log; echo "failed: see $*.dump.log"; exit 1; }
 
 $(foreach run,$(CHECK_POWER_RUNS),$(CHECKS_DIR)/power/$(run).tsv): %.tsv: %.vcd scripts/power_profile.tcl $(CHECK_NETLISTS) \
@@ -247,6 +248,22 @@ $(CHECK_FLAT_LOGS): $(CHECKS_DIR)/flat_timing/%.log: scripts/flat_timing.tcl scr
 .PHONY: own-flat-timing
 own-flat-timing: $(CHECK_FLAT_LOGS)
 	$(call verdicts,FLAT TIMING,^flat timing,$^)
+
+# RESET TO READY
+# From each reset pin through the synchronizer's clear arc to the port that
+# must fall in the cycle the reset is asserted, at the slow corner in func,
+# against the port clock's period less the port's budget outside the block
+CHECK_READY_PATHS := desc_ready rst_n clk 470 evt_valid rst_n clk 590 apb_pready presetn pclk 4000
+check_ready_run = $(call check_flat_env,func,SS,$(CHECK_SDC_DIR)/$(CHECK_TOP)_func.sdc) CHECK_READY_PATHS="$(1)" \
+  CHECK_REPORT=$(2:.log=.rpt) $(CHECK_RUN) scripts/reset_ready.tcl
+
+$(CHECKS_DIR)/reset_ready/func-SS.log: scripts/reset_ready.tcl scripts/flat_design.tcl $(CHECK_NETLISTS) \
+    $(call check_top_spef,SS) $(call check_partition_spef,SS) $(CHECK_SDC_DIR)/$(CHECK_TOP)_func.sdc
+	$(call checked_run,$(call check_ready_run,$(CHECK_READY_PATHS),$@),$@)
+
+.PHONY: own-reset-ready
+own-reset-ready: $(CHECKS_DIR)/reset_ready/func-SS.log
+	$(call verdicts,RESET TO READY,^reset to ready,$^)
 
 # CLOCK SLEW
 # Every clock-tree pin against the constraints' clock-path limit, in each mode
@@ -390,6 +407,15 @@ $(BAD_DIR)/clock_slew.log: $(CHECK_TESTS)/cases/clock_slew_limit.sdc scripts/clo
 $(BAD_DIR)/clock_slew_unset.log: $(CHECK_TESTS)/cases/clock_slew_unset.sdc scripts/clock_slew.tcl scripts/flat_design.tcl \
     $(CHECK_NETLISTS) $(call check_top_spef,SS) $(call check_partition_spef,SS)
 	$(call checked_run,$(call check_flat_env,func,SS,$<) CHECK_REPORT=$(@:.log=.rpt) $(CHECK_RUN) scripts/clock_slew.tcl,$@)
+
+# A budget for desc_ready of the whole clk period leaves the reset no time
+$(BAD_DIR)/reset_ready.log: scripts/reset_ready.tcl scripts/flat_design.tcl $(CHECK_NETLISTS) \
+    $(call check_top_spef,SS) $(call check_partition_spef,SS) $(CHECK_SDC_DIR)/$(CHECK_TOP)_func.sdc
+	$(call checked_run,$(call check_ready_run,desc_ready rst_n clk 1500,$@),$@)
+
+.PHONY: own-test-reset-ready
+own-test-reset-ready: $(BAD_DIR)/reset_ready.log
+	$(call expect_failure,$<,RESET TO READY FAILED: func at SS)
 
 .PHONY: own-test-flat-timing own-test-clock-slew
 own-test-flat-timing: $(BAD_DIR)/flat_timing.log

@@ -6,3 +6,19 @@ set modes {
   func_off constraints/grade_950/carbon_lrc_func_off.sdc
   shift constraints/grade_950/carbon_lrc_shift.sdc
 }
+set spare_modes $modes
+
+# TIMING
+# desc_ready, evt_valid and apb_pready are each their register AND the
+# synchronized reset, which rst_n or presetn clears at once, and each must
+# fall in the cycle the reset is asserted. That path runs through the clear
+# arc of the reset synchronizer, which the timer leaves out unless told, so
+# the stages time it, against the bounds of the constraints' reset-to-ready
+# section.
+set ::sta_preset_clear_arcs_enabled 1
+
+# PINS
+# The pins take the places of the 850 MHz grade's top, so that either grade
+# fits the same slot. The pin placer would choose new places for this
+# netlist.
+set pin_places build/carbon_lrc/2_floorplan.def

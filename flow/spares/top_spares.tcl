@@ -9,11 +9,16 @@ source flow/common/corners.tcl
 source $::env(FLOW_SETTINGS)
 source flow/spares/spare_groups.tcl
 
-# The ECO's own modes, whose case analysis names the clamp enable of 1.1
-set modes {
-  func constraints/eco/carbon_lrc_func.sdc
-  func_off constraints/eco/carbon_lrc_func_off.sdc
-  shift constraints/eco/carbon_lrc_shift.sdc
+# The ECO's own modes, whose case analysis names the clamp enable of 1.1,
+# unless the settings give the modes of a top built with that enable
+if {[info exists spare_modes]} {
+  set modes $spare_modes
+} else {
+  set modes {
+    func constraints/eco/carbon_lrc_func.sdc
+    func_off constraints/eco/carbon_lrc_func_off.sdc
+    shift constraints/eco/carbon_lrc_shift.sdc
+  }
 }
 
 # CLUSTERS

@@ -163,7 +163,42 @@ set_io_pin_constraint -pin_names [get_ports {apb_* pclk presetn}] \
   -region bottom:[format %.3f $field_west]-[format %.3f [expr {$centre - 1}]]
 set_io_pin_constraint -pin_names [get_ports {pwr_* rst_n scan_*}] \
   -region bottom:[format %.3f [expr {$centre + 1}]]-[format %.3f $field_east]
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
+if {[info exists pin_places]} {
+  # Every pin takes the shape and place that it has in the reference DEF, so
+  # that the placer does not choose new places for this netlist.
+  set file [open $pin_places]
+  set text [read $file]
+  close $file
+  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units] || $units != $dbu} {
+    error "pin places: $pin_places is not in units of $dbu a micron"
+  }
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins]} {
+    error "pin places: $pin_places has no PINS section"
+  }
+  set tech [ord::get_db_tech]
+  set copied 0
+  foreach {-> name layer x1 y1 x2 y2 x y orient} [regexp -all -inline -- \
+      {- (\S+) \+ NET \S+[^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+) ;} $pins] {
+    set bterm [$block findBTerm [string map {\\ {}} $name]]
+    if {$bterm eq "NULL"} {
+      error "pin places: no port $name in this netlist"
+    }
+    if {$orient ne "N"} {
+      error "pin places: $name is placed $orient, and only N is read"
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    $pin setPlacementStatus PLACED
+    incr copied
+  }
+  set ports [llength [$block getBTerms]]
+  if {$copied != $ports} {
+    error "pin places: $copied pins read from $pin_places for $ports ports"
+  }
+  puts "pin places: $copied pins as in $pin_places"
+} else {
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
+}
 
 # CLAMPS AND PARTITION CLOCK GATES
 # Each clamp and each partition clock gate is placed by its partition's pin
