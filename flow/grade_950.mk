@@ -92,3 +92,56 @@ ci-950: grade-950-sources
 	@$(GRADE_950_MAKE) equiv-partition early-partition check-floorplan
 	@$(GRADE_950_BASE_MAKE) TOP_PARTITION_VIEWS=abstract TOP_DIR=$(GRADE_950_TOP_DIR)/ci early-top
 CI_TARGETS += ci-950
+
+# HAND-OFF OF BOTH GRADES
+# make handoff writes release 1.3 in build/handoff, as before, and the 950 MHz
+# grade beside it in build/handoff/grade_950 under the same file names, so
+# that one set replaces the other in a slot. The grade's off-on run, idle
+# power and spare maps go out as its own checks found them on the sign-off
+# command's final views, which must hold the same routed layouts.
+GRADE_950_HANDOFF := $(HANDOFF_DIR)/grade_950
+GRADE_950_FINAL_PARTITION := $(GRADE_950_PARTITION_DIR)_spares
+GRADE_950_FINAL_TOP := $(GRADE_950_TOP_DIR)_spares
+GRADE_950_HANDOFF_CHECKS := build/checks/grade_950_final
+GRADE_950_HANDOFF_SDC := $(sort $(wildcard constraints/grade_950/*.sdc))
+GRADE_950_SOURCED_SDC := constraints/$(TOP)_common.sdc constraints/$(PARTITION)_ports.sdc \
+  constraints/$(PARTITION)_shift.sdc
+
+.PHONY: handoff handoff-950 handoff-checks-950
+handoff-checks-950: grade-950-layouts
+	@cmp -s build/signoff/$(PARTITION)_950/layout/final.def $(GRADE_950_FINAL_PARTITION)/1_spares.def && \
+	  cmp -s build/signoff/$(TOP)_950/layout/final.def $(GRADE_950_FINAL_TOP)/1_spares.def || \
+	  { echo "handoff: the grade's sign-off views are not its routed layouts: run make signoff"; exit 1; }
+	@$(MAKE) --no-print-directory own-950-off-on own-950-idle-power own-950-spare-maps
+
+handoff-950: handoff-checks-950 scripts/handoff_chains.py
+	@$(GRADE_950_MAKE) views-spares
+	@rm -rf $(GRADE_950_HANDOFF)
+	@mkdir -p $(GRADE_950_HANDOFF)/constraints/grade_950 $(GRADE_950_HANDOFF)/results
+	cp $(GRADE_950_FINAL_PARTITION)/1_spares.odb $(GRADE_950_HANDOFF)/$(PARTITION).odb
+	cp $(GRADE_950_FINAL_PARTITION)/1_spares.def $(GRADE_950_HANDOFF)/$(PARTITION).def
+	cp $(GRADE_950_FINAL_TOP)/1_spares.odb $(GRADE_950_HANDOFF)/$(TOP).odb
+	cp $(GRADE_950_FINAL_TOP)/1_spares.def $(GRADE_950_HANDOFF)/$(TOP).def
+	cp $(GRADE_950_FINAL_PARTITION)/$(PARTITION).gds $(GRADE_950_FINAL_TOP)/$(TOP).gds $(GRADE_950_HANDOFF)/
+	cp $(GRADE_950_FINAL_PARTITION)/views/$(PARTITION).lef $(GRADE_950_FINAL_TOP)/views/$(TOP).lef $(GRADE_950_HANDOFF)/
+	cp $(foreach level,$(GRADE_950_FINAL_PARTITION)/views/$(PARTITION) $(GRADE_950_FINAL_TOP)/views/$(TOP),\
+	  $(level).v $(level)_pg.v $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib $(level)_$(corner).spef)) \
+	  $(GRADE_950_HANDOFF)/
+	cp $(GRADE_950_HANDOFF_CHECKS)/spare_map/$(PARTITION).tsv $(GRADE_950_HANDOFF)/spare_map_$(PARTITION).tsv
+	cp $(GRADE_950_HANDOFF_CHECKS)/spare_map/$(TOP).tsv $(GRADE_950_HANDOFF)/spare_map_$(TOP).tsv
+	cp $(GRADE_950_HANDOFF_SDC) $(GRADE_950_HANDOFF)/constraints/grade_950/
+	cp $(GRADE_950_SOURCED_SDC) $(GRADE_950_HANDOFF)/constraints/
+	cp $(GRADE_950_SRC)/upf/$(TOP).upf $(GRADE_950_HANDOFF)/
+	cp $(GRADE_950_PARTITION_DIR)/scan_chains.txt $(GRADE_950_HANDOFF)/$(PARTITION)_scan_order.txt
+	cp $(GRADE_950_TOP_DIR)/scan_chains.txt $(GRADE_950_HANDOFF)/$(TOP)_scan_order.txt
+	python3 scripts/handoff_chains.py $(PARTITION) $(GRADE_950_PARTITION_DIR)/scan_chains.txt \
+	  $(TOP) $(GRADE_950_TOP_DIR)/scan_chains.txt $(HANDOFF_PARTITION_COPIES) > $(GRADE_950_HANDOFF)/scan_chains.txt
+	cp $(GRADE_950_HANDOFF_CHECKS)/off_on/off_on.log $(GRADE_950_HANDOFF_CHECKS)/power/idle_power.log \
+	  $(GRADE_950_HANDOFF)/results/
+	cp $(GRADE_950_HANDOFF_CHECKS)/power/idle.tsv $(GRADE_950_HANDOFF)/results/idle_power_idle.tsv
+	cp $(GRADE_950_HANDOFF_CHECKS)/power/workload.tsv $(GRADE_950_HANDOFF)/results/idle_power_workload.tsv
+
+handoff: handoff-1-3 handoff-950
+	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $$(find $(HANDOFF_DIR) -type f | wc -l) files in $(HANDOFF_DIR)," \
+	  "$$(find $(GRADE_950_HANDOFF) -type f | wc -l) of them in $(GRADE_950_HANDOFF)"

@@ -135,14 +135,14 @@ views-scan-exit: $(SPARES_PARTITION_VIEW_FILES) $(SPARES_PARTITION_SPEF) $(SPARE
 # views of the 1.2 partition and the 1.3 top, so make signoff comes first. A
 # failed check stops the hand-off.
 HANDOFF_CHECKS := build/checks/scan_exit_final
-.PHONY: handoff handoff-checks
+.PHONY: handoff-1-3 handoff-checks
 handoff-checks: $(SPARES_PARTITION_DIR)/1_spares.def $(SCAN_EXIT_DIR)/1_metal.def
 	@cmp -s build/signoff/$(SPARES_PARTITION)/layout/final.def $(SPARES_PARTITION_DIR)/1_spares.def && \
 	  cmp -s build/signoff/$(SCAN_EXIT)/layout/final.def $(SCAN_EXIT_DIR)/1_metal.def || \
 	  { echo "handoff: the sign-off views are not the routed layouts: run make signoff"; exit 1; }
 	@$(MAKE) --no-print-directory own-scan-exit-off-on own-scan-exit-idle-power spare-maps spare-map-scan-exit
 
-handoff: gds-spares-partition gds-scan-exit views-scan-exit handoff-checks scan-exit-sources \
+handoff-1-3: gds-spares-partition gds-scan-exit views-scan-exit handoff-checks scan-exit-sources \
     $(PARTITION_DIR)/scan_chains.txt $(TOP_DIR)/scan_chains.txt scripts/handoff_chains.py
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)/constraints/eco $(HANDOFF_DIR)/constraints/scan_exit $(HANDOFF_DIR)/results
