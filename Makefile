@@ -273,9 +273,11 @@ unit-test:
 .PHONY: signoff signoff-earlier signoff-top
 # The layouts repeat exactly at the flow's thread count, and the sign-off runs
 # take their own core count. SIGNOFF_ARGS passes more options to every run,
-# such as --release and --record for a release.
+# such as --release, and the configurations named in SIGNOFF_RECORD also get
+# --record.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_ARGS ?=
+SIGNOFF_RECORD ?=
 SIGNOFF_LOGS := build/signoff/logs
 SIGNOFF_PARTITIONS = $(SPARES_PARTITION) $(PARTITION)_950
 SIGNOFF_TOPS = $(SCAN_EXIT) $(TOP)_950
@@ -283,7 +285,8 @@ EARLIER_PARTITIONS = $(PARTITION)
 EARLIER_TOPS = $(TOP) $(ECO) $(SPARES_TOP)
 define signoff_side_by_side
 pids=; for name in $(1); do \
-  signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/$$name.toml > $(SIGNOFF_LOGS)/$$name.log 2>&1 & \
+  case " $(SIGNOFF_RECORD) " in *" $$name "*) record=--record;; *) record=;; esac; \
+  signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $$record signoff/$$name.toml > $(SIGNOFF_LOGS)/$$name.log 2>&1 & \
   pids="$$pids $$!"; \
 done; \
 for pid in $$pids; do wait $$pid || failed=1; done; \

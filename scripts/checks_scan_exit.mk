@@ -215,7 +215,7 @@ scan-exit-test-order: $(BAD_DIR)/release_1_2/exit_order.log
 # Testbench power runs
 SCAN_EXIT_BENCH_LOGS := $(foreach run,$(SCAN_EXIT_BENCH_RUNS),$(CHECKS_DIR)/bench/$(run).log)
 $(SCAN_EXIT_BENCH_LOGS): $(CHECKS_DIR)/bench/%.log: $(CHECK_BENCH) $(CHECK_GATES)
-	$(call checked_run,$(call sim_run,carbon_lrc_tb,$(CHECK_BENCH) $(CHECK_GATES),,,$(scan_exit_bench_$*)),$@)
+	$(call checked_run,$(call sim_run,carbon_lrc_tb,$(CHECK_BENCH) $(CHECK_GATES),,,$(scan_exit_bench_$*) $(CHECK_BENCH_PLUSARGS)),$@)
 
 .PHONY: scan-exit-bench-power scan-exit-bench-record
 scan-exit-bench-power: $(SCAN_EXIT_BENCH_LOGS)
