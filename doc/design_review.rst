@@ -456,3 +456,125 @@ cases EX-1 to EX-6 below.
      - The nets, their count and the layers are written in the
        specification, and the goals committed, before the layout is judged.
      - The order of the commits in runs/021.
+
+Release 2.0 review
+------------------
+
+Release 2.0 adds a 950 MHz grade, the function of release 1.3 built again
+from synthesis at both levels with clk at 1,052 ps, in the outline, pins,
+macro places, bumps, grids and layers of the 850 MHz grade (:doc:`spec`, Speed
+grades). The review of the release 2.0 plan found the cases GR-1 to GR-4
+below. The layout trials of both levels are recorded in runs/023 and the
+grade's sign-off in runs/024.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 27 28
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - GR-1
+     - Serious
+     - The plan closed the partition's SRAM writes by clocking the SRAMs
+       later. A later SRAM clock moves slack from the reads to the writes
+       one for one. At the tree stage of release 1.0 the reads had
+       +222.7 ps and the writes +4.9 ps, and 1,052 ps takes 124 ps from
+       each, so no lag closes both. The lag that closes the writes, about
+       88 ps at SS, costs hold buffers on the 700 SRAM inputs that fill
+       most of the partition's area room of 183 um2, and it leaves the
+       worst register path, the bypass compare chain from
+       ``u_lookup.lookup_bypass_score`` to ``u_classify.holds_q``, at
+       about -85 ps.
+     - The SRAM clock lag may grow by at most 20 ps over release 1.x, which
+       the specification derives with its hold cost at FF. The writes and
+       the compare chain close by threshold. The specification splits the
+       area room between hold buffers, sizing and spares. The grade's
+       partition measures a lag of 43.4 ps against 47.9 ps in release 1.x,
+       and +65.0 ps on the writes and +55.3 ps on the compare chain.
+     - The slack by class and the utilization of the partition of the grade
+       after placement and after the tree, in runs/023. The floorplan
+       check's utilization band (52% within 2 points) on the grade's final
+       partition. The lag itself has no check. Its figures are those of
+       the specification.
+   * - GR-2
+     - Serious
+     - The plan took the insertion delay of the port registers' clock off
+       the inside budgets, though the constraints count every budget from
+       the mean clock arrival at the port registers, where it cancels.
+       Every port path therefore loses exactly 124 ps at 1,052 ps, so
+       release 1.3's worst ``desc_data`` input, +350.2 ps, still has
+       +226.2 ps. A short clock branch for the port registers either fails
+       sign-off's port-register spread limit (5% of the period, 52.6 ps)
+       or gains nothing, and trial v2 of runs/012 showed that it moves 610
+       hold buffers to the next stage.
+     - The inside budgets are 582 ps for the descriptor inputs
+       (1,052 - 470) and 462 ps for the event outputs (1,052 - 590), less
+       the 35 ps of uncertainty and the port registers' distance from the
+       mean. The port registers stay on the balanced tree. The
+       specification moves each port path of release 1.3 to 1,052 ps.
+     - Sign-off's port budgets and clocks check of ``carbon_lrc_950``,
+       which reads at most 7.4 ps of spread on the 777 port registers of
+       the final top, in any mode and corner.
+   * - GR-3
+     - Serious
+     - Nothing in the plan acted on the partition clock-gate enables. The
+       ``busy`` term into ``u_pcg2``'s ENA (+85.9 ps in release 1.2) and
+       the rail term through ``clamp_open`` (+39.0 ps in release 1.3)
+       would start at about -38 and -85 ps at 1,052 ps. Their launching
+       registers are clocked 200 to 275 ps after the gate, behind the
+       partition's tree or the top's delay chain, and the RVT gate needs
+       49 to 73 ps of enable setup at SS against 32 to 42 ps for the SLVT
+       one.
+     - The grade's copy of the kit-cell wrappers (``clock_gate``,
+       ``clamp_and``, ``clamp_or``) names the SLVT cells, with the same
+       functions. The specification gives the enable class its own budget,
+       the period less the uncertainty, the launch lag and the gate's
+       setup. The final top of the grade measures +207.9 ps on the
+       ``busy`` term and +337.8 ps on the rail term, in func at SS.
+     - The slack of the enable class in every mode at SS, in runs/023, and
+       sign-off's setup check of ``carbon_lrc_950``. The equivalence of the
+       grade's final netlists with the synthesis of release 1.3, with no
+       input held.
+   * - GR-4
+     - Minor
+     - The constraints bounded ``pwr_good``, ``pwr_req``, ``rst_n`` and
+       ``presetn`` by an ``async_bound`` of 1,176 ps, and the own off-on
+       and reset benches set a clk of 1.176 ns. At 1,052 ps the assertion
+       of ``rst_n`` could reach ``desc_ready`` later than the cycle in which
+       DR-4 requires it to fall.
+     - The bound is one period of the grade, 1,052 ps, in every mode of the
+       grade's top, and the grade's copy of the benches runs clk at
+       1.052 ns. The grade's layout stages follow the reset synchronizers'
+       clear arcs and time ``rst_n`` and ``presetn`` from the pin to
+       ``desc_ready``, ``evt_valid`` and ``apb_pready``, each within one
+       period of its clock less the port's budget. The first layout of the
+       grade, which did not time these paths, took 932 ps to ``desc_ready``
+       against 582 ps. On the final views the own check reads 414.7 ps to
+       ``desc_ready`` (limit 582 ps), 323.9 ps to ``evt_valid`` (limit
+       462 ps) and 521.5 ps to ``apb_pready`` (limit 6,000 ps).
+       :doc:`spec` (Speed grades) derives the limits.
+     - The sign-off constraints of both levels of the grade. The
+       reset-to-ready section of the grade's constraints, which every layout
+       stage of the top reads. The own reset-to-ready check on the final
+       views (``make own-950-reset-ready``), seen to fail on its bad input.
+       The own four-state runs at 1.052 ns.
+
+The same reset-to-ready check on the final views of release 1.3 finds
+``evt_valid`` at 633.1 ps against 586 ps, 47.1 ps late. The 850 MHz grade is
+released and unchanged, so this stays an open weakness of that grade
+(:doc:`integration`, Release 1.3).
+
+The lag limit of GR-1 has no check of its own. Its figures were measured on
+the routed partition of the grade for the specification.
+
+Sign-off of the grade stays open. The partition's run fails the locked
+bench's case ``test=idle,then=isolation,rail_fall`` on its final netlist
+under the RTL top. This is a limitation of the bench, which takes the
+partitions for RTL without chains when the top has none, and the
+partition's netlist without chains and the top's own run with the top
+netlist pass the case (:doc:`integration`, Release 2.0). The top's levels
+check needs the partition's run to say PASS, so the grade's top can say no
+more than OPEN.

@@ -15,6 +15,8 @@ cells to both levels for later metal-only fixes (Release 1.2), and release
 term by a metal-only change of the 1.2 top on two of its spares (Release
 1.3). Release 1.2 changes no function, pin, constraint, chain or placed cell
 of release 1.1, and release 1.3 no cell, pin or chain of release 1.2.
+Release 2.0 is a 950 MHz grade of the function of release 1.3, built again
+from synthesis at both levels (Release 2.0).
 
 We list here what the chip must provide and what it gets. The ports and
 registers are described in :doc:`interface` and the partition's floorplan in
@@ -24,8 +26,10 @@ registers are described in :doc:`interface` and the partition's floorplan in
 Hand-off
 --------
 
-Since release 1.3, ``make handoff`` delivers release 1.3 (Release 1.3,
-Files), and ``make handoff-1-2`` release 1.2 (Release 1.2, Files). At
+Since release 2.0, ``make handoff`` delivers release 1.3 (Release 1.3,
+Files) in ``build/handoff/`` and the 950 MHz grade (Release 2.0, Files) in
+``build/handoff/grade_950/``, and ``make handoff-1-2`` release 1.2 (Release
+1.2, Files). At
 release 1.1 (commit 1691e1d) it filled ``build/handoff/`` with
 the top as the release 1.1 ECO leaves it, with the partition of release
 1.0, as described here. The top's
@@ -301,6 +305,171 @@ Open weaknesses
 - If ``pwr_good`` rises again after a rail failure without ``rst_n``, the
   clamps open two ``clk`` edges later onto partitions whose state is
   undefined. The system must answer every rail failure with ``rst_n``.
+- ``evt_valid`` falls 633.1 ps after ``rst_n`` reaches its pin, at SS,
+  47.1 ps later than one ``clk`` period less the chip's 590 ps share
+  (586 ps), so the chip cannot count on ``evt_valid`` being low at its
+  first ``clk`` edge after it asserts ``rst_n``. The own reset-to-ready
+  check on the final views of release 1.3 shows it (:doc:`spec`, Speed
+  grades). ``desc_ready`` (629.6 ps against 706 ps) and ``apb_pready``
+  (473.3 ps after ``presetn``, against 6,000 ps) meet their limits. The
+  850 MHz grade is released and unchanged in release 2.0, so this stays
+  open.
+
+Release 2.0
+-----------
+
+Release 2.0 is a second speed grade of the block, 950 MHz, beside the
+850 MHz grade of releases 1.2 and 1.3. It has the function of release 1.3,
+built again from synthesis at both levels, and drops ``u_test_inv``, which
+had no load in release 1.3. The chip places one grade in each slot. The
+supplies, the UPF's isolation signals, the power sequence, the test
+protocol, the scan ports and chain lengths, and the port budgets outside
+the block are the same in both grades. The figures below are derived in
+:doc:`spec` (Speed grades).
+
+What differs
+~~~~~~~~~~~~
+
+========================================= ===================== =====================
+Figure                                    850 MHz grade         950 MHz grade
+========================================= ===================== =====================
+``clk`` period in func and func_off       1,176 ps              1,052 ps
+``pclk``, and ``clk`` in scan shift       10 ns                 10 ns
+Bound on the asynchronous ports           1,176 ps              1,052 ps
+``rst_n``, shortest (4 pclk + 16 clk)     58.8 ns               56.8 ns
+``presetn``, shortest (4 pclk + 4 clk)    44.7 ns               44.2 ns
+RESET and CLEAR, at least                 321 ns (273 cycles)   287 ns (273 cycles)
+Uncontended latency (13 cycles)           15.3 ns               13.7 ns
+SRAM power for drop, 256x128              2.4 mW                2.69 mW
+SRAM power for drop, 256x64, event buffer 1.5 mW                1.68 mW
+SLVT share of the block's cells           3.9%                  5.9%
+Standard-cell leakage, idle, SS           0.473 mW (runs/022)   about 0.65 mW
+========================================= ===================== =====================
+
+The standard cells' power of the 950 MHz grade comes from the workload run
+at the new period, in the sign-off records, and so do its static drop and
+its idle ratio. The leakage of the grade is an estimate, scaled from the
+measured 850 MHz figure by the cells' leakage in the kit's Liberty.
+
+Thresholds
+~~~~~~~~~~
+
+The grade's copy of the kit-cell wrappers names SLVT cells: an ICGx1 in
+``clock_gate``, an AND2x2 in ``clamp_and`` and an OR2x2 in ``clamp_or``.
+Their functions are those of the RVT cells of the 850 MHz grade. In the
+final top the four partition clock gates, the 268 ANDs of the partition
+clamps, ``u_power.u_open_and`` and ``u_power.u_open_or`` are SLVT. Repair
+swapped ``u_power.u_rail_and`` and ``u_power.u_req_or`` to RVT and
+``u_power.u_req_and`` to LVT at the same size, and sized the 21
+register-bank gates up to x5 to x8, 16 of them in SLVT and 5 in LVT. Every
+other SLVT cell is one that synthesis or repair chose for timing. The share
+is 4.8% of the partition's cells and 14.5% of the top's, 5.9% of the block
+against the limit of 35%.
+
+Port timing
+~~~~~~~~~~~
+
+The chip keeps the budgets of Ports and budgets in absolute time: 470 ps for
+the descriptor interface, 590 ps for the event interface and 4 ns for APB
+and scan shift, with the same driving cell and load. The block meets its
+paths in the rest of the shorter period, 582 ps inside for the descriptor
+inputs and 462 ps for the event outputs, less 35 ps of uncertainty and the
+distance of the port registers' clock from the mean. The chip times the
+block with the timing views of the grade, whose arcs differ from those of
+the 850 MHz grade.
+
+``desc_ready``, ``evt_valid`` and ``apb_pready`` fall in the cycle in which
+their reset is asserted (:doc:`interface`, Resets), within one period less
+the chip's share after the reset reaches its pin. The grade's layout stages
+time these paths through the reset synchronizers' clear arcs, and the own
+reset-to-ready check reads them on the final views at SS: ``desc_ready``
+falls 414.7 ps after ``rst_n`` (limit 582 ps), ``evt_valid`` 323.9 ps
+after it (limit 462 ps) and ``apb_pready`` 521.5 ps after ``presetn``
+(limit 6,000 ps). In the 850 MHz grade ``evt_valid`` misses its limit
+(Release 1.3, Open weaknesses).
+
+Files
+~~~~~
+
+``make handoff`` writes release 1.3 in ``build/handoff/`` (Release 1.3,
+Files) and the grade beside it in ``build/handoff/grade_950/``, under the
+same file names, so one set replaces the other in the slot. ``make
+handoff-950`` writes the grade's folder alone. Both need ``make signoff``
+first, and stop when the grade's sign-off views are not its routed layouts
+or when one of its own off-on, idle-power and spare-map checks fails. The
+grade's files come from its spare stages, ``build/flow_partition_950_spares``
+and ``build/carbon_lrc_950_spares``, and its views are written by the same
+view scripts as those of release 1.2. The ``SHA256SUMS`` of
+``build/handoff/`` lists the files of both grades.
+
+=================================== ========================================================
+File in ``build/handoff/grade_950`` Source in the 950 MHz grade
+=================================== ========================================================
+``carbon_lrc.gds``                  ``build/carbon_lrc_950_spares/carbon_lrc.gds``
+``flow_partition.gds``              ``build/flow_partition_950_spares/flow_partition.gds``
+``carbon_lrc.odb``, ``.def``        ``build/carbon_lrc_950_spares/1_spares.odb``, ``.def``
+``flow_partition.odb``, ``.def``    ``build/flow_partition_950_spares/1_spares.odb``, ``.def``
+``carbon_lrc.lef``, ``.v``,         ``build/carbon_lrc_950_spares/views/``
+``_pg.v``, ``_SS.lib``, TT, FF,
+``_SS.spef``, TT, FF
+``flow_partition.lef``, ``.v``,     ``build/flow_partition_950_spares/views/``
+``_pg.v``, ``_SS.lib``, TT, FF,
+``_SS.spef``, TT, FF
+``spare_map_flow_partition.tsv``,   The own spare-map check on the grade's final views,
+``spare_map_carbon_lrc.tsv``        18 groups in the partition and 9 at the top, every
+                                    spare free
+``constraints/grade_950/*.sdc``     ``constraints/grade_950/``
+``constraints/*.sdc``               ``constraints/carbon_lrc_common.sdc``,
+                                    ``flow_partition_ports.sdc`` and
+                                    ``flow_partition_shift.sdc``, which the grade's
+                                    files source
+``carbon_lrc.upf``                  ``build/grade_950/src/upf/carbon_lrc.upf``
+``scan_chains.txt`` and the two     ``build/flow_partition_950/scan_chains.txt`` and
+order files                         ``build/carbon_lrc_950/scan_chains.txt``
+``results/off_on.log``,             The own off-on and idle-power checks on the grade's
+``idle_power.log``,                 final views
+``idle_power_idle.tsv``,
+``idle_power_workload.tsv``
+=================================== ========================================================
+
+The grade's folder holds none of the constraint files of releases 1.0, 1.1
+and 1.3, only its own mode files and the three that they source. The
+partition's abstract of the grade has the content of release 1.2's. The
+chains keep their ports, clocks, domains and lengths, but their flop order
+is that of the stitch in the grade, so the order files differ.
+
+The slot
+~~~~~~~~
+
+The grade keeps the 332.64 um die, the places and orientations of the four
+partitions and the three top SRAMs, the partition's outline, pins and SRAM
+row, the power grid on M5 to M9, and the bumps, all read from the routed
+DEFs of both grades. The floorplan of the grade's top copies the shape and
+place of every pin from the floorplan DEF of the 850 MHz top rather than
+placing the pins anew (``pin_places`` in ``flow/grade_950/top.tcl``). The
+PINS section of the grade's routed top, before and after its spare stage,
+is identical to that of release 1.3, all 568 pins (565 signal pins and the
+three supply pins). Either grade therefore fits the same slot with the
+same routing to the block's ports.
+
+Open weaknesses of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Sign-off of the grade is open. The partition's run
+  (``flow_partition_950``) fails one case of the locked bench,
+  ``test=idle,then=isolation,rail_fall``, on the partition's final netlist
+  under the RTL top. That case shifts random scan patterns with the clamps
+  open, and where the top has no chains the bench takes the partitions for
+  RTL without chains. The routed partition's chains then load random state
+  that leaves as events, which the bench calls unexpected. This is a
+  limitation of the bench. The partition's netlist without chains passes
+  the case, and so does the top's own run with the top netlist. Every other
+  check of the partition's run passes or does not apply, with setup at
+  +52.0 ps and hold at +7.3 ps. The top's levels check needs the partition's run to say PASS, so
+  the top's run says FAIL through that check and the grade's top can say no
+  more than OPEN. The top's other checks pass or do not apply, with setup
+  at +22.2 ps and hold at +15.0 ps, except that its run has no row in the
+  sign-off record yet.
 
 Placement
 ---------

@@ -606,7 +606,14 @@ bumps, so that chip integration can place either in the same slot. The
 850 MHz grade is the 1.2 partition with the 1.3 top. The 950 MHz grade
 (release 2.0) is the function of release 1.3 built again from synthesis at
 both levels, with clk at 1,052 ps in func and func_off. Shift stays at
-10 ns and pclk at 10 ns.
+10 ns and pclk at 10 ns. Every other target is the same in both grades: the
+uncertainty of 35 ps for setup and 8 ps for hold, 5% OCV, the port budgets
+outside the block in absolute time, SLVT on at most 35% of the cells, idle
+power within 15% of full load, the drop budgets, the partition at 52%
+utilization and a latency within 20 cycles at one descriptor a cycle. The
+grade's top takes the place and shape of every pin from the floorplan of the
+850 MHz top, so its routed DEF has the PINS section of release 1.3
+(:doc:`integration`, Release 2.0).
 
 =============== ================ =====================================
 Figure          850 MHz          950 MHz
@@ -615,6 +622,338 @@ clk period      1,176 ps         1,052 ps (1/950 MHz, rounded down)
 Partition       1.2              ``flow_partition_950``
 Top             1.3              ``carbon_lrc_950``
 =============== ================ =====================================
+
+The figures below compare the grade with the 850 MHz layouts, the routed 1.0
+partition that releases 1.1 to 1.3 keep (release 1.x below) and the 1.3 top.
+Where no report is named, a figure was timed in OpenROAD on the routed DEF
+of the level, with the kit's extraction rules, propagated clocks and the
+level's func constraints, setup at SS and hold at FF. For the grade's top
+that DEF is its final layout, the routed top with spares
+(``build/carbon_lrc_950_spares/1_spares.def``). A clock arrival is taken
+midway between its early and late values, as the constraints take the mean
+arrival. This reading gives the sign-off figures of release 1.3 (+39.0 ps at
+the top and +39.1 ps in the partition) and the grade top's sign-off setup
+in func (+22.6 ps). The flow's own reports read the partition 8 to 10 ps
+lower.
+
+Port budgets
+~~~~~~~~~~~~
+
+The chip's share of each port path is an absolute time (:doc:`integration`,
+Ports and budgets), so the grade keeps 470 ps outside for the descriptor
+interface and 590 ps for the event interface, and the 124 ps that the
+period loses come out of the block's share. The constraints count every
+budget from the mean clock arrival at the block's registers, so the tree's
+insertion delay cancels. Inside the block a port path has the period less
+the outside budget, less the setup uncertainty, less the distance of its
+port register's clock from the mean. Sign-off's port budgets and clocks
+check limits the spread of the port registers to 5% of the period, 52.6 ps,
+and reads at most 6.6 ps on the 777 port registers of the grade's top (func,
+SS, ``build/signoff/carbon_lrc_950/report.json``).
+
+=========== ======= ====== ====================== =======================
+Interface   Outside Inside Less 35 ps uncertainty Less 52.6 ps of spread
+=========== ======= ====== ====================== =======================
+Descriptor  470 ps  582 ps 547 ps                 494 ps
+Event       590 ps  462 ps 427 ps                 374 ps
+=========== ======= ====== ====================== =======================
+
+The port registers stay on the balanced tree. A short clock branch for
+them either breaks the 52.6 ps limit or gains nothing, and clocking the
+skid registers one stage early in trial v2 of runs/012 moved 610 hold
+buffers onto their paths into the broadcast register.
+
+Because the insertion cancels, each port path of the 850 MHz grade loses
+exactly 124 ps at 1,052 ps. The worst path of each port group, with the
+distance of its port registers from the mean:
+
+============ ================= ================= ========= ========= =========
+Ports        Registers from    Registers from    1.3 at    1.3 at    Grade
+             the mean, 1.3     the mean, grade   1,176 ps  1,052 ps
+============ ================= ================= ========= ========= =========
+desc_data    -8.5 to +1.5 ps   -6.6 to +5.2 ps   +350.2 ps +226.2 ps +226.4 ps
+desc_valid   as desc_data      as desc_data      +192.4 ps +68.4 ps  +114.3 ps
+desc_ready   -2.1 ps           +2.4 ps           +265.8 ps +141.8 ps +199.3 ps
+evt_ready    -6.0 to +0.4 ps   +2.1 to +5.6 ps   +92.8 ps  -31.2 ps  +22.6 ps
+evt_valid    -2.1 to +3.3 ps   -1.5 to +2.4 ps   +146.3 ps +22.3 ps  +175.8 ps
+evt_data     as evt_valid      as evt_valid      +349.3 ps +225.3 ps +249.0 ps
+============ ================= ================= ========= ========= =========
+
+``evt_ready`` into the read enable of the event buffer
+(``u_fifo.u_buffer.u_macro``) is the worst path of the grade's top. Hold
+repair put four hold buffers on it, 229 ps at SS, for the hold check at the
+read enable at FF. Sign-off of the grade's top reads it at +22.6 ps in func
+and +22.2 ps in func_off, and the top's worst hold at +15.0 ps at FF
+(``build/signoff/carbon_lrc_950/report.json``). The flow's final report
+reads +18.6 ps in func (``build/carbon_lrc_950/reports/12_eco_timing.txt``).
+The top has 1,822 hold buffers (120.8 um2), against 1,814 (128.7 um2) in
+release 1.3, counted by name in the routed DEFs.
+
+The partition keeps its outside shares of 350 ps for inputs and 470 ps for
+outputs. They pay for the spine's wires, buffers and clamps between the
+partition's pins and the top's registers, which take the same time at
+either clock, and they still cover the outside needs of :doc:`floorplan`
+(Port budgets), 330 ps for inputs, 390 ps for outputs and 385 ps for
+``busy``. The inside takes the whole loss:
+
+========== ======= ============ ================ ================ ============= ============
+Partition  Outside Outside need Inside, 1,176 ps Inside, 1,052 ps 1.2 partition Grade
+ports                           less 35 ps       less 35 ps       at 1,176 ps   at 1,052 ps
+========== ======= ============ ================ ================ ============= ============
+Inputs     350 ps  330 ps       791 ps           667 ps           +212.2 ps     +166.8 ps
+Outputs    470 ps  390 ps       671 ps           547 ps           +219.1 ps     +150.6 ps
+========== ======= ============ ================ ================ ============= ============
+
+The worst output of both partitions is ``busy``. At the top, the
+descriptor link into the partitions, timed through the partition's timing
+view, reads +167.7 ps in release 1.3 (+43.7 ps at 1,052 ps) and +211.1 ps in
+the grade.
+
+Clock-gate enables
+~~~~~~~~~~~~~~~~~~
+
+Each partition's clock gate (``u_pcgN``, an ICGx1 at the top) takes its
+enable from registers that are clocked well after the gate. The ``busy``
+term starts on a partition register behind the partition's own tree, and
+the rail term on the rail synchronizer behind the top's delay chain. A path
+into ENA therefore has the period less the setup uncertainty, less the
+launch lag and less the gate's setup on ENA. The launch lag is the late
+clock arrival at the launching register less the early arrival at the
+gate's clock pin and the reconvergence credit, as the timer takes them. For
+``busy`` it holds the partition's insertion from its clk pin to
+``u_ingress.clearing``, 157.0 ps in the 1.2 partition and 158.3 ps in the
+grade's, timed on the partition alone.
+
+In the grade the wrappers name the SLVT cells (``clock_gate`` an ICGx1,
+``clamp_and`` an AND2x2 and ``clamp_or`` an OR2x2), which have the same
+functions as the RVT ones. The ENA setup of the ICGx1 at SS, read from the
+kit's SEQ Liberty of each threshold at the gates' clock slew of 20 ps:
+
+============= =================== ===================
+ENA slew      RVT, rise and fall  SLVT, rise and fall
+============= =================== ===================
+20 ps         64.1 and 49.1 ps    36.9 and 31.6 ps
+65 ps         73.1 and 62.7 ps    40.3 and 41.8 ps
+============= =================== ===================
+
+The budgets take the worst setup at 65 ps of slew (73 ps and 42 ps) and the
+larger lag of the two grades, rounded up to 5 ps. The last two columns give
+each path from the launching register's clock to ENA:
+
+========== ================== ========= ========= ============ ============= ========= ==========
+Term       Launching register Lag, 1.3  Lag,      Budget, RVT  Budget, SLVT  Path, 1.3 Path,
+                                        grade                                          grade
+========== ================== ========= ========= ============ ============= ========= ==========
+``busy``   partition register 215.1 ps  204.1 ps  724 ps       755 ps        781.6 ps  570.6 ps
+Rail term  ``u_rail_sync``    274.4 ps  268.3 ps  669 ps       700 ps        754.5 ps  376.5 ps
+========== ================== ========= ========= ============ ============= ========= ==========
+
+In release 1.3 the class read +85.9 ps for ``busy`` (``u_pcg2``) and
++39.0 ps for the rail term at 1,176 ps, which is -38.1 and -85.0 ps at
+1,052 ps. The SLVT gate alone would not close either path. In the grade
+both paths came out shorter from synthesis at 1,052 ps, and on the final top
+the class reads +207.9 ps for ``busy`` and +337.8 ps for the rail term, both
+into ``u_pcg1``, in func at SS. In func_off the case values hold the four
+enables and no path into them is timed, and in shift the worst has
++9,238.6 ps. The 21 gates of the top's register banks are not in the class.
+Their worst enable, ``evt_ready`` into ``u_fifo.u_out_gate``, has +179.1 ps
+in func.
+
+Repair in the layout may still swap or resize the cell of a wrapper. On the
+final top of the grade the four partition gates are SLVT ICGx1, and 269 of
+the 271 ``clamp_and`` cells, the 268 of the partition clamps and
+``u_power.u_open_and``, are SLVT AND2x2. Repair swapped ``u_power.u_rail_and`` to an RVT
+AND2x2 and ``u_power.u_req_and`` to an LVT AND2x2, and of the two
+``clamp_or`` cells ``u_power.u_open_or`` is SLVT and ``u_power.u_req_or`` an
+RVT OR2x2. The 21 register-bank gates, SLVT ICGx1 up to detailed placement,
+were sized up at the clock-tree stage to x5 to x8, 16 of them in SLVT and 5
+in LVT.
+
+SRAM clock lag and the compare chain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's SRAMs are clocked from a branch of their own, one stage
+beside a leaf (:doc:`floorplan`, Clock tree), so their clock pins are later
+than the registers' mean. A later SRAM clock moves slack from the reads to
+the writes one for one and costs hold at the SRAM inputs. It does nothing
+for the bypass compare chain from ``u_lookup.lookup_bypass_score`` to
+``u_classify.holds_q``, which runs register to register. The writes and the
+compare chain therefore close by threshold, with LVT and SLVT cells chosen
+by synthesis and repair, and the lag may grow by at most 20 ps over release
+1.x.
+
+======================== ================ ================ ================
+Setup at SS              1.2 partition at 1.2 partition at Grade at
+                         1,176 ps         1,052 ps         1,052 ps
+======================== ================ ================ ================
+From the SRAMs (reads)   +220.9 ps        +96.9 ps         +141.4 ps
+Into the SRAMs (writes)  +61.2 ps         -62.8 ps         +65.0 ps
+Bypass compare chain     +39.1 ps         -84.9 ps         +55.3 ps
+======================== ================ ================ ================
+
+The final report of the flow reads the worst path of the grade, into
+``u_classify.holds_q``, at +42.5 ps
+(``build/flow_partition_950/reports/12_eco_timing.txt``).
+
+The lag is the SRAM clock pin's arrival less the mean arrival at the 4,322
+registers:
+
+================================= ==================== ==================== ========
+Figure                            Release 1.x          Grade                Limit
+================================= ==================== ==================== ========
+Lag at SS, six SRAMs              47.9 ps (45.6 to     43.4 ps (41.2 to     68 ps
+                                  49.3)                44.9)
+Lag at FF                         31.2 ps              29.6 ps              --
+Worst hold at an SRAM input, FF   +14.9 ps             +15.7 ps             --
+================================= ==================== ==================== ========
+
+A ps of lag at SS is 0.65 to 0.68 ps at FF on this branch. We count the hold
+cost of more lag from the hold slack of each of the 700 SRAM inputs of the
+grade at FF, with the flow's hold margin of 6 ps, and buffers of 14.6 ps at
+FF and 0.073 um2 each (the mean delay of the 731 hold buffers of the grade
+and the area of a BUFx2):
+
+=================================== ============ ============= ======= ==========
+Lag added at SS                     At FF        Inputs under  Buffers Area
+                                                 the margin
+=================================== ============ ============= ======= ==========
+20 ps, the limit                    13.6 ps      9             9       0.7 um2
+20 ps, all of it at FF              20 ps        115           115     8.4 um2
+63 ps, the writes closed by lag     42.8 ps      615           867     63 um2
+=================================== ============ ============= ======= ==========
+
+The limit keeps the hold cost within the hold share of the area room
+(Partition area) even at its worst, and leaves the reads more than 120 ps.
+Closing the writes by lag alone would take a third of the room and leave
+the compare chain at -84.9 ps.
+
+Partition area
+~~~~~~~~~~~~~~
+
+The core is 152.28 x 129.60 um (19,735 um2), and the floorplan check holds
+the utilization (standard cells, taps and SRAMs) to 52% within 2 points, so
+at most 10,657 um2. The 1.2 partition with its spares stands at 10,474 um2
+(53.07%), which leaves 183 um2. We split that room as follows. The use in
+the grade compares the cell reports of the routed partitions
+(``reports/12_eco_cells.txt`` of ``build/flow_partition`` and
+``build/flow_partition_950``), with the hold buffers counted by name in the
+routed DEFs:
+
+=============== ======== ========================================================= ====================
+Share           Room     Rule                                                      Grade's use
+=============== ======== ========================================================= ====================
+Hold buffers    30 um2   Half of release 1.2's 60.4 um2 (747 buffers). The lag     -2.3 um2 (731
+                         limit costs at most 8.4 um2 of it                          buffers, 58.2 um2)
+Sizing          150 um2  Synthesis at 1,052 ps, setup repair and the clock tree    +57.6 um2
+Spares          3 um2    One more group of 12 spares and 12 ties (1.8 um2), needed 0 (18 groups,
+                         once the routed logic cells pass 22,200                   32.8 um2)
+Total           183 um2                                                            +55.3 um2
+=============== ======== ========================================================= ====================
+
+Of the sizing in the grade, 29.4 um2 is in the logic that synthesis made,
+whose area at synthesis grew by 39 um2 (9,706 against 9,667 um2 in
+``synth/synth_cells.txt``), 28.8 um2 in repair buffers and inverters other
+than hold buffers, and -0.6 um2 in the clock tree (92 buffers of BUFx8 and
+BUFx12 against 74 BUFx12). The partition of the grade with its spares is at
+10,530 um2, 53.35% (``reports/1_spares.txt`` of
+``build/flow_partition_950_spares``), and 127 um2 of the room is left.
+
+Power and thresholds
+~~~~~~~~~~~~~~~~~~~~
+
+Drop analysis counts every SRAM at its specified power at one access per
+cycle, scaled from 850 MHz to 950 MHz and rounded up, so a 256x128 SRAM
+counts 2.69 mW (2.4 mW at 850 MHz) and a 256x64 SRAM or the event buffer
+1.68 mW (1.5 mW). The standard cells' power comes from the workload run at the
+grade's period, in the sign-off records.
+
+SLVT cells are those that synthesis and repair choose for timing, and the
+wrapper cells above. Their share is counted from the synthesis cell list
+(``synth/synth_cells.txt``) and from the components of each stage's DEF,
+with taps, fillers and decaps left out, as the own SLVT check counts them:
+
+================================= ========================= =========================
+Level and stage                   850 MHz grade             Grade
+================================= ========================= =========================
+Partition, synthesis              5.8% (1,082 of 18,801)    6.7% (1,293 of 19,249)
+Partition, detailed placement     5.0% (1,027 of 20,637)    6.2% (1,314 of 21,321)
+Partition, routed with spares     3.5% (752 of 21,794)      4.8% (1,081 of 22,496)
+Top, synthesis                    0.7% (40 of 5,438)        6.3% (343 of 5,470)
+Top, detailed placement           4.5% (361 of 8,105)       9.1% (718 of 7,875)
+Top, routed with spares           7.4% (855 of 11,559)      14.5% (1,654 of 11,432)
+Block with four partitions        3.9% (3,863 of 98,735)    5.9% (5,978 of 101,416)
+================================= ========================= =========================
+
+In the kit's SS Liberty (100 C) a cell leaks about 43 times as much in SLVT
+as in RVT (the median over the library, and 43.5 for the grade's own SLVT
+cells), and about 7 times as much in LVT. The sum of the cells' Liberty
+leakage over the block is 0.653 mW for the 850 MHz grade, where the power
+analysis of runs/022 reads 0.473 mW in the idle run. We scale that reading
+by the Liberty sums, and the dynamic power by the clock, 1,176/1,052:
+
+================================ =============== =============== =================== ===============
+Figure                           850 MHz,        Grade,          Grade at the        Grade, placed,
+                                 runs/022        estimate        35% cap, estimate   measured
+================================ =============== =============== =================== ===============
+SLVT share of the block          3.9%            5.9%            35%                 6.4%
+Liberty leakage, SS              0.653 mW        0.899 mW        3.59 mW             --
+Leakage, idle run                0.473 mW        0.65 mW         2.60 mW             0.643 mW
+Idle power, standard cells       1.010 mW        1.25 mW         3.20 mW             0.909 mW
+Workload power, standard cells   33.121 mW       37.1 mW         39.1 mW             32.485 mW
+Idle ratio                       3.0%            3.4%            8.2%                2.8%
+================================ =============== =============== =================== ===============
+
+At the cap, 29,518 more cells would be SLVT, each adding 42.5 times the
+grade's mean RVT leakage of 2.14 nW. The plan put the idle power at the cap
+at 1.1 to 1.7 mW, which this estimate does not support. The ratio stays
+within the limit of 15% either way.
+
+The last column is measured by the own idle-power and SLVT checks on the
+placed databases of both levels of the final layout, with ideal clocks and
+placement wires (runs/023). Those databases have no clock tree, hold
+buffers or routing repair, and the SLVT share there counts 93,159 cells
+with no spares. The own idle-power check on the final views of the grade
+measures the routed block.
+
+Asynchronous bounds and reset to ready
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top of the grade bounds ``pwr_good``, ``pwr_req``, ``rst_n`` and
+``presetn`` by one period of the grade, 1,052 ps, in every mode, in place of
+the 1,176 ps of the 850 MHz grade. :doc:`interface` (Resets) holds
+``desc_ready`` low from the cycle in which ``rst_n`` is asserted,
+``evt_valid`` low throughout the reset, and ``apb_pready`` low while
+``presetn`` is asserted. Counted as the constraints count a port, each
+output must fall within one period of its clock, less the chip's share of
+the port, after the reset reaches its pin.
+
+Each of these paths runs from the reset pin through the clear arc of a reset
+synchronizer (``u_clk_reset``, ``u_pclk_reset``), which the timer follows
+only when asked. The grade's layout stages enable clear arcs
+(``sta_preset_clear_arcs_enabled`` in ``flow/grade_950/top.tcl``) and so
+read the reset-to-ready section of the grade's common constraints. It
+counts ``rst_n`` and ``presetn`` from the pin, and bounds ``desc_ready`` and
+``evt_valid`` by one clk period less their output budget and ``apb_pready``
+by one pclk period less its 4 ns budget. The own reset-to-ready check
+(``make own-950-reset-ready``) times the same paths on the final views with
+clear arcs, from the pin, at SS in func:
+
+============== =========== ============== ============ ========== ==========
+Output         Reset       Limit, 850 MHz Limit, grade 1.3        Grade
+============== =========== ============== ============ ========== ==========
+``desc_ready`` ``rst_n``   706 ps         582 ps       629.6 ps   414.7 ps
+``evt_valid``  ``rst_n``   586 ps         462 ps       633.1 ps   323.9 ps
+``apb_pready`` ``presetn`` 6,000 ps       6,000 ps     473.3 ps   521.5 ps
+============== =========== ============== ============ ========== ==========
+
+The grade meets every limit. In the final top ``rst_n`` reaches the
+synchronizer's clear through two buffers (57.5 ps), against six (216.8 ps)
+in release 1.3. The first layout of the grade, whose stages did not follow
+clear arcs, took 932 ps to ``desc_ready`` and 695 ps to ``evt_valid``,
+through 18 buffers on ``rst_n``. The same check on the final views of
+release 1.3 finds ``evt_valid`` 47.1 ps over its limit. The 850 MHz grade
+is released and unchanged, so that miss stays open in it
+(:doc:`integration`, Release 1.3).
 
 Spares of the 950 MHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -626,8 +965,8 @@ its own routed logic cells rounded to the nearest whole number of groups:
 - Partition: the routed partition of the grade has 22,064 logic cells
   (counted as in Size), 1% is 221, which is 18.4 groups of 12, so 18 groups,
   216 spares, 432 cells added and 216 tie nets, as in release 1.2.
-- Top: the routed top of the grade has 10,988 logic cells, 1% is 110, which
-  is 9.2 groups, so 9 groups, of which g04 and g05 hold the asynchronous
+- Top: the routed top of the grade has 11,210 logic cells, 1% is 112, which
+  is 9.3 groups, so 9 groups, of which g04 and g05 hold the asynchronous
   flop as well: 110 spares, 112 ties, 222 cells added and 112 tie nets, as
   in release 1.2.
 
