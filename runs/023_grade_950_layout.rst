@@ -127,7 +127,7 @@ Top                              850 MHz      950 MHz (v5)
 Logic cells routed               11,329       11,210
 SLVT share, placed / routed      4.45% / 7.55% 9.12% / 14.75%
 Hold buffers, routed             1,814        1,822
-Design area (with partitions)    85,242 um2   85,297 um2
+Design area (with partitions)    85,242 um2   85,248 um2
 Spares                           9 groups     9 groups
 ================================ ============ ============
 

@@ -33,6 +33,10 @@ Run                                 Stage reached             WNS     TNS   Hold
 :doc:`020_release_1_2`              release 1.2               +85.9   0     +12.8  0        0     85,260 um2 (16,595)
 :doc:`021_scan_exit_metal`          metal ECO, whole          +39.0   0     +12.8  0        0     85,260 um2 (16,595)
 :doc:`022_release_1_3`              release 1.3               +39.0   0     +12.8  0        0     85,260 um2 (16,595)
+:doc:`023_grade_950_layout`         950 MHz partition, routed +42.5   0     +6.5   0        0     10,497 um2 (25,030)
+:doc:`023_grade_950_layout`         950 MHz top, routed       +18.6   0     +15.2  0        0     85,248 um2 (16,246)
+:doc:`024_grade_950_signoff`        950 MHz partition, whole  +52.0   0     +7.3   0        0     10,530 um2 (25,462)
+:doc:`024_grade_950_signoff`        950 MHz top, whole        +22.2   0     +15.0  0        0     85,265 um2 (16,468)
 =================================== ========================= ======= ===== ====== ======== ===== =================
 
 The pictures ``carbon_lrc.png`` and ``flow_partition.png`` are copies of the
@@ -49,3 +53,6 @@ change beside the power controller (``make scan-exit-picture``): the two
 spares in use in red, the controller's gates, flops and drivers in orange,
 and the five routed nets by layer (M2 blue, M3 green, M4 yellow, M5 pink,
 M6 violet, M7 cyan), drawn from the DEF by ``scripts/change_picture.py``.
+``carbon_lrc_950.png`` and ``flow_partition_950.png`` are those of the
+950 MHz grade's spare stages (``make grade-950 GOAL="gds-spares-partition
+gds-spares-top"``).
