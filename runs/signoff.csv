@@ -83,6 +83,22 @@ flow_partition,setup_slack_ns,0.039104
 flow_partition,synth_cells,18801
 flow_partition,timed_endpoints,28152
 flow_partition,wire_length_um,188722
+flow_partition_950,bench_descriptors_per_cycle,1
+flow_partition_950,bench_uncontended_latency_cycles,13
+flow_partition_950,bench_window_end_ns,5371.5
+flow_partition_950,bench_window_start_ns,1163.5
+flow_partition_950,cell_area_um2,3420.93
+flow_partition_950,core_area_um2,19735.5
+flow_partition_950,die_area_um2,20458.4
+flow_partition_950,excepted_endpoints,0
+flow_partition_950,exceptions,4
+flow_partition_950,hold_slack_ns,0.00727
+flow_partition_950,period_ns,1.052
+flow_partition_950,power_mw,18.7757
+flow_partition_950,setup_slack_ns,0.051996
+flow_partition_950,synth_cells,19249
+flow_partition_950,timed_endpoints,28152
+flow_partition_950,wire_length_um,193957
 flow_partition_spares,bench_descriptors_per_cycle,1
 flow_partition_spares,bench_uncontended_latency_cycles,13
 flow_partition_spares,bench_window_end_ns,5982.3
