@@ -965,10 +965,12 @@ its own routed logic cells rounded to the nearest whole number of groups:
 - Partition: the routed partition of the grade has 22,064 logic cells
   (counted as in Size), 1% is 221, which is 18.4 groups of 12, so 18 groups,
   216 spares, 432 cells added and 216 tie nets, as in release 1.2.
-- Top: the routed top of the grade has 11,210 logic cells, 1% is 112, which
-  is 9.3 groups, so 9 groups, of which g04 and g05 hold the asynchronous
-  flop as well: 110 spares, 112 ties, 222 cells added and 112 tie nets, as
-  in release 1.2.
+- Top: the first routed top of the grade had 10,988 logic cells, 1% is 110,
+  which is 9.2 groups, so 9 groups, of which g04 and g05 hold the
+  asynchronous flop as well: 110 spares, 112 ties, 222 cells added and 112
+  tie nets, as in release 1.2. The count was fixed on that layout, before
+  sign-off judged any top. The final top has 11,210 logic cells, 9.3
+  groups, which gives the same count.
 
 Size
 ----

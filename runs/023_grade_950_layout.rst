@@ -39,17 +39,17 @@ own lines: tree +34.7 ps, global route +26.1 ps, routed and repaired
 at global route runs through the merge and sort logic into
 ``u_score1_hi`` write data, with two hold buffers on it.
 
-================================ ============ ============
-Partition                        850 MHz      950 MHz
-================================ ============ ============
-Logic cells routed               21,362       22,064
-SLVT share, placed / routed      4.98% / 3.52% 6.16% / 4.90%
-Hold buffers, routed             747          731
-Repair buffers, routed           1,446        1,786
-Design area (with SRAMs)         10,442 um2   10,497 um2
-Utilization                      53%          53%
-Spares                           18 groups    18 groups
-================================ ============ ============
+================================ =============== ===============
+Partition                        850 MHz         950 MHz
+================================ =============== ===============
+Logic cells routed               21,362          22,064
+SLVT share, placed / routed      4.98% / 3.52%   6.16% / 4.90%
+Hold buffers, routed             747             731
+Repair buffers, routed           1,446           1,786
+Design area (with SRAMs)         10,442 um2      10,497 um2
+Utilization                      53%             53%
+Spares                           18 groups       18 groups
+================================ =============== ===============
 
 Counts are from ``scripts/cell_mix.py`` on each stage's DEF. The grade uses
 55 um2 of the partition's room of about 183 um2. The spare stage placed 18
@@ -121,15 +121,15 @@ budget's reference register in the flow's final report (366.4 against
 411.0 ps). That path fell from +58.0 to +18.6 ps and is the top's worst;
 sign-off reads it at +22.6 ps.
 
-================================ ============ ============
-Top                              850 MHz      950 MHz (v5)
-================================ ============ ============
-Logic cells routed               11,329       11,210
-SLVT share, placed / routed      4.45% / 7.55% 9.12% / 14.75%
-Hold buffers, routed             1,814        1,822
-Design area (with partitions)    85,242 um2   85,248 um2
-Spares                           9 groups     9 groups
-================================ ============ ============
+================================ =============== ===============
+Top                              850 MHz         950 MHz (v5)
+================================ =============== ===============
+Logic cells routed               11,329          11,210
+SLVT share, placed / routed      4.45% / 7.55%   9.12% / 14.75%
+Hold buffers, routed             1,814           1,822
+Design area (with partitions)    85,242 um2      85,248 um2
+Spares                           9 groups        9 groups
+================================ =============== ===============
 
 Idle power and SLVT share at placement
 --------------------------------------
