@@ -1,8 +1,8 @@
 Release 2.0: release run from a fresh clone without build/
 ==========================================================
 
-A clone of commit add9431, with no build folder and ../shared beside it,
-ran::
+A clone of commit add9431, with no build folder and the locked
+specification files beside it, as CI has them, ran::
 
     make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release \
       SIGNOFF_RECORD="flow_partition_950 carbon_lrc_950"
