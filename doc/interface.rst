@@ -51,7 +51,8 @@ below).
 Both streams use valid/ready. A transfer takes place at a rising edge of
 ``clk`` where valid and ready are both high. Once ``evt_valid`` is high it
 stays high, with ``evt_data`` unchanged, until the transfer. ``desc_ready``
-does not depend on ``desc_valid`` in the same cycle.
+does not depend on ``desc_valid`` in the same cycle. ``desc_valid`` may fall,
+and ``desc_data`` change, before a transfer.
 
 Descriptor
 ----------
@@ -100,10 +101,10 @@ elapsed      63:44   Microseconds since the flow's last ACK progress, saturating
 ============ ======= ========================================================
 
 One event is sent for each retransmission, and nothing else makes an event.
-Events of one flow leave in the order of their descriptors. Events of flows in
-different partitions may leave in any order. An event leaves at most 20
-cycles after its descriptor was accepted when ``evt_ready`` is high and the
-block is otherwise idle.
+Events of one partition, and so those of one flow, leave in the order of
+their descriptors. Events of flows in different partitions may leave in any
+order. An event leaves at most 20 cycles after its descriptor was accepted
+when ``evt_ready`` is high and the block is otherwise idle.
 
 Flow control
 ------------
@@ -166,7 +167,9 @@ An access ends with ``apb_pslverr`` high, and has no effect, in these cases:
 A read that ends with an error returns zero. ID is answered in the pclk domain
 in two cycles. All other registers are answered in the clk domain through a
 request and acknowledge handshake, so the access has wait states (typically 7
-to 10 pclk cycles).
+to 10 pclk cycles). The port leaves reset at the second pclk edge after
+``presetn`` rises. An access begun before then, ID included, may have wait
+states.
 
 Power sequence
 --------------
@@ -204,17 +207,20 @@ A fall of ``pwr_good`` outside a power sequence (in CLEAR, SERVING or DRAIN)
 is a rail failure:
 
 - every clamp closes at once, and the partition outputs read 0;
-- STATUS.pwr_good reads 0 two ``clk`` edges later, and the controller stays
-  in its state with ``pwr_req`` high;
+- STATUS.pwr_good reads 0 two ``clk`` edges later;
+- the controller makes no move of its own toward DOWN_WAIT and keeps
+  ``pwr_req`` high, and a CLEAR in progress still ends in SERVING;
 - events and credits in flight across the clamps are lost, and the flow
   tables and counts of the partitions are undefined;
 - if ``pwr_good`` rises again, the clamps open two ``clk`` edges later onto
   partitions whose state is undefined.
 
 The system answers a rail failure with ``rst_n`` and a new POWER_UP, after
-which the design serves from cleared tables. Releases 1.0 to 1.2 left the
-clamps open in this case while the rail collapsed, and showed the fall only
-in STATUS.
+which the design serves from cleared tables. Only ``rst_n`` ends a rail
+failure. A command given before it has no defined outcome, and a POWER_DOWN
+may wait in DRAIN, with ``pwr_req`` high, until ``rst_n``. Releases 1.0 to
+1.2 left the clamps open in this case while the rail collapsed, and showed
+the fall only in STATUS.
 
 Test mode
 ~~~~~~~~~
@@ -292,6 +298,8 @@ With ``scan_mode`` high, ``rst_n`` resets the controller as above, but
 - ``apb_pready`` is low while ``presetn`` is asserted. An access that was in
   progress when ``presetn`` was asserted is abandoned. A command that it
   carried may or may not take effect.
+- The pclk side sees an assertion of ``rst_n`` within two pclk cycles and its
+  release within three.
 - An access to the clk domain while ``rst_n`` is asserted ends with
   ``apb_pslverr`` as soon as the pclk side sees the reset. An access that was
   waiting when ``rst_n`` was asserted ends in the same way, unless its
@@ -299,10 +307,11 @@ With ``scan_mode`` high, ``rst_n`` resets the controller as above, but
   of about two pclk cycles). In that case the access ends without error. A
   read returns the value taken before the reset, and the reset undoes
   whatever a command did.
-- An access begun after the pclk side has seen ``rst_n`` released is served
-  normally.
-- After ``rst_n`` the counters read 0. A counter read given during the counter
-  clear waits until the clear ends. POWER_UP is held until the clear ends too.
+- An access begun after the pclk side has seen ``rst_n`` released, and so
+  every access begun three pclk cycles after the release, is served normally.
+- After ``rst_n`` the counters and DISCARDS read 0. A counter read given
+  during the counter clear waits until the clear ends. POWER_UP is held until
+  the clear ends too.
 - ``rst_n`` alone leaves the pclk domain as it was. ``presetn`` alone leaves the
   clk domain, the flows, the counters and the power state as they were.
 
@@ -319,8 +328,12 @@ Ordering where requests meet
   that includes every event that left on ``evt_`` before the APB access began,
   and no event that entered the event buffer after the access ended. Events
   in between may or may not be counted.
-- Descriptors during power-up, power-down and the table clear are discarded
-  and counted; none reaches a partition.
+- A DISCARDS read against discards in flight: the read counts every
+  descriptor discarded before the access began and none taken after it ended.
+- A CMD.POWER_DOWN write against descriptors: one taken before the write
+  began is served, one taken after it ended is discarded, and one taken during
+  it may be either. Out of service every descriptor is discarded and
+  counted, as in Flow control above.
 - ``evt_ready`` held low with every buffer full: ``desc_ready`` falls and no
   descriptor or event is lost. When ``evt_ready`` rises, traffic resumes.
 - APB access while the clk domain is in reset: error, as above.

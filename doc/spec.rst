@@ -226,8 +226,8 @@ Counting edges after the descriptor is accepted: skid register 0, broadcast
 register 1, partition FIFO 2, read 3, lookup 4, compare 5, write and event
 register 6, top event queue 7, merge 8, register-file write 9, register-file
 read 10, ``evt_`` output register 11. The wait for a read slot adds at most
-one cycle, so an uncontended event leaves within 12 cycles, against the
-limit of 20.
+one cycle, so the ``evt_`` register is loaded by edge 12 and an uncontended
+event leaves by edge 13, against the limit of 20.
 
 Clocks and resets
 -----------------
