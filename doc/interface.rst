@@ -120,7 +120,9 @@ descriptor per cycle. A single flow is served at most once every two cycles.
 
 While the partitions are out of service (any power state but SERVING),
 ``desc_ready`` is high, and every descriptor is taken, discarded and counted in
-DISCARDS.
+DISCARDS in the cycle of its transfer. A descriptor taken in SERVING is always
+delivered to its partition, also when it still waits for a FIFO slot as DRAIN
+begins.
 
 Registers
 ---------
@@ -183,7 +185,8 @@ only once ``pwr_good`` has been seen low.
   released, their outputs are let through, and their tables are cleared in
   256 cycles (CLEAR). The state is then SERVING.
 - POWER_DOWN is taken in SERVING. New descriptors are discarded (DRAIN). Once
-  every partition is idle and every descriptor and event credit is home, the
+  every descriptor taken in SERVING has reached its partition, every partition
+  is idle and every descriptor and event credit is home, the
   partition outputs are forced to zero, their reset is asserted and
   ``pwr_req`` falls (DOWN_WAIT). Once ``pwr_good`` is seen low the state is OFF.
 - A command given during a sequence is kept and acted on when the sequence

@@ -185,11 +185,16 @@ FIFO holds a descriptor, and while a descriptor is in its pipeline.
 Top
 ---
 
-- ``desc_ingress`` takes the descriptor into a two-entry skid register, so
-  that ``desc_ready`` comes from a register. In SERVING it steers by
-  ``flow_hash[1:0]``, checks that partition's credit counter, and drives one
-  broadcast register with a valid bit per partition. Out of service it
-  discards and counts.
+- ``desc_ingress`` takes the descriptor into a two-entry skid register in
+  SERVING. It steers the oldest entry by ``flow_hash[1:0]``, checks that
+  partition's credit counter, and drives one broadcast register with a valid
+  bit per partition. Entries taken in SERVING are sent whatever the power
+  state, so DRAIN delivers them, and the controller's DRAIN end test waits
+  for the skid register to empty. Out of service a descriptor is counted in
+  DISCARDS at its transfer and never enters the skid register. ``desc_ready``
+  is the skid register's ready flop AND the synchronized reset. The flop is
+  set from the edge at which steering stops, whatever the skid register
+  holds, and follows the skid register's fill in SERVING.
 - ``power_ctrl`` runs the power sequence of :doc:`interface`, the partition
   resets, the clock enables, the two clamp enables and the table clear.
 - Four ``partition_clamp`` blocks force every partition output to 0 while the
