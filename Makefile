@@ -261,15 +261,16 @@ unit-test:
 -include scripts/checks.mk
 
 # SIGN-OFF AND HAND-OFF
-# make signoff builds every release and judges the newest of each level in
-# each grade: the partitions of release 1.2 and of the 950 MHz grade side by
-# side, then the top of release 1.3 and the grade's top, each of which counts
+# make signoff builds the newest release of each level in each grade and
+# judges it: the partitions of release 1.2 and of the 950 MHz grade side by
+# side, then the top of release 1.4 and the grade's top, each of which counts
 # its partition at the power of the partition's own run, and then the own
-# checks of release 1.3 and of the grade. make signoff-earlier judges the
-# partition of release 1.0 and the tops of releases 1.0, 1.1 and 1.2 (the 1.2
-# top reads the run of the 1.2 partition, so it comes after make signoff),
-# with the own checks of those releases. Every run goes on past a failed check, and the target fails
-# at the end if any verdict was FAIL.
+# checks of release 1.4 and of the grade. The ECO stages of the 1.1, 1.2 and
+# 1.3 tops are outside it: make signoff-earlier builds them and judges the
+# partition of release 1.0 and the tops of releases 1.0 to 1.3 (the 1.2 and
+# 1.3 tops read the run of the 1.2 partition, so it comes after make signoff),
+# with the own checks of those releases. Every run goes on past a failed
+# check, and the target fails at the end if any verdict was FAIL.
 .PHONY: signoff signoff-earlier signoff-top
 # The layouts repeat exactly at the flow's thread count, and the sign-off runs
 # take their own core count. SIGNOFF_ARGS passes more options to every run,
@@ -280,9 +281,9 @@ SIGNOFF_ARGS ?=
 SIGNOFF_RECORD ?=
 SIGNOFF_LOGS := build/signoff/logs
 SIGNOFF_PARTITIONS = $(SPARES_PARTITION) $(PARTITION)_950
-SIGNOFF_TOPS = $(SCAN_EXIT) $(TOP)_950
+SIGNOFF_TOPS = $(RELEASE_1_4) $(TOP)_950
 EARLIER_PARTITIONS = $(PARTITION)
-EARLIER_TOPS = $(TOP) $(ECO) $(SPARES_TOP)
+EARLIER_TOPS = $(TOP) $(ECO) $(SPARES_TOP) $(SCAN_EXIT)
 define signoff_side_by_side
 pids=; for name in $(1); do \
   case " $(SIGNOFF_RECORD) " in *" $$name "*) record=--record;; *) record=;; esac; \
@@ -300,20 +301,19 @@ for name in $(1); do \
 done
 endef
 
-signoff: gds-partition views-partition macro-views gds-top gds-eco eco-sources \
-    gds-spares-partition views-spares-partition gds-spares-top scan-exit-sources synth-scan-exit gds-scan-exit \
-    grade-950-layouts
+signoff: gds-partition views-partition macro-views gds-spares-partition views-spares-partition \
+    release-1-4-layouts grade-950-layouts
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=0; \
 	$(call signoff_side_by_side,$(SIGNOFF_PARTITIONS)); \
 	$(call signoff_side_by_side,$(SIGNOFF_TOPS)); \
-	$(MAKE) --no-print-directory own-checks-scan-exit || failed=1; \
+	$(MAKE) --no-print-directory own-checks-1-4 || failed=1; \
 	$(MAKE) --no-print-directory own-checks-950 || failed=1; \
 	$(call signoff_verdicts,$(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS)); \
 	exit $$failed
 
 signoff-earlier: gds-partition views-partition macro-views gds-top gds-eco eco-sources \
-    gds-spares-partition views-spares-partition gds-spares-top
+    gds-spares-partition views-spares-partition gds-spares-top scan-exit-sources synth-scan-exit gds-scan-exit
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=0; \
 	$(call signoff_side_by_side,$(EARLIER_PARTITIONS)); \
@@ -321,6 +321,7 @@ signoff-earlier: gds-partition views-partition macro-views gds-top gds-eco eco-s
 	$(MAKE) --no-print-directory own-checks CHECK_DATA=final || failed=1; \
 	$(MAKE) --no-print-directory own-checks-eco || failed=1; \
 	$(MAKE) --no-print-directory own-checks-spares || failed=1; \
+	$(MAKE) --no-print-directory own-checks-scan-exit || failed=1; \
 	$(call signoff_verdicts,$(EARLIER_PARTITIONS) $(EARLIER_TOPS)); \
 	exit $$failed
 
@@ -414,12 +415,14 @@ CI_TARGETS += function unit-test ci-partition ci-eco ci-spares ci-scan-exit
 -include flow/eco.mk
 -include flow/spares.mk
 -include flow/scan_exit.mk
+-include flow/release_1_4.mk
 -include flow/grade_950.mk
 -include scripts/checks_spares.mk
 -include scripts/checks_scan_exit.mk
 -include scripts/checks_exit_cases.mk
 -include formal/formal.mk
 -include scripts/checks_950.mk
+-include scripts/checks_1_4.mk
 
 # The checks run side by side, each keeping its output together. The top's
 # early run reads the partition's placement in a make of its own, so that

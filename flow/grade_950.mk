@@ -1,7 +1,7 @@
-# RELEASE 2.0: THE 950 MHZ GRADE
-# The function of release 1.3, built again from synthesis at both levels with
+# THE 950 MHZ GRADE
+# The function of release 1.4, built again from synthesis at both levels with
 # clk at 1,052 ps, in the outline of the 850 MHz grade. The sources are a copy
-# of release 1.3's with the grade's own patch. Every stage runs the scripts of
+# of release 1.4's with the grade's own patch. Every stage runs the scripts of
 # the 850 MHz grade in a make of its own, which takes the grade's sources,
 # constraints, settings and build folders in place of the first grade's.
 GRADE_950 := 950
@@ -9,14 +9,14 @@ GRADE_950_DIR := build/grade_950
 GRADE_950_SRC := $(GRADE_950_DIR)/src
 GRADE_950_PATCHES := $(sort $(wildcard eco/grade_950/*.patch))
 
-$(GRADE_950_DIR)/sources.stamp: FORCE $(ECO_COPIED) $(ECO_PATCHES) $(SCAN_EXIT_PATCHES) $(GRADE_950_PATCHES)
-	$(call stamp,$(ECO_COPIED) $(ECO_PATCHES) $(SCAN_EXIT_PATCHES) $(GRADE_950_PATCHES),)
+$(GRADE_950_DIR)/sources.stamp: FORCE $(ECO_COPIED) $(ECO_PATCHES) $(SCAN_EXIT_PATCHES) $(SKID_DRAIN_PATCHES) $(GRADE_950_PATCHES)
+	$(call stamp,$(ECO_COPIED) $(ECO_PATCHES) $(SCAN_EXIT_PATCHES) $(SKID_DRAIN_PATCHES) $(GRADE_950_PATCHES),)
 
 $(GRADE_950_SRC)/applied: $(GRADE_950_DIR)/sources.stamp
 	@rm -rf $(GRADE_950_SRC)
 	@mkdir -p $(GRADE_950_SRC)
 	cp -r rtl tb tests upf $(GRADE_950_SRC)/
-	@for patch in $(ECO_PATCHES) $(SCAN_EXIT_PATCHES) $(GRADE_950_PATCHES); do \
+	@for patch in $(ECO_PATCHES) $(SCAN_EXIT_PATCHES) $(SKID_DRAIN_PATCHES) $(GRADE_950_PATCHES); do \
 	  echo "applying $$patch"; patch -p1 -s -d $(GRADE_950_SRC) < $$patch || exit 1; done
 	@touch $@
 
@@ -94,7 +94,7 @@ ci-950: grade-950-sources
 CI_TARGETS += ci-950
 
 # HAND-OFF OF BOTH GRADES
-# make handoff writes release 1.3 in build/handoff, as before, and the 950 MHz
+# make handoff writes release 1.4 in build/handoff, as before, and the 950 MHz
 # grade beside it in build/handoff/grade_950 under the same file names, so
 # that one set replaces the other in a slot. The grade's off-on run, idle
 # power and spare maps go out as its own checks found them on the sign-off
@@ -141,7 +141,7 @@ handoff-950: handoff-checks-950 scripts/handoff_chains.py
 	cp $(GRADE_950_HANDOFF_CHECKS)/power/idle.tsv $(GRADE_950_HANDOFF)/results/idle_power_idle.tsv
 	cp $(GRADE_950_HANDOFF_CHECKS)/power/workload.tsv $(GRADE_950_HANDOFF)/results/idle_power_workload.tsv
 
-handoff: handoff-1-3 handoff-950
+handoff: handoff-1-4 handoff-950
 	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(find $(HANDOFF_DIR) -type f | wc -l) files in $(HANDOFF_DIR)," \
 	  "$$(find $(GRADE_950_HANDOFF) -type f | wc -l) of them in $(GRADE_950_HANDOFF)"

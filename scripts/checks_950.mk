@@ -11,19 +11,22 @@ GRADE_950_CHECKS_DIR ?= build/checks/grade_950_final
 GRADE_950_BAD_DIR ?= build/checks/grade_950_bad
 GRADE_950_PARTITION_VIEWS ?= build/signoff/$(PARTITION)_950
 GRADE_950_TOP_VIEWS ?= build/signoff/$(TOP)_950
+GRADE_950_CHECK_SRC ?= $(GRADE_950_SRC)
+GRADE_950_CHECK_DESIGN ?= $(TOP)_950
+GRADE_950_CHECK_SDC ?= constraints/grade_950
 GRADE_950_PARTITION_NETLIST = $(GRADE_950_PARTITION_VIEWS)/layout/final.v
 GRADE_950_TOP_NETLIST = $(GRADE_950_TOP_VIEWS)/layout/final.v
 GRADE_950_PARTITION_LEF = $(GRADE_950_PARTITION_DIR)_spares/views/$(PARTITION).lef
 GRADE_950_PARTITION_LIB = $(GRADE_950_PARTITION_DIR)_spares/views/$(PARTITION)_$(1).lib
 GRADE_950_PARTITION_CHAINS = $(GRADE_950_PARTITION_DIR)/scan_chains.txt
 GRADE_950_TOP_CHAINS = $(GRADE_950_TOP_DIR)/scan_chains.txt
-GRADE_950_RTL_NAMES = $(shell $(GRADE_950_JSON) designs/$(TOP)_950.json)
+GRADE_950_RTL_NAMES = $(shell $(GRADE_950_JSON) designs/$(GRADE_950_CHECK_DESIGN).json)
 GRADE_950_CLK_NS = $(shell python3 -c 'import json, sys; \
   print(next(clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk"))' \
-  designs/$(TOP)_950.json)
+  designs/$(GRADE_950_CHECK_DESIGN).json)
 
 GRADE_950_CHECK_VARS = CHECK_DATA=final CHECKS_DIR=$(GRADE_950_CHECKS_DIR) BAD_DIR=$(GRADE_950_BAD_DIR) \
-  CHECK_DESIGN=$(TOP)_950 CHECK_SDC_DIR=constraints/grade_950 CHECK_TESTS=$(GRADE_950_SRC)/tests \
+  CHECK_DESIGN=$(GRADE_950_CHECK_DESIGN) CHECK_SDC_DIR=$(GRADE_950_CHECK_SDC) CHECK_TESTS=$(GRADE_950_CHECK_SRC)/tests \
   CHECK_PARTITION_VIEWS=$(GRADE_950_PARTITION_VIEWS) CHECK_TOP_VIEWS=$(GRADE_950_TOP_VIEWS) \
   CHECK_PARTITION_LEF=$(GRADE_950_PARTITION_LEF) CHECK_PARTITION_LIB=$(call GRADE_950_PARTITION_LIB,SS) \
   CHECK_PARTITION_CHAINS=$(GRADE_950_PARTITION_CHAINS) CHECK_TOP_CHAINS=$(GRADE_950_TOP_CHAINS) \
@@ -39,11 +42,11 @@ GRADE_950_CHECKS_MAKE = $(GRADE_950_OWN_MAKE) $(GRADE_950_CHECK_VARS)
 GRADE_950_OWN_CHECKS := $(subst own-,own-950-,$(OWN_CHECKS) $(filter-out $(OWN_CHECKS),own-reset-ready))
 GRADE_950_OWN_CHECK_TESTS := $(subst own-,own-950-,$(OWN_CHECK_TESTS) $(filter-out $(OWN_CHECK_TESTS),own-test-reset-ready))
 .PHONY: $(GRADE_950_OWN_CHECKS) $(GRADE_950_OWN_CHECK_TESTS)
-$(filter-out own-950-floorplan,$(GRADE_950_OWN_CHECKS)) $(GRADE_950_OWN_CHECK_TESTS): own-950-%: $(GRADE_950_SRC)/applied
+$(filter-out own-950-floorplan,$(GRADE_950_OWN_CHECKS)) $(GRADE_950_OWN_CHECK_TESTS): own-950-%: $(GRADE_950_CHECK_SRC)/applied
 	@$(GRADE_950_CHECKS_MAKE) own-$*
 
 # The floorplan check's verdict, then its lines on the spares of each level
-own-950-floorplan: $(GRADE_950_SRC)/applied
+own-950-floorplan: $(GRADE_950_CHECK_SRC)/applied
 	@status=0; $(GRADE_950_CHECKS_MAKE) own-floorplan || status=$$?; \
 	  for level in partition top; do grep -h '^spares' $(GRADE_950_CHECKS_DIR)/floorplan/$$level.log | sed "s/^/  $$level /"; done; \
 	  exit $$status
@@ -52,10 +55,10 @@ own-950-floorplan: $(GRADE_950_SRC)/applied
 # The scan exit with scan_mode lowered before rst_n, and the bench's power
 # runs on the netlists
 .PHONY: own-950-exit-order own-950-bench-power
-own-950-exit-order: $(GRADE_950_SRC)/applied
+own-950-exit-order: $(GRADE_950_CHECK_SRC)/applied
 	@$(GRADE_950_CHECKS_MAKE) scan-exit-order
 
-own-950-bench-power: $(GRADE_950_SRC)/applied
+own-950-bench-power: $(GRADE_950_CHECK_SRC)/applied
 	@$(GRADE_950_CHECKS_MAKE) scan-exit-bench-power
 
 # Bad inputs: the shift one clk edge after pwr_good, the test-mode entry from
@@ -67,11 +70,11 @@ grade_950_test_scan-wait := eco-test-scan-wait
 grade_950_test_off-on := grade-950-test-off-on
 grade_950_test_exit-order := grade-950-test-exit-order
 .PHONY: $(addprefix own-test-950-,$(GRADE_950_PROTOCOL_TESTS)) own-test-950-spares
-$(addprefix own-test-950-,$(GRADE_950_PROTOCOL_TESTS)): own-test-950-%: $(GRADE_950_SRC)/applied
+$(addprefix own-test-950-,$(GRADE_950_PROTOCOL_TESTS)): own-test-950-%: $(GRADE_950_CHECK_SRC)/applied
 	@$(GRADE_950_CHECKS_MAKE) $(grade_950_test_$*)
 
 # The grade's routed top before its spare stage stands for a top with none.
-own-test-950-spares: $(GRADE_950_SRC)/applied
+own-test-950-spares: $(GRADE_950_CHECK_SRC)/applied
 	@$(GRADE_950_CHECKS_MAKE) SPARES_NONE_DEF=$(GRADE_950_TOP_DIR)/12_eco.def spares-test-floorplan
 
 # FAULTY TOP NETLISTS
@@ -140,15 +143,16 @@ own-test-950-spare-maps: $(GRADE_950_BAD_MAP_DIR)/removed.map.log $(GRADE_950_BA
 # Each final netlist against the synthesis of its function, with no input
 # held, so that every mode is covered: the partition against the 850 MHz
 # grade's synthesis, since release 1.3 left the partition's RTL as it was,
-# and the top against the 1.3 synthesis. The grade's top has no
-# u_power.u_test_inv, which had no load in 1.3, and SLVT cells in the clamp
+# and the top against the 1.4 synthesis, which has the grade's function at
+# 850 MHz. The grade's top has no u_power.u_test_inv, which has no load
+# there, and SLVT cells in the clamp
 # and clock-gate wrappers, with the same functions. Each reference takes the
 # chains of the grade's chain report, and the partition is a box at the top,
 # compared at its pins. The syntheses are named by absolute paths, which no
 # rule makes, so that the check never starts one.
 GRADE_950_EQUIV_DIR := $(GRADE_950_CHECKS_DIR)/equivalence
 GRADE_950_PARTITION_SYNTH ?= $(abspath build)/$(PARTITION)/synth/synth.v
-GRADE_950_TOP_SYNTH ?= $(abspath build)/$(SCAN_EXIT)/synth/synth.v
+GRADE_950_TOP_SYNTH ?= $(abspath build)/$(RELEASE_1_4)/synth/synth.v
 
 grade_950_equiv_partition = { EQUIV_CONSTANTS=none $(EQUIV_NETLISTS_RUN) $(1) $(PARTITION) $(2) $(3) \
   "$(strip $(call check_liberty,SS))" && echo "GRADE EQUIVALENCE PASSED"; }
@@ -221,12 +225,12 @@ own-test-950-equivalence: $(addprefix $(GRADE_950_BAD_EQUIV_DIR)/,partition_chai
 # CLAMP ENABLES
 # The proof of release 1.3 on the grade's RTL and final top netlist
 .PHONY: own-950-clamp-enable own-test-950-clamp-enable
-own-950-clamp-enable: $(GRADE_950_SRC)/applied
+own-950-clamp-enable: $(GRADE_950_CHECK_SRC)/applied
 	@$(GRADE_950_OWN_MAKE) FORMAL_DIR=$(GRADE_950_CHECKS_DIR)/formal CLAMP_ENABLE_NETLIST=$(GRADE_950_TOP_NETLIST) \
 	  SCAN_EXIT_RTL_NAMES="$(GRADE_950_RTL_NAMES)" proof-clamp-enable
 
 # Bad input: the top with the open phase and rail request cut
-$(GRADE_950_BAD_DIR)/clamp_enable/open_cut.log: $(GRADE_950_OPEN_CUT) $(GRADE_950_SRC)/applied $(CLAMP_ENABLE_INPUTS)
+$(GRADE_950_BAD_DIR)/clamp_enable/open_cut.log: $(GRADE_950_OPEN_CUT) $(GRADE_950_CHECK_SRC)/applied $(CLAMP_ENABLE_INPUTS)
 	$(call checked_run,$(call clamp_enable_run,netlist,$(GRADE_950_RTL_NAMES),$<,$(@:.log=)),$@)
 
 own-test-950-clamp-enable: $(GRADE_950_BAD_DIR)/clamp_enable/open_cut.log
@@ -236,14 +240,14 @@ own-test-950-clamp-enable: $(GRADE_950_BAD_DIR)/clamp_enable/open_cut.log
 # Every case of release 1.3 on the grade's netlists must pass, four runs at a
 # time to keep within four threads. The cases that the 1.2 netlists must
 # fail are a comparison between releases and are not run for the grade.
-GRADE_950_EXIT_VARS = CHECK_DATA=final CHECK_DESIGN=$(TOP)_950 CHECK_SDC_DIR=constraints/grade_950 \
-  CHECK_TESTS=$(GRADE_950_SRC)/tests CHECK_PARTITION_VIEWS=$(GRADE_950_PARTITION_VIEWS) \
+GRADE_950_EXIT_VARS = CHECK_DATA=final CHECK_DESIGN=$(GRADE_950_CHECK_DESIGN) CHECK_SDC_DIR=$(GRADE_950_CHECK_SDC) \
+  CHECK_TESTS=$(GRADE_950_CHECK_SRC)/tests CHECK_PARTITION_VIEWS=$(GRADE_950_PARTITION_VIEWS) \
   CHECK_TOP_VIEWS=$(GRADE_950_TOP_VIEWS) CHECK_THREADS=1 EXIT_CASES_FAILING=
 GRADE_950_EXIT_DIR := $(GRADE_950_CHECKS_DIR)/exit_cases
 
 .PHONY: own-950-exit-cases own-test-950-exit-cases
 own-950-exit-cases own-test-950-exit-cases: EXIT_CASES_JOBS = 4
-own-950-exit-cases: $(GRADE_950_SRC)/applied
+own-950-exit-cases: $(GRADE_950_CHECK_SRC)/applied
 	@$(EXIT_CASES_MAKE) $(GRADE_950_EXIT_VARS) EXIT_CASES_DIR=$(GRADE_950_EXIT_DIR) CHECKS_DIR=$(GRADE_950_EXIT_DIR)/cases \
 	  CHECK_TOP_CHAINS=$(GRADE_950_TOP_CHAINS) exit-case-verdicts
 
@@ -253,7 +257,7 @@ $(GRADE_950_BAD_LOAD)/scan_chains.txt: $(GRADE_950_TOP_CHAINS)
 	@mkdir -p $(@D)
 	awk '/u_power\.open_q\$$/ { held = $$0; next } { print } held != "" { print held; held = "" }' $< > $@
 
-own-test-950-exit-cases: $(GRADE_950_SRC)/applied $(GRADE_950_BAD_LOAD)/scan_chains.txt
+own-test-950-exit-cases: $(GRADE_950_CHECK_SRC)/applied $(GRADE_950_BAD_LOAD)/scan_chains.txt
 	@$(EXIT_CASES_MAKE) $(GRADE_950_EXIT_VARS) EXIT_CASES_DIR=$(GRADE_950_BAD_LOAD) CHECKS_DIR=$(GRADE_950_BAD_LOAD)/load \
 	  CHECK_TOP_CHAINS=$(GRADE_950_BAD_LOAD)/scan_chains.txt $(GRADE_950_BAD_LOAD)/load/serving-a.log
 	$(call expect_failure,$(GRADE_950_BAD_LOAD)/load/serving-a.log,after the scan load: QN)
