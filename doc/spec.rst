@@ -603,13 +603,41 @@ M9, V9 and Pad, and every base layer, are unchanged. These nets and layers were 
 and the goals committed, before any sign-off run judged the layout
 (runs/021).
 
+Release 1.4
+-----------
+
+Release 1.4 adds the skid rule of Top to the function of release 1.3:
+descriptors taken in SERVING are delivered through DRAIN, and descriptors
+taken out of service are counted at the input. The change is in
+``desc_ingress`` and ``power_ctrl`` and their two new connections
+(``skid_held``, ``steer_next``) in ``carbon_lrc``, so only the top changes.
+The 950 MHz grade takes the same change in release 2.1.
+
+We build the 1.4 top again from synthesis, with the 1.0 top's scripts and
+the constraints of release 1.3 at 850 MHz, in the 1.0 top's outline, pin
+places, macro places, bumps and grids, on the views of the 1.2 partition.
+The copy of the 1.3 sources keeps ``u_test_inv``, which has no load. The
+spare stage of release 1.2 then adds the top's groups. The ECO stages of the
+1.1, 1.2 and 1.3 tops are not used for it.
+
+The spare count is 1% of the routed top's logic cells, counted as in Size,
+in whole groups, with the group count whose spares come nearest to that 1%:
+
+- 1.4 top: 11,423 logic cells, 1% is 114 spares. Nine groups hold 110 and
+  ten would hold 122, so nine groups: 110 spares, 112 ties, 222 cells added
+  and 112 tie nets, as in release 1.2.
+- 2.1 top: 11,273 logic cells, 1% is 113 spares, so nine groups with the
+  same counts.
+
+Both counts were fixed on the routed tops before sign-off judged either.
+
 Speed grades
 ------------
 
 The block is built in two grades of the same function, outline, pins and
 bumps, so that chip integration can place either in the same slot. The
-850 MHz grade is the 1.2 partition with the 1.3 top. The 950 MHz grade
-(release 2.0) is the function of release 1.3 built again from synthesis at
+850 MHz grade is the 1.2 partition with the 1.4 top. The 950 MHz grade
+(release 2.1) is the function of release 1.4 built again from synthesis at
 both levels, with clk at 1,052 ps in func and func_off. Shift stays at
 10 ns and pclk at 10 ns. Every other target is the same in both grades: the
 uncertainty of 35 ps for setup and 8 ps for hold, 5% OCV, the port budgets
@@ -625,11 +653,14 @@ Figure          850 MHz          950 MHz
 =============== ================ =====================================
 clk period      1,176 ps         1,052 ps (1/950 MHz, rounded down)
 Partition       1.2              ``flow_partition_950``
-Top             1.3              ``carbon_lrc_950``
+Top             1.4              ``carbon_lrc_950``
 =============== ================ =====================================
 
 The figures below compare the grade with the 850 MHz layouts, the routed 1.0
-partition that releases 1.1 to 1.3 keep (release 1.x below) and the 1.3 top.
+partition that releases 1.1 to 1.4 keep (release 1.x below) and the 1.3 top.
+They were measured on the tops of releases 1.3 and 2.0, before the skid
+mend. The partitions are unchanged since, and the README gives the
+sign-off figures of the 1.4 and 2.1 tops.
 Where no report is named, a figure was timed in OpenROAD on the routed DEF
 of the level, with the kit's extraction rules, propagated clocks and the
 level's func constraints, setup at SS and hold at FF. For the grade's top
