@@ -70,11 +70,10 @@
       "+test=power",
       "+test=resets",
       "+test=apb",
-      "+test=idle +then=isolation,rail_fall",
+      "+test=idle +then=isolation,rail_fall,drain_stall",
       "+test=random +seed=3 +pclk_ns=10.03 +pclk_phase_ns=7.131",
       "+test=resets +seed=2 +pclk_ns=9.97 +pclk_phase_ns=1.913",
-      "+test=power +seed=2 +pclk_ns=9.97 +rise_ns=95.3 +fall_ns=431.7",
-      "+test=drain_stall"
+      "+test=power +seed=2 +pclk_ns=9.97 +rise_ns=95.3 +fall_ns=431.7"
     ]
   },
   "spec": "doc/spec.rst",
