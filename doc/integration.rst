@@ -16,7 +16,9 @@ term by a metal-only change of the 1.2 top on two of its spares (Release
 1.3). Release 1.2 changes no function, pin, constraint, chain or placed cell
 of release 1.1, and release 1.3 no cell, pin or chain of release 1.2.
 Release 2.0 is a 950 MHz grade of the function of release 1.3, built again
-from synthesis at both levels (Release 2.0).
+from synthesis at both levels (Release 2.0). Releases 1.4 and 2.1 add the
+skid rule of :doc:`interface` (Flow control) and lay out each grade's top
+again (Release 1.4).
 
 We list here what the chip must provide and what it gets. The ports and
 registers are described in :doc:`interface` and the partition's floorplan in
@@ -26,8 +28,8 @@ registers are described in :doc:`interface` and the partition's floorplan in
 Hand-off
 --------
 
-Since release 2.0, ``make handoff`` delivers release 1.3 (Release 1.3,
-Files) in ``build/handoff/`` and the 950 MHz grade (Release 2.0, Files) in
+``make handoff`` delivers release 1.4 (Release 1.4) in ``build/handoff/``
+and the 950 MHz grade, release 2.1 (Release 2.0, Files), in
 ``build/handoff/grade_950/``, and ``make handoff-1-2`` release 1.2 (Release
 1.2, Files). At
 release 1.1 (commit 1691e1d) it filled ``build/handoff/`` with
@@ -314,6 +316,48 @@ Open weaknesses
   (473.3 ps after ``presetn``, against 6,000 ps) meet their limits. The
   850 MHz grade is released and unchanged in release 2.0, so this stays
   open.
+
+Release 1.4
+-----------
+
+Release 1.4 delivers every descriptor taken in SERVING to its partition,
+also when POWER_DOWN finds it waiting in the ingress skid register, and
+DRAIN waits for it (:doc:`interface`, Flow control and Power sequence). The
+change is in the top's RTL alone, so the 1.4 top is laid out again from
+synthesis on the 1.2 partition, and the 950 MHz grade's top in the same way
+as release 2.1 on its own partition. For the chip:
+
+- The slot is unchanged. Both tops keep the die, the partition and SRAM
+  places, the grid, the bumps and the shape and place of all 568 pins,
+  copied from the 1.0 top's floorplan (``pin_places`` in
+  ``flow/release_1_4/top.tcl``).
+- Every top file is new, and a mask set differs from 1.3's in every layer
+  of the top. The partitions' files are those of release 1.2 and 2.0.
+- The top's chains keep their ports, clocks, domains and lengths, but their
+  flop order is that of the new stitch, so the top's order file differs.
+- The spare map lists 9 groups, 110 spares and 112 ties at the top, every
+  spare free.
+- The constraints and UPF are those of release 1.3.
+
+``make handoff`` fills ``build/handoff/`` with release 1.4 under the file
+names of Release 1.3, Files. The top's files come from
+``build/carbon_lrc_1_4_spares`` and its views, the partition's from the 1.2
+spare stage, and the spare maps, off-on and idle-power results from the own
+checks of release 1.4 on the sign-off command's final views.
+
+Open weaknesses of the 1.4 top:
+
+- ``evt_valid`` falls 671.9 ps after ``rst_n`` reaches its pin, at SS,
+  85.9 ps later than one ``clk`` period less the chip's 590 ps share, as in
+  Release 1.3, Open weaknesses (633.1 ps there). ``desc_ready`` (684.7 ps
+  against 706 ps) and ``apb_pready`` (438.2 ps against 6,000 ps) meet their
+  limits.
+- The top holds no ``u_power.u_req_and`` and ``u_power.u_open_and``. The
+  layout's timing repair rebuilt the clamp enable into a NOR2 of the open
+  phase's and request flop's inverted outputs, an INVx2 and a NOR2 with the
+  rail term's inverted output, ahead of ``u_open_or``. The function is
+  proved the same, and no input reaches the enable by two paths. The 2.1
+  top keeps both gates.
 
 Release 2.0
 -----------

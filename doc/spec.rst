@@ -974,22 +974,22 @@ by one pclk period less its 4 ns budget. The own reset-to-ready check
 (``make own-950-reset-ready``) times the same paths on the final views with
 clear arcs, from the pin, at SS in func:
 
-============== =========== ============== ============ ========== ==========
-Output         Reset       Limit, 850 MHz Limit, grade 1.3        Grade
-============== =========== ============== ============ ========== ==========
-``desc_ready`` ``rst_n``   706 ps         582 ps       629.6 ps   414.7 ps
-``evt_valid``  ``rst_n``   586 ps         462 ps       633.1 ps   323.9 ps
-``apb_pready`` ``presetn`` 6,000 ps       6,000 ps     473.3 ps   521.5 ps
-============== =========== ============== ============ ========== ==========
+============== =========== ============== ============ ========== ========== ==========
+Output         Reset       Limit, 850 MHz Limit, grade 1.3        1.4        2.1
+============== =========== ============== ============ ========== ========== ==========
+``desc_ready`` ``rst_n``   706 ps         582 ps       629.6 ps   684.7 ps   394.3 ps
+``evt_valid``  ``rst_n``   586 ps         462 ps       633.1 ps   671.9 ps   300.9 ps
+``apb_pready`` ``presetn`` 6,000 ps       6,000 ps     473.3 ps   438.2 ps   413.6 ps
+============== =========== ============== ============ ========== ========== ==========
 
-The grade meets every limit. In the final top ``rst_n`` reaches the
+The grade meets every limit. In the 2.0 top ``rst_n`` reached the
 synchronizer's clear through two buffers (57.5 ps), against six (216.8 ps)
 in release 1.3. The first layout of the grade, whose stages did not follow
 clear arcs, took 932 ps to ``desc_ready`` and 695 ps to ``evt_valid``,
-through 18 buffers on ``rst_n``. The same check on the final views of
-release 1.3 finds ``evt_valid`` 47.1 ps over its limit. The 850 MHz grade
-is released and unchanged, so that miss stays open in it
-(:doc:`integration`, Release 1.3).
+through 18 buffers on ``rst_n``. The 850 MHz grade's tops miss the
+``evt_valid`` limit, by 47.1 ps in release 1.3 and by 85.9 ps in release
+1.4, whose layout keeps the 1.3 constraints and so does not time these
+paths. That miss stays open (:doc:`integration`, Release 1.3).
 
 Spares of the 950 MHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

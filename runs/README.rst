@@ -37,6 +37,8 @@ Run                                 Stage reached             WNS     TNS   Hold
 :doc:`023_grade_950_layout`         950 MHz top, routed       +18.6   0     +15.2  0        0     85,248 um2 (16,246)
 :doc:`024_grade_950_signoff`        950 MHz partition, whole  +52.0   0     +7.3   0        0     10,530 um2 (25,462)
 :doc:`024_grade_950_signoff`        950 MHz top, whole        +22.2   0     +15.0  0        0     85,265 um2 (16,468)
+:doc:`026_skid_drain`               1.4 top, with spares      +43.8   0     +14.1  0        0     85,262 um2 (16,681)
+:doc:`026_skid_drain`               2.1 top, with spares      +31.7   0     +15.4  0        0     85,277 um2 (16,531)
 =================================== ========================= ======= ===== ====== ======== ===== =================
 
 The pictures ``carbon_lrc.png`` and ``flow_partition.png`` are copies of the
@@ -55,4 +57,5 @@ and the five routed nets by layer (M2 blue, M3 green, M4 yellow, M5 pink,
 M6 violet, M7 cyan), drawn from the DEF by ``scripts/change_picture.py``.
 ``carbon_lrc_950.png`` and ``flow_partition_950.png`` are those of the
 950 MHz grade's spare stages (``make grade-950 GOAL="gds-spares-partition
-gds-spares-top"``).
+gds-spares-top"``), the top's of release 2.1. ``carbon_lrc_1_4.png`` is the
+release 1.4 top's spare stage's (``make release-1-4-layouts``).
