@@ -39,6 +39,8 @@ Run                                 Stage reached             WNS     TNS   Hold
 :doc:`024_grade_950_signoff`        950 MHz top, whole        +22.2   0     +15.0  0        0     85,265 um2 (16,468)
 :doc:`026_skid_drain`               1.4 top, with spares      +43.8   0     +14.1  0        0     85,262 um2 (16,681)
 :doc:`026_skid_drain`               2.1 top, with spares      +31.7   0     +15.4  0        0     85,277 um2 (16,531)
+:doc:`027_skid_drain_signoff`       1.4 top, whole            +54.9   0     +14.0  0        0     85,262 um2 (16,681)
+:doc:`027_skid_drain_signoff`       2.1 top, whole            +35.2   0     +15.1  0        0     85,277 um2 (16,531)
 =================================== ========================= ======= ===== ====== ======== ===== =================
 
 The pictures ``carbon_lrc.png`` and ``flow_partition.png`` are copies of the
