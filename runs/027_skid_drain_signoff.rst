@@ -128,7 +128,8 @@ margin.
 Not run
 -------
 
-- No release run from a fresh clone, and no ``make handoff``.
+- No release run from a fresh clone. ``make handoff`` ran after the own
+  checks and wrote 92 files, 43 of them in ``build/handoff/grade_950``.
 - ``make signoff-earlier``: the 1.0 partition and 1.0 to 1.3 tops were
   last judged in runs/025 on the same routed DEFs.
 - ``make own-checks-950-test``: the grade's bad inputs were last run in
