@@ -29,7 +29,8 @@ RELEASE_1_4_TOP_DIR := build/$(RELEASE_1_4)
 RELEASE_1_4_JSON = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))'
 RELEASE_1_4_TOP_RTL = $(filter-out $(addprefix $(RELEASE_1_4_SRC)/,$(TOP_PARTITION_RTL)),\
   $(shell $(RELEASE_1_4_JSON) designs/$(RELEASE_1_4).json))
-RELEASE_1_4_TOP_SDC := $(addprefix constraints/scan_exit/$(TOP)_,func.sdc func_off.sdc shift.sdc) \
+RELEASE_1_4_TOP_SDC := $(addprefix constraints/release_1_4/$(TOP)_,func.sdc func_off.sdc shift.sdc reset_ready.sdc) \
+  $(addprefix constraints/scan_exit/$(TOP)_,func.sdc func_off.sdc shift.sdc) \
   $(addprefix constraints/eco/$(TOP)_,func.sdc func_off.sdc shift.sdc) \
   $(addprefix constraints/$(TOP)_,func.sdc func_off.sdc shift.sdc common.sdc)
 RELEASE_1_4_TOP_SETTINGS := flow/release_1_4/top.tcl flow/top/settings.tcl
@@ -82,7 +83,8 @@ handoff-checks-1-4: release-1-4-layouts
 handoff-1-4: handoff-checks-1-4 $(PARTITION_DIR)/scan_chains.txt scripts/handoff_chains.py
 	@$(RELEASE_1_4_MAKE) views-spares
 	@rm -rf $(HANDOFF_DIR)
-	@mkdir -p $(HANDOFF_DIR)/constraints/eco $(HANDOFF_DIR)/constraints/scan_exit $(HANDOFF_DIR)/results
+	@mkdir -p $(HANDOFF_DIR)/constraints/eco $(HANDOFF_DIR)/constraints/scan_exit $(HANDOFF_DIR)/constraints/release_1_4 \
+	  $(HANDOFF_DIR)/results
 	cp $(SPARES_PARTITION_DIR)/1_spares.odb $(HANDOFF_DIR)/$(PARTITION).odb
 	cp $(SPARES_PARTITION_DIR)/1_spares.def $(HANDOFF_DIR)/$(PARTITION).def
 	cp $(RELEASE_1_4_FINAL_TOP)/1_spares.odb $(HANDOFF_DIR)/$(TOP).odb
@@ -97,6 +99,7 @@ handoff-1-4: handoff-checks-1-4 $(PARTITION_DIR)/scan_chains.txt scripts/handoff
 	cp $(TOP_SDC) $(PARTITION_SDC) $(HANDOFF_DIR)/constraints/
 	cp $(wildcard constraints/eco/*.sdc) $(HANDOFF_DIR)/constraints/eco/
 	cp $(wildcard constraints/scan_exit/*.sdc) $(HANDOFF_DIR)/constraints/scan_exit/
+	cp $(wildcard constraints/release_1_4/*.sdc) $(HANDOFF_DIR)/constraints/release_1_4/
 	cp $(RELEASE_1_4_SRC)/upf/$(TOP).upf $(HANDOFF_DIR)/
 	cp $(PARTITION_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(PARTITION)_scan_order.txt
 	cp $(RELEASE_1_4_TOP_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(TOP)_scan_order.txt

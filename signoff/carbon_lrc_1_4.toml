@@ -31,15 +31,15 @@ reason = "the logic and clock-tree checks count each spare flop as an added regi
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/scan_exit/carbon_lrc_func.sdc"]
+sdc = ["constraints/release_1_4/carbon_lrc_func.sdc"]
 
 [[mode]]
 name = "func_off"
-sdc = ["constraints/scan_exit/carbon_lrc_func_off.sdc"]
+sdc = ["constraints/release_1_4/carbon_lrc_func_off.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/scan_exit/carbon_lrc_shift.sdc"]
+sdc = ["constraints/release_1_4/carbon_lrc_shift.sdc"]
 
 # MACROS
 # The 1.2 partition is hardened on its own; the top reads its routed

@@ -2,10 +2,10 @@ include = "signoff/carbon_lrc_950.limits.toml"
 name = "carbon_lrc_950"
 design = "designs/carbon_lrc_950.json"
 
-# Release 2.0, the 950 MHz grade: the top built again from its own synthesis
+# Release 2.1, the 950 MHz grade: the top built again from its own synthesis
 # at 1,052 ps, with the groups of spare cells of release 1.2 added to the
 # routed database by the same stage, and the grade's partition. The function
-# is that of release 1.3.
+# is that of release 1.4.
 [vars]
 partition_lef = "build/flow_partition_950_spares/views/flow_partition.lef"
 partition_slow = "build/flow_partition_950_spares/views/flow_partition_SS.lib"

@@ -8,6 +8,11 @@ set modes {
 }
 set spare_modes $modes
 
+# KEPT CELLS
+# The clamps and the power controller's gates, which the specification builds
+# from kit cells, are dont_touch from the floorplan on.
+set kept_cells {u_clamp*.u_and.u_cell u_power.u_*.u_cell}
+
 # TIMING
 # desc_ready, evt_valid and apb_pready are each their register AND the
 # synchronized reset, which rst_n or presetn clears at once, and each must

@@ -2,11 +2,25 @@ source flow/top/settings.tcl
 
 # DESIGN
 set modes {
-  func constraints/scan_exit/carbon_lrc_func.sdc
-  func_off constraints/scan_exit/carbon_lrc_func_off.sdc
-  shift constraints/scan_exit/carbon_lrc_shift.sdc
+  func constraints/release_1_4/carbon_lrc_func.sdc
+  func_off constraints/release_1_4/carbon_lrc_func_off.sdc
+  shift constraints/release_1_4/carbon_lrc_shift.sdc
 }
 set spare_modes $modes
+
+# KEPT CELLS
+# The clamps and the power controller's gates, which the specification builds
+# from kit cells, are dont_touch from the floorplan on.
+set kept_cells {u_clamp*.u_and.u_cell u_power.u_*.u_cell}
+
+# TIMING
+# desc_ready, evt_valid and apb_pready are each their register AND the
+# synchronized reset, which rst_n or presetn clears at once, and each must
+# fall in the cycle the reset is asserted. That path runs through the clear
+# arc of the reset synchronizer, which the timer leaves out unless told, so
+# the stages time it, against the bounds of the constraints' reset-to-ready
+# section.
+set ::sta_preset_clear_arcs_enabled 1
 
 # PINS
 # The pins keep the places of the 1.0 top, so that the new top fits the same

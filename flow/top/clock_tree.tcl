@@ -302,7 +302,20 @@ foreach port [get_ports -filter "direction == input"] {
   if {![llength $loads]} continue
   set box [[$block findBTerm [get_full_name $port]] getBBox]
   set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+  # A kept cell among the loads is freed for the insertion alone, since a
+  # dont_touch load refuses the new net.
+  set kept_loads {}
+  foreach pin $loads {
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend kept_loads $inst
+    }
+  }
   set buffer [insert_buffer -buffer_cell $port_buffer -load_pins $loads -location $location -buffer_name port_buffer]
+  foreach inst $kept_loads {
+    $inst setDoNotTouch 1
+  }
   set_dont_touch $buffer
   puts "port buffer [get_full_name $buffer] on [get_full_name $port]"
 }

@@ -318,4 +318,27 @@ if {$gate_cells != [llength $partition_places] / 2} {
   error "floorplan: expected one clock gate for each partition"
 }
 
+# KEPT CELLS
+# The clamps and the power controller's gates are kit cells that the
+# specification names. Where the settings list them, they are marked
+# dont_touch here, and the mark is saved with the database, so that no later
+# stage resizes, removes or rebuilds them. Each pattern must find a cell.
+if {[info exists kept_cells]} {
+  set kept 0
+  foreach pattern $kept_cells {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr found
+      }
+    }
+    if {!$found} {
+      error "floorplan: no cell matches the kept pattern $pattern"
+    }
+    incr kept $found
+  }
+  puts "floorplan: $kept kept cells marked dont_touch"
+}
+
 save_checkpoint 2_floorplan

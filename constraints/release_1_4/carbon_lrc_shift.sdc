@@ -1,0 +1,5 @@
+# SCAN SHIFT, VDD_FT ON (release 1.4)
+# The constraints of release 1.3, and the bounds of reset to ready, which the
+# layout stages of the 1.4 top time.
+source constraints/scan_exit/carbon_lrc_shift.sdc
+source constraints/release_1_4/carbon_lrc_reset_ready.sdc
