@@ -320,6 +320,28 @@ foreach port [get_ports -filter "direction == input"] {
   puts "port buffer [get_full_name $buffer] on [get_full_name $port]"
 }
 
+# The placement stage's port buffering leaves an output whose driver is
+# dont_touch, such as a kept clamp or gate, with none. Every output that a
+# cell other than a buffer drives gets a buffer by its pin here, after that
+# driver, whose mark is lifted for the insertion alone.
+foreach port [get_ports -filter "direction == output"] {
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq ""} continue
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} continue
+  set driver [get_property [lindex $drivers 0] instance]
+  if {[get_property [get_property $driver liberty_cell] is_buffer]} continue
+  set inst [$block findInst [get_full_name $driver]]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set box [[$block findBTerm [get_full_name $port]] getBBox]
+  set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+  set buffer [insert_buffer -buffer_cell $port_buffer -net $net -location $location -buffer_name port_buffer]
+  $inst setDoNotTouch $kept
+  set_dont_touch $buffer
+  puts "port buffer [get_full_name $buffer] on [get_full_name $port]"
+}
+
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
