@@ -313,9 +313,8 @@ Open weaknesses
   first ``clk`` edge after it asserts ``rst_n``. The own reset-to-ready
   check on the final views of release 1.3 shows it (:doc:`spec`, Speed
   grades). ``desc_ready`` (629.6 ps against 706 ps) and ``apb_pready``
-  (473.3 ps after ``presetn``, against 6,000 ps) meet their limits. The
-  850 MHz grade is released and unchanged in release 2.0, so this stays
-  open.
+  (473.3 ps after ``presetn``, against 6,000 ps) meet their limits. This
+  stays open in release 1.3. The 1.4 top meets the limit (Release 1.4).
 
 Release 1.4
 -----------
@@ -337,27 +336,31 @@ as release 2.1 on its own partition. For the chip:
   flop order is that of the new stitch, so the top's order file differs.
 - The spare map lists 9 groups, 110 spares and 112 ties at the top, every
   spare free.
-- The constraints and UPF are those of release 1.3.
+- The UPF is that of release 1.3. The constraints
+  (``constraints/release_1_4/``) source those of release 1.3 and add the
+  reset-to-ready bounds of :doc:`spec`, Speed grades, which bind only where
+  the timer follows the synchronizers' clear arcs, as the layout stages do.
+- The clamps and the power controller's kept gates stand in the final
+  netlist as synthesis built them (``kept_cells`` in
+  ``flow/release_1_4/top.tcl``), as in the 2.1 top.
 
 ``make handoff`` fills ``build/handoff/`` with release 1.4 under the file
-names of Release 1.3, Files. The top's files come from
+names of Release 1.3, Files, and the release's mode files in
+``constraints/release_1_4/``. The top's files come from
 ``build/carbon_lrc_1_4_spares`` and its views, the partition's from the 1.2
 spare stage, and the spare maps, off-on and idle-power results from the own
 checks of release 1.4 on the sign-off command's final views.
 
 Open weaknesses of the 1.4 top:
 
-- ``evt_valid`` falls 671.9 ps after ``rst_n`` reaches its pin, at SS,
-  85.9 ps later than one ``clk`` period less the chip's 590 ps share, as in
-  Release 1.3, Open weaknesses (633.1 ps there). ``desc_ready`` (684.7 ps
-  against 706 ps) and ``apb_pready`` (438.2 ps against 6,000 ps) meet their
-  limits.
-- The top holds no ``u_power.u_req_and`` and ``u_power.u_open_and``. The
-  layout's timing repair rebuilt the clamp enable into a NOR2 of the open
-  phase's and request flop's inverted outputs, an INVx2 and a NOR2 with the
-  rail term's inverted output, ahead of ``u_open_or``. The function is
-  proved the same, and no input reaches the enable by two paths. The 2.1
-  top keeps both gates.
+- Those of Release 1.3 that concern the scan exit order and a rail failure
+  without ``rst_n`` stand. The own check of the wrong-order exit reaches
+  the first on the 1.4 top's netlists: from a load of open phase 1 and
+  ``pwr_req`` flop 0 with every other chain bit at random, the controller
+  sets the ``pwr_req`` flop one clk edge after ``scan_mode`` falls, while
+  the open phase is still 1, so ``pwr_req`` and the clamp enables rise
+  together until ``rst_n`` (runs/028). No enable is high while ``pwr_req``
+  is low. Only the exit order avoids it.
 
 Release 2.0
 -----------
@@ -514,6 +517,12 @@ Open weaknesses of the grade
   more than OPEN. The top's other checks pass or do not apply, with setup
   at +22.2 ps and hold at +15.0 ps, except that its run has no row in the
   sign-off record yet.
+- The 2.1 top's flat timing across both levels misses hold by 7.4 ps at FF,
+  from ``evt_ready`` into the read enable of the event buffer's register
+  file, where the sign-off command, reading the partition's timing views,
+  passes (runs/028). Until a new layout mends it, the chip must give
+  ``evt_ready`` a minimum delay of 7.4 ps after its clk edge at FF, in
+  place of the budget's 0.
 
 Placement
 ---------

@@ -613,20 +613,26 @@ taken out of service are counted at the input. The change is in
 (``skid_held``, ``steer_next``) in ``carbon_lrc``, so only the top changes.
 The 950 MHz grade takes the same change in release 2.1.
 
-We build the 1.4 top again from synthesis, with the 1.0 top's scripts and
-the constraints of release 1.3 at 850 MHz, in the 1.0 top's outline, pin
-places, macro places, bumps and grids, on the views of the 1.2 partition.
-The copy of the 1.3 sources keeps ``u_test_inv``, which has no load. The
-spare stage of release 1.2 then adds the top's groups. The ECO stages of the
-1.1, 1.2 and 1.3 tops are not used for it.
+We build the 1.4 top again from synthesis, with the 1.0 top's scripts, in
+the 1.0 top's outline, pin places, macro places, bumps and grids, on the
+views of the 1.2 partition. Its constraints (``constraints/release_1_4/``)
+are those of release 1.3 at 850 MHz with the reset-to-ready bounds of
+Speed grades, which its layout stages time through the synchronizers' clear
+arcs, as the 950 MHz grade's do. The floorplan stage of both grades' tops
+marks the clamps and the power controller's kept gates dont_touch, so that
+every later stage keeps them as synthesis built them, and the clock-tree
+stage puts a port buffer after each of them that drives an output. The copy of the 1.3
+sources keeps ``u_test_inv``, which has no load. The spare stage of release
+1.2 then adds the top's groups. The ECO stages of the 1.1, 1.2 and 1.3 tops
+are not used for it.
 
 The spare count is 1% of the routed top's logic cells, counted as in Size,
 in whole groups, with the group count whose spares come nearest to that 1%:
 
-- 1.4 top: 11,423 logic cells, 1% is 114 spares. Nine groups hold 110 and
+- 1.4 top: 11,542 logic cells, 1% is 115 spares. Nine groups hold 110 and
   ten would hold 122, so nine groups: 110 spares, 112 ties, 222 cells added
   and 112 tie nets, as in release 1.2.
-- 2.1 top: 11,273 logic cells, 1% is 113 spares, so nine groups with the
+- 2.1 top: 11,520 logic cells, 1% is 115 spares, so nine groups with the
   same counts.
 
 Both counts were fixed on the routed tops before sign-off judged either.
@@ -967,29 +973,32 @@ Each of these paths runs from the reset pin through the clear arc of a reset
 synchronizer (``u_clk_reset``, ``u_pclk_reset``), which the timer follows
 only when asked. The grade's layout stages enable clear arcs
 (``sta_preset_clear_arcs_enabled`` in ``flow/grade_950/top.tcl``) and so
-read the reset-to-ready section of the grade's common constraints. It
+read the reset-to-ready section of the grade's common constraints. The 1.4
+top's stages do the same (``flow/release_1_4/top.tcl``), with the same
+section in ``constraints/release_1_4/`` at 850 MHz. It
 counts ``rst_n`` and ``presetn`` from the pin, and bounds ``desc_ready`` and
 ``evt_valid`` by one clk period less their output budget and ``apb_pready``
 by one pclk period less its 4 ns budget. The own reset-to-ready check
-(``make own-950-reset-ready``) times the same paths on the final views with
-clear arcs, from the pin, at SS in func:
+(``make own-950-reset-ready``, ``make own-1-4-reset-ready``) times the same
+paths on the final views with clear arcs, from the pin, at SS in func
+(runs/028 for 1.4 and 2.1):
 
 ============== =========== ============== ============ ========== ========== ==========
 Output         Reset       Limit, 850 MHz Limit, grade 1.3        1.4        2.1
 ============== =========== ============== ============ ========== ========== ==========
-``desc_ready`` ``rst_n``   706 ps         582 ps       629.6 ps   684.7 ps   394.3 ps
-``evt_valid``  ``rst_n``   586 ps         462 ps       633.1 ps   671.9 ps   300.9 ps
-``apb_pready`` ``presetn`` 6,000 ps       6,000 ps     473.3 ps   438.2 ps   413.6 ps
+``desc_ready`` ``rst_n``   706 ps         582 ps       629.6 ps   515.6 ps   445.1 ps
+``evt_valid``  ``rst_n``   586 ps         462 ps       633.1 ps   413.9 ps   351.2 ps
+``apb_pready`` ``presetn`` 6,000 ps       6,000 ps     473.3 ps   363.6 ps   518.1 ps
 ============== =========== ============== ============ ========== ========== ==========
 
 The grade meets every limit. In the 2.0 top ``rst_n`` reached the
 synchronizer's clear through two buffers (57.5 ps), against six (216.8 ps)
 in release 1.3. The first layout of the grade, whose stages did not follow
 clear arcs, took 932 ps to ``desc_ready`` and 695 ps to ``evt_valid``,
-through 18 buffers on ``rst_n``. The 850 MHz grade's tops miss the
-``evt_valid`` limit, by 47.1 ps in release 1.3 and by 85.9 ps in release
-1.4, whose layout keeps the 1.3 constraints and so does not time these
-paths. That miss stays open (:doc:`integration`, Release 1.3).
+through 18 buffers on ``rst_n``. The 1.3 top, whose stages did not time
+these paths, misses the ``evt_valid`` limit by 47.1 ps, and that miss stays
+open in release 1.3 (:doc:`integration`, Release 1.3). The 1.4 top meets
+every limit.
 
 Spares of the 950 MHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -41,6 +41,10 @@ Run                                 Stage reached             WNS     TNS   Hold
 :doc:`026_skid_drain`               2.1 top, with spares      +31.7   0     +15.4  0        0     85,277 um2 (16,531)
 :doc:`027_skid_drain_signoff`       1.4 top, whole            +54.9   0     +14.0  0        0     85,262 um2 (16,681)
 :doc:`027_skid_drain_signoff`       2.1 top, whole            +35.2   0     +15.1  0        0     85,277 um2 (16,531)
+:doc:`028_kept_cells_reset_ready`   1.4 top, with spares      +83.6   0     +13.2  0        0     85,286 um2 (16,800)
+:doc:`028_kept_cells_reset_ready`   2.1 top, with spares      +42.0   0     +11.8  0        0     85,300 um2 (16,778)
+:doc:`028_kept_cells_reset_ready`   1.4 top, whole            +79.2   0     +13.3  0        0     85,286 um2 (16,800)
+:doc:`028_kept_cells_reset_ready`   2.1 top, whole            +46.6   0     +11.7  0        0     85,300 um2 (16,778)
 =================================== ========================= ======= ===== ====== ======== ===== =================
 
 The pictures ``carbon_lrc.png`` and ``flow_partition.png`` are copies of the
