@@ -260,12 +260,21 @@ the partition's timing views, passes hold at +11.7 ps; the top's stages
 keep 6 ps of hold margin for flat timing, which this path needs more than.
 ``make own-checks-950-test``: all 29 bad-input runs fail as they must.
 
+Hand-off
+--------
+
+``make handoff`` in the release run's clone at 2c23bc5, after the own
+checks, wrote 96 files, 43 of them in ``build/handoff/grade_950``; the four
+more than in runs/027 are the mode files of ``constraints/release_1_4/``::
+
+    handoff: 96 files in build/handoff, 43 of them in build/handoff/grade_950
+
 Not run
 -------
 
 - One ``make signoff`` at a single commit: the partitions were judged at
   6469f79 and the tops at 2c23bc5, whose change touches the tops alone.
-- ``make handoff`` and ``make signoff-earlier``.
+- ``make signoff-earlier``.
 - No mend of the two failing own checks: the 2.1 top's flat hold needs a
   new layout or an ECO and a new sign-off, and the wrong-order exit is a
   listed weakness of the design.
