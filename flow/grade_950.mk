@@ -63,7 +63,7 @@ GRADE_950_MAKE = $(GRADE_950_BASE_MAKE) \
   TOP_PARTITION_LEF=$(GRADE_950_PARTITION_DIR)_spares/views/$(PARTITION).lef \
   TOP_PARTITION_LIB=$(GRADE_950_PARTITION_DIR)_spares/views/$(PARTITION)_SS.lib \
   TOP_PARTITION_LIB_TYPICAL=$(GRADE_950_PARTITION_DIR)_spares/views/$(PARTITION)_TT.lib \
-  TOP_PARTITION_LIB_FAST=$(GRADE_950_PARTITION_DIR)_spares/views/$(PARTITION)_FF.lib
+  TOP_PARTITION_LIB_FAST=$(GRADE_950_PARTITION_DIR)_spares/views/$(PARTITION)_FF.lib TOP_FLAT_HOLDS=yes
 
 # The grade's top takes its pin places from the floorplan of the 850 MHz
 # grade's top (flow/grade_950/top.tcl).

@@ -66,6 +66,18 @@ TOP_ENV = FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_DIR=$(TOP_DIR) \
   FLOW_PLATFORM=$(PLATFORM) FLOW_THREADS=$(THREADS) FLOW_NETLIST=$(TOP_NETLIST) \
   FLOW_LIBERTY="$(strip $(TOP_LIBERTY))" FLOW_FAST_LIBERTY="$(strip $(TOP_FAST_LIBERTY))" \
   FLOW_LEF="$(strip $(TOP_LEFS))"
+# With TOP_FLAT_HOLDS=yes the ECO stage reads each input's hold flat, with
+# the partition's netlist and parasitics beside its fast timing view.
+TOP_FLAT_HOLDS ?= no
+ifeq ($(TOP_FLAT_HOLDS),yes)
+TOP_FLAT_PARTITION_NETLIST = $(patsubst %_FF.lib,%.v,$(TOP_PARTITION_LIB_FAST))
+TOP_FLAT_PARTITION_SPEF = $(patsubst %.lib,%.spef,$(TOP_PARTITION_LIB_FAST))
+TOP_FLAT_HOLD_INPUTS = flow/top/flat_holds.tcl scripts/flat_design.tcl $(TOP_FLAT_PARTITION_NETLIST) $(TOP_FLAT_PARTITION_SPEF)
+TOP_ENV += FLOW_SESSION="$(LAYOUT_RUN)" FLOW_FLAT_PARTITION=$(PARTITION) \
+  FLOW_FLAT_PARTITION_NETLIST=$(TOP_FLAT_PARTITION_NETLIST) FLOW_FLAT_PARTITION_SPEF=$(TOP_FLAT_PARTITION_SPEF) \
+  FLOW_FLAT_LIBERTY="$(strip $(TOP_FAST_CELL_LIBS) $(sort $(TOP_MACRO_LIBS) $(PARTITION_MACRO_LIBS)))" \
+  FLOW_FLAT_PARTITION_SRAMS="*/fakeram_256x128"
+endif
 TOP_COMMON := $(TOP_SETTINGS) flow/top/modes.tcl $(TOP_SDC) flow/common/checkpoint.tcl tools/tools.mk
 
 # Synthesis at the slow corner, each partition read as its timing view
@@ -94,7 +106,7 @@ top_8_clock_tree_input := $(TOP_DIR)/7_detail_place.odb flow/common/corners.tcl 
 top_9_global_route_input := $(TOP_DIR)/8_clock_tree.odb flow/common/corners.tcl
 top_10_detail_route_input := $(TOP_DIR)/9_global_route.odb flow/common/corners.tcl
 top_11_finish_input := $(TOP_DIR)/10_detail_route.odb flow/common/corners.tcl
-top_12_eco_input := $(TOP_DIR)/11_finish.odb flow/common/corners.tcl
+top_12_eco_input := $(TOP_DIR)/11_finish.odb flow/common/corners.tcl $(TOP_FLAT_HOLD_INPUTS)
 
 define top_stage
 $(TOP_DIR)/$(1).stamp: FORCE $(call top_stage_script,$(call stage_name,$(1))) $(top_$(1)_input) $(TOP_COMMON)

@@ -22,6 +22,13 @@ set kept_cells {u_clamp*.u_and.u_cell u_power.u_*.u_cell}
 # section.
 set ::sta_preset_clear_arcs_enabled 1
 
+# HOLD AT THE INPUTS
+# The ECO stage repairs each input on clk against its flat reading as well,
+# with port_hold_extra ps beyond the hold margin, since the sign-off
+# extraction reads about 4 ps less hold on these paths than the flow's.
+set port_hold_reading flat
+set port_hold_extra 4
+
 # PINS
 # The pins keep the places of the 1.0 top, so that the new top fits the same
 # slot. The pin placer would choose new places for this netlist.
