@@ -565,7 +565,8 @@ grade's sign-off in runs/024.
 The same reset-to-ready check on the final views of release 1.3 finds
 ``evt_valid`` at 633.1 ps against 586 ps, 47.1 ps late, which stays an open
 weakness of release 1.3 (:doc:`integration`, Release 1.3). The 1.4 top's
-stages time the same paths, and the check reads 413.9 ps there (runs/028).
+stages time the same paths, and the check reads 413.9 ps there (runs/028
+and 029).
 
 The lag limit of GR-1 has no check of its own. Its figures were measured on
 the routed partition of the grade for the specification.

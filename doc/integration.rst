@@ -354,13 +354,11 @@ checks of release 1.4 on the sign-off command's final views.
 Open weaknesses of the 1.4 top:
 
 - Those of Release 1.3 that concern the scan exit order and a rail failure
-  without ``rst_n`` stand. The own check of the wrong-order exit reaches
-  the first on the 1.4 top's netlists: from a load of open phase 1 and
-  ``pwr_req`` flop 0 with every other chain bit at random, the controller
-  sets the ``pwr_req`` flop one clk edge after ``scan_mode`` falls, while
-  the open phase is still 1, so ``pwr_req`` and the clamp enables rise
-  together until ``rst_n`` (runs/028). No enable is high while ``pwr_req``
-  is low. Only the exit order avoids it.
+  without ``rst_n`` stand. After a wrong-order exit the controller runs on
+  from the loaded state until the reset takes it, and may raise ``pwr_req``
+  and open the clamps again with the rail up, as :doc:`interface`, Test
+  mode, allows. No clamp is open while ``pwr_req`` or the rail term is low.
+  Only the exit order avoids the run-on.
 
 Release 2.0
 -----------
@@ -432,8 +430,9 @@ time these paths through the reset synchronizers' clear arcs, and the own
 reset-to-ready check reads them on the final views at SS: ``desc_ready``
 falls 414.7 ps after ``rst_n`` (limit 582 ps), ``evt_valid`` 323.9 ps
 after it (limit 462 ps) and ``apb_pready`` 521.5 ps after ``presetn``
-(limit 6,000 ps). In the 850 MHz grade ``evt_valid`` misses its limit
-(Release 1.3, Open weaknesses).
+(limit 6,000 ps). The 850 MHz grade's 1.4 top is timed the same way and
+meets its limits: ``evt_valid`` falls 413.9 ps after ``rst_n`` (limit
+586 ps) and ``desc_ready`` 515.6 ps after it (limit 706 ps), runs/029.
 
 Files
 ~~~~~
@@ -512,17 +511,14 @@ Open weaknesses of the grade
   limitation of the bench. The partition's netlist without chains passes
   the case, and so does the top's own run with the top netlist. Every other
   check of the partition's run passes or does not apply, with setup at
-  +52.0 ps and hold at +7.3 ps. The top's levels check needs the partition's run to say PASS, so
-  the top's run says FAIL through that check and the grade's top can say no
-  more than OPEN. The top's other checks pass or do not apply, with setup
-  at +22.2 ps and hold at +15.0 ps, except that its run has no row in the
-  sign-off record yet.
-- The 2.1 top's flat timing across both levels misses hold by 7.4 ps at FF,
-  from ``evt_ready`` into the read enable of the event buffer's register
-  file, where the sign-off command, reading the partition's timing views,
-  passes (runs/028). Until a new layout mends it, the chip must give
-  ``evt_ready`` a minimum delay of 7.4 ps after its clk edge at FF, in
-  place of the budget's 0.
+  +52.0 ps and hold at +7.3 ps. The top's levels check needs the
+  partition's run to say PASS, so the grade's top says OPEN through that
+  check alone. Its other checks pass or do not apply, with setup at
+  +13.1 ps and hold at +11.7 ps (runs/029).
+- The 2.1 top's worst setup path and its worst hold path in flat timing
+  are the same, from ``evt_ready`` into the read enable of the event
+  buffer's register file: +13.1 ps of setup at SS and +5.3 ps of flat hold
+  at FF, between the port's budgets of 590 ps and 0.
 
 Placement
 ---------

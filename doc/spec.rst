@@ -637,6 +637,13 @@ in whole groups, with the group count whose spares come nearest to that 1%:
 
 Both counts were fixed on the routed tops before sign-off judged either.
 
+The layouts of commit 8b5e0ec, whose ECO stage also repairs the inputs'
+hold against the flat reading across both levels, have 11,846 and 11,601
+logic cells: 1% is 118 and 116 spares, for which ten groups (122 spares)
+come nearer than nine. Their spare stages keep nine groups, 0.93% and
+0.95% of the logic cells, as fixed before those layouts, which departs
+from the rule above.
+
 Speed grades
 ------------
 
@@ -981,12 +988,12 @@ counts ``rst_n`` and ``presetn`` from the pin, and bounds ``desc_ready`` and
 by one pclk period less its 4 ns budget. The own reset-to-ready check
 (``make own-950-reset-ready``, ``make own-1-4-reset-ready``) times the same
 paths on the final views with clear arcs, from the pin, at SS in func
-(runs/028 for 1.4 and 2.1):
+(runs/029 for 1.4 and 2.1):
 
 ============== =========== ============== ============ ========== ========== ==========
 Output         Reset       Limit, 850 MHz Limit, grade 1.3        1.4        2.1
 ============== =========== ============== ============ ========== ========== ==========
-``desc_ready`` ``rst_n``   706 ps         582 ps       629.6 ps   515.6 ps   445.1 ps
+``desc_ready`` ``rst_n``   706 ps         582 ps       629.6 ps   515.6 ps   445.2 ps
 ``evt_valid``  ``rst_n``   586 ps         462 ps       633.1 ps   413.9 ps   351.2 ps
 ``apb_pready`` ``presetn`` 6,000 ps       6,000 ps     473.3 ps   363.6 ps   518.1 ps
 ============== =========== ============== ============ ========== ========== ==========

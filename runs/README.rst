@@ -45,6 +45,10 @@ Run                                 Stage reached             WNS     TNS   Hold
 :doc:`028_kept_cells_reset_ready`   2.1 top, with spares      +42.0   0     +11.8  0        0     85,300 um2 (16,778)
 :doc:`028_kept_cells_reset_ready`   1.4 top, whole            +79.2   0     +13.3  0        0     85,286 um2 (16,800)
 :doc:`028_kept_cells_reset_ready`   2.1 top, whole            +46.6   0     +11.7  0        0     85,300 um2 (16,778)
+:doc:`029_flat_hold_exit_rule`      1.4 top, with spares      +83.6   0     +13.2  0        0     85,308 um2 (17,104)
+:doc:`029_flat_hold_exit_rule`      2.1 top, with spares      +8.0    0     +11.8  0        0     85,310 um2 (16,859)
+:doc:`029_flat_hold_exit_rule`      1.4 top, whole            +79.2   0     +13.3  0        0     85,308 um2 (17,104)
+:doc:`029_flat_hold_exit_rule`      2.1 top, whole            +13.1   0     +11.7  0        0     85,310 um2 (16,859)
 =================================== ========================= ======= ===== ====== ======== ===== =================
 
 The pictures ``carbon_lrc.png`` and ``flow_partition.png`` are copies of the

@@ -20,7 +20,7 @@ carbon_lrc_1_4,bench_descriptors_per_cycle,1
 carbon_lrc_1_4,bench_uncontended_latency_cycles,13
 carbon_lrc_1_4,bench_window_end_ns,5982.3
 carbon_lrc_1_4,bench_window_start_ns,1278.3
-carbon_lrc_1_4,cell_area_um2,1666.86
+carbon_lrc_1_4,cell_area_um2,1689.21
 carbon_lrc_1_4,core_area_um2,109217
 carbon_lrc_1_4,die_area_um2,110649
 carbon_lrc_1_4,excepted_endpoints,544
@@ -28,16 +28,16 @@ carbon_lrc_1_4,exceptions,24
 carbon_lrc_1_4,hold_slack_ns,0.013328
 carbon_lrc_1_4,max_delays_ns,11.176
 carbon_lrc_1_4,period_ns,1.176
-carbon_lrc_1_4,power_mw,74.5778
-carbon_lrc_1_4,setup_slack_ns,0.079169
+carbon_lrc_1_4,power_mw,74.5973
+carbon_lrc_1_4,setup_slack_ns,0.079184
 carbon_lrc_1_4,synth_cells,5438
 carbon_lrc_1_4,timed_endpoints,16468
-carbon_lrc_1_4,wire_length_um,206378
+carbon_lrc_1_4,wire_length_um,206597
 carbon_lrc_950,bench_descriptors_per_cycle,1
 carbon_lrc_950,bench_uncontended_latency_cycles,13
 carbon_lrc_950,bench_window_end_ns,5371.5
 carbon_lrc_950,bench_window_start_ns,1163.5
-carbon_lrc_950,cell_area_um2,1681.09
+carbon_lrc_950,cell_area_um2,1691.13
 carbon_lrc_950,core_area_um2,109217
 carbon_lrc_950,die_area_um2,110649
 carbon_lrc_950,excepted_endpoints,567
@@ -45,11 +45,11 @@ carbon_lrc_950,exceptions,28
 carbon_lrc_950,hold_slack_ns,0.011656
 carbon_lrc_950,max_delays_ns,11.052
 carbon_lrc_950,period_ns,1.052
-carbon_lrc_950,power_mw,82.9
-carbon_lrc_950,setup_slack_ns,0.046567
+carbon_lrc_950,power_mw,82.9077
+carbon_lrc_950,setup_slack_ns,0.013057
 carbon_lrc_950,synth_cells,5448
 carbon_lrc_950,timed_endpoints,16467
-carbon_lrc_950,wire_length_um,203935
+carbon_lrc_950,wire_length_um,204036
 carbon_lrc_eco,bench_descriptors_per_cycle,1
 carbon_lrc_eco,bench_uncontended_latency_cycles,13
 carbon_lrc_eco,bench_window_end_ns,5982.3

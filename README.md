@@ -29,7 +29,7 @@ same slot ([doc/integration.rst](doc/integration.rst), Release 1.4 and
 Release 2.0). The 850 MHz grade is the 1.2 partition with the 1.4 top. The
 950 MHz grade is release 2.1.
 
-Releases 1.4 and 2.1 are commit 2c23bc5. They mend a fault that every
+Releases 1.4 and 2.1 are commit 8fb805a. They mend a fault that every
 earlier release has: a descriptor taken in SERVING that was still waiting
 in the input skid register for a partition credit when POWER_DOWN took
 effect was discarded and counted in DISCARDS, and its event never left.
@@ -44,34 +44,34 @@ on the unchanged partitions. The testbench gains `test=drain_stall`
 1.3 RTL and passes with the mend
 ([runs/026_skid_drain.rst](runs/026_skid_drain.rst)). Both tops' flows
 keep the clamps and the power controller's gates dont_touch from the
-floorplan on, with a port buffer after each that drives an output, and the
-1.4 top's stages time the reset-to-ready paths through the synchronizers'
-clear arcs, as the 950 MHz grade's do (`constraints/release_1_4/`,
-commits 6469f79 and 2c23bc5,
+floorplan on, with a port buffer after each that drives an output, and
+time the reset-to-ready paths through the synchronizers' clear arcs
+(`constraints/release_1_4/`,
 [runs/028_kept_cells_reset_ready.rst](runs/028_kept_cells_reset_ready.rst)).
+Their ECO stage repairs the hold of each input on clk against the flat
+reading across both levels as well as the top's own (commit 8b5e0ec), and
+the release's wrong-order exit check judges the rule of
+[doc/interface.rst](doc/interface.rst), Test mode, for any state that it
+loads (commit 8fb805a,
+[runs/029_flat_hold_exit_rule.rst](runs/029_flat_hold_exit_rule.rst)).
 
-The release run ([runs/028_kept_cells_reset_ready.rst](runs/028_kept_cells_reset_ready.rst))
-is a clean clone with an empty build folder. Its `make signoff` at commit
-6469f79 judged the 1.2 partition SIGNOFF PASS and the 950 MHz partition
-SIGNOFF OPEN on the pending bench case alone; both partitions' layouts are
-those of runs/026. Its tops failed the electrical check on nine outputs
-without a port buffer and were stopped. Commit 2c23bc5 changes only the
-tops' clock-tree stage: in the same clone both tops were built again from
-that stage and judged by the commands of `make signoff`, with `--record`.
-The 1.4 top says SIGNOFF PASS, in func, func_off and shift at every
-corner, with frozen, the spare goals (222 cells added, 0 removed, moved or
-resized, 112 nets rerouted) and levels passing. The 2.1 top passes every
-other check and says OPEN through the levels check, which needs its
-partition's PASS. The own checks on the same final views: those of release
-1.4 all pass but the wrong-order exit case, and those of the grade all pass
-but flat hold (both under Open and known). The reset-to-ready check now
-passes for the 1.4 top, and the bad inputs of both grades
-(`make own-checks-1-4-test`, `make own-checks-950-test`) all fail as they
-must, the three that cut `u_open_and` among them. So the block is not
-signed off as the requirements define it: the 850 MHz grade's two levels
-say SIGNOFF PASS, but one own check of each grade fails, the 950 MHz
-grade's levels say OPEN, and no single `make signoff` run judged all four
-levels at one commit.
+The release run ([runs/029_flat_hold_exit_rule.rst](runs/029_flat_hold_exit_rule.rst))
+is one `make signoff` on a clean clone of commit 8fb805a with an empty
+build folder, which built every layout (the DEFs byte-identical to the
+working build's) and judged all four levels in 3 hours 22 minutes: the 1.2
+partition and the 1.4 top say SIGNOFF PASS, in func, func_off and shift at
+every corner, the 1.4 top with frozen, the spare goals (222 cells added, 0
+removed, moved or resized, 112 nets rerouted) and levels passing. The
+950 MHz partition says OPEN on its pending bench case alone, and the 2.1
+top passes every other check and says OPEN through the levels check, which
+needs that partition's PASS. The own checks of release 1.4 and of the
+grade, on the same final views, all pass, among them flat timing, the
+wrong-order exit and reset to ready, and the bad inputs of both
+(`make own-checks-1-4-test`, `make own-checks-950-test`, 29 runs each) all
+fail as they must. So
+the 850 MHz grade's levels and own checks pass in one `make signoff` from a
+clean checkout. The block is not signed off as the requirements define
+it, since the 950 MHz grade's two levels say OPEN.
 
 Earlier releases are 2.0 (commit add9431), 1.3 (bb67aaa), 1.2 (814b909),
 1.1 (1691e1d) and 1.0 (023dc14). The ECO stages that made the 1.1, 1.2 and
@@ -79,46 +79,48 @@ Earlier releases are 2.0 (commit add9431), 1.3 (bb67aaa), 1.2 (814b909),
 top, and `flow/scan_exit/`) are not needed by the 1.4 top and stay in the
 tree outside `make signoff` and CI. `make signoff-earlier` runs them. They
 were last run, with the 1.3 top signed off, in the release run of commit
-add9431 ([runs/025_release_2_0.rst](runs/025_release_2_0.rst)).
+add9431 ([runs/025_release_2_0.rst](runs/025_release_2_0.rst)). The 1.0
+top's floorplan, clock-tree and ECO scripts have changed since; its stages
+run again with them give byte-identical DEFs (runs/028 and 029).
 [signoff/pending](signoff/pending) holds only the 950 MHz partition's case.
 
-CI (`.ci/run` on a clean clone of commit 2c23bc5, with an empty HOME,
-while the two tops' sign-off runs shared the machine) passed in 33.6
+CI (`.ci/run` on a clean clone of commit 8fb805a, with an empty HOME,
+while the partitions' sign-off runs shared the machine) passed in 29.7
 minutes.
 
 | Target | Limit | 850 MHz grade (1.2 partition, 1.4 top) | 950 MHz grade (release 2.1) | Runs |
 |---|---|---|---|---|
-| Clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns and 1.052 ns, slack >= 0 | partition +39.1 ps, top +79.2 ps (func, `evt_ready` into the event buffer's read enable); func_off +39.1 and +80.7 ps; shift +5.39 ns and +596.7 ps | partition +52.0 ps, top +46.6 ps (func, the same path); func_off +52.0 and +50.2 ps; shift +5.46 ns and +474.8 ps | 028 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | partition +8.1 ps, top +13.3 ps, every mode | partition +7.3 ps, top +11.7 ps, every mode | 028 |
-| Flat timing across both levels | slack >= 0 | setup +38.9 ps (func, SS), hold +3.5 ps (FF, func and shift) | setup +49.3 ps (func_off, SS), hold -7.4 ps (FF, func and shift): missed | 028 |
-| Reset to ready (`desc_ready`, `evt_valid`, `apb_pready` fall in the cycle of the reset) | period less the port's budget | 515.6 of 706 ps, 413.9 of 586 ps, 363.6 of 6,000 ps | 445.1 of 582 ps, 351.2 of 462 ps, 518.1 of 6,000 ps | 028 |
-| Clock-tree slew, every tree pin | 70 ps at SS | 61.8 ps at SS | 61.4 ps at SS | 028 |
-| Same slot | same die, pins, macro places, bumps | die, macro places and grids identical to release 1.3's; all 568 pin shapes and places identical | the same | 026 |
-| Clamp enables | none high while `pwr_req` or the rail term is low | proved on the RTL and the final top netlist; 29 of 29 exit cases | proved on the grade's RTL and final top netlist; 29 of 29 exit cases | 028 |
-| Spare cells | about 1% of each level's logic cells, in whole groups | partition 18 groups, 216 spares; top 9 groups, 110 spares (11,542 logic cells), none in use | partition 18 groups; top 9 groups, 110 spares (11,520 logic cells), none in use | 028 |
-| Throughput, flows spread evenly | >= 1.0 descriptor per cycle | 1.000 | 1.000 | 028 |
-| Latency, uncontended | <= 20 cycles | 13 | 13 | 028 |
-| Cells at synthesis | partition <= 50,000, top <= 24,000 | partition 18,801, top 5,438 | partition 19,249, top 5,448 | 028 |
-| SLVT share | <= 35% | 4.5% of the block (top 12.7%) | 6.1% of the block (top 15.6%) | 028 |
-| Idle power, standard cells at SS | <= 15% of full load | 3.5% (1.152 of 33.266 mW) | 3.6% (1.354 of 37.619 mW) | 028 |
-| Static IR drop, at the workload's power | partition 0.6%, top 1.8% | partition VDD 0.15%, VSS 0.11%; top VDD_AON 0.66%, VDD_FT 0.78%, VSS 0.94% | partition VDD 0.16%, VSS 0.12%; top VDD_AON 0.75%, VDD_FT 0.87%, VSS 1.05% | 028 |
-| Power, workload at SS | -- | partition 16.9 mW each, top 74.6 mW in all | partition 18.8 mW each, top 82.9 mW in all | 028 |
-| Outline | square, partitions at 52%; die at most 20,500 and 110,700 um2 | die 110,649 um2; partition 20,458 um2 at 53.1% | the same dies; partition at 53.4% | 028 |
-| Channel between partitions, layers | <= 12 um; partition M1-M6, top M1-M7, power M8-M9 | 11.448 um; met | 11.448 um; met | 028 |
-| DRC and LVS | no marker beyond a stock block's | clean at both levels | clean at both levels | 028 |
-| Off-on, reset and scan shift, four states | nothing unknown through a clamp; none after reset | pass; the wrong-order exit case fails (Open and known) | pass, benches at 1.052 ns | 028 |
-| Equivalence, every mode | equal | both levels with their syntheses and chains, no input held | both levels with the 1.0 partition and 1.4 top syntheses and the grade's chains, no input held | 028 |
-| Testbench on the final netlists | every run passes | pass, with `drain_stall` | top: 24 of 24, with `drain_stall`; partition: 23 of 24, the ECO-3 probe pending (a limit of the locked bench) | 028 |
-| Coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.6% | partition 100% and 100%, top 100% and 99.6% | 028 |
-| Mutants | 85% of all, 70% of control | partition 30 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | partition 30 of 30 and 19 of 20, top 30 of 30 and 19 of 20 | 028 |
+| Clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns and 1.052 ns, slack >= 0 | partition +39.1 ps, top +79.2 ps (func, `evt_ready` into the event buffer's read enable); func_off +39.1 and +80.7 ps; shift +5.39 ns and +596.7 ps | partition +52.0 ps, top +13.1 ps (func, the same path); func_off +52.0 and +16.7 ps; shift +5.46 ns and +474.8 ps | 029 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | partition +8.1 ps, top +13.3 ps, every mode | partition +7.3 ps, top +11.7 ps, every mode | 029 |
+| Flat timing across both levels | slack >= 0 | setup +38.9 ps (func, SS), hold +8.1 ps (FF, func and shift) | setup +15.8 ps (func_off, SS), hold +5.3 ps (FF, func and shift, `evt_ready` into the read enable) | 029 |
+| Reset to ready (`desc_ready`, `evt_valid`, `apb_pready` fall in the cycle of the reset) | period less the port's budget | 515.6 of 706 ps, 413.9 of 586 ps, 363.6 of 6,000 ps | 445.2 of 582 ps, 351.2 of 462 ps, 518.1 of 6,000 ps | 029 |
+| Clock-tree slew, every tree pin | 70 ps at SS | 61.8 ps at SS | 61.4 ps at SS | 029 |
+| Same slot | same die, pins, macro places, bumps | die and macro places identical to release 1.3's; the PINS section, all 568 pin shapes and places, identical | the same | 029 |
+| Clamp enables | none high while `pwr_req` or the rail term is low | proved on the RTL and the final top netlist; 29 of 29 exit cases | proved on the grade's RTL and final top netlist; 29 of 29 exit cases | 029 |
+| Spare cells | about 1% of each level's logic cells, in whole groups | partition 18 groups, 216 spares; top 9 groups, 110 spares (0.93% of 11,846 logic cells; ten groups come nearer, Open and known), none in use | partition 18 groups; top 9 groups, 110 spares (0.95% of 11,601), none in use | 029 |
+| Throughput, flows spread evenly | >= 1.0 descriptor per cycle | 1.000 | 1.000 | 029 |
+| Latency, uncontended | <= 20 cycles | 13 | 13 | 029 |
+| Cells at synthesis | partition <= 50,000, top <= 24,000 | partition 18,801, top 5,438 | partition 19,249, top 5,448 | 029 |
+| SLVT share | <= 35% | 4.5% of the block (top 12.3%) | 6.0% of the block (top 15.5%) | 029 |
+| Idle power, standard cells at SS | <= 15% of full load | 3.5% (1.152 of 33.302 mW) | 3.6% (1.354 of 37.634 mW) | 029 |
+| Static IR drop, at the workload's power | partition 0.6%, top 1.8% | partition VDD 0.15%, VSS 0.11%; top VDD_AON 0.66%, VDD_FT 0.78%, VSS 0.94% | partition VDD 0.16%, VSS 0.12%; top VDD_AON 0.75%, VDD_FT 0.87%, VSS 1.05% | 029 |
+| Power, workload at SS | -- | partition 16.9 mW each, top 74.6 mW in all | partition 18.8 mW each, top 82.9 mW in all | 029 |
+| Outline | square, partitions at 52%; die at most 20,500 and 110,700 um2 | die 110,649 um2; partition 20,458 um2 at 53.1% | the same dies; partition at 53.4% | 029 |
+| Channel between partitions, layers | <= 12 um; partition M1-M6, top M1-M7, power M8-M9 | 11.448 um; met | 11.448 um; met | 029 |
+| DRC and LVS | no marker beyond a stock block's | clean at both levels | clean at both levels | 029 |
+| Off-on, reset and scan shift, four states | nothing unknown through a clamp; none after reset | pass, with the wrong-order exit | pass, benches at 1.052 ns | 029 |
+| Equivalence, every mode | equal | both levels with their syntheses and chains, no input held | both levels with the 1.0 partition and 1.4 top syntheses and the grade's chains, no input held | 029 |
+| Testbench on the final netlists | every run passes | pass, with `drain_stall` | top: 24 of 24, with `drain_stall`; partition: 23 of 24, the ECO-3 probe pending (a limit of the locked bench) | 029 |
+| Coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.6% | partition 100% and 100%, top 100% and 99.6% | 029 |
+| Mutants | 85% of all, 70% of control | partition 30 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | partition 30 of 30 and 19 of 20, top 30 of 30 and 19 of 20 | 029 |
 
-028 is [runs/028_kept_cells_reset_ready.rst](runs/028_kept_cells_reset_ready.rst):
-the release run's sign-off of all four levels (the partitions at commit
-6469f79, the tops at 2c23bc5, on the same partition layouts) and the own
-checks of release 1.4 and of the grade at 2c23bc5, with the two tops run
-with `--record` into [runs/signoff.csv](runs/signoff.csv). The partitions'
-figures equal those of runs/027. The own checks' figures come from the
-sign-off command's final netlists and parasitics.
+029 is [runs/029_flat_hold_exit_rule.rst](runs/029_flat_hold_exit_rule.rst):
+one `make signoff` at commit 8fb805a on a clean clone, which judged all
+four levels with `--record` into [runs/signoff.csv](runs/signoff.csv) and
+ran the own checks of release 1.4 and of the grade. The partitions'
+layouts and figures are those of runs/026 to 028. The own checks' figures
+come from the sign-off command's final netlists and parasitics, and the
+same-slot comparison from the final DEFs against release 1.3's.
 [runs/README.rst](runs/README.rst) lists every run.
 
 Open and known:
@@ -132,36 +134,25 @@ Open and known:
   the partition says OPEN, and the top's levels check, which needs the
   partition's PASS, keeps the top from more than OPEN; under `--release`
   both fail.
-- The 2.1 top misses hold in flat timing across both levels: -7.4 ps at FF
-  in func and shift, from `evt_ready` into the read enable of the event
-  buffer's register file (+7.7 ps on the layout of runs/027). The sign-off
-  command times the top with the partition's timing views and passes hold.
-  The port budgets count from a register clock pin at the mean clock
-  arrival (`at_mean_arrival`): in flat timing that mean takes in the
-  partitions' registers, and the input's launch counts from 194.6 ps at FF,
-  56 ps before the register file's clock, against its 50 ps hold. The
-  top's stages keep 6 ps of hold margin for flat timing, which did not
-  cover this path. The own flat-timing check fails on it, so `make
-  own-checks-950` ends with an error. A mend is a larger hold margin for
-  the top's input paths in a new layout, or an ECO on this one; neither was
-  made.
-- The own check of the wrong-order scan exit (`make own-1-4-exit-order`)
-  fails on the 1.4 top's final netlists. The bench loads the controller
-  through the chains with open phase 1 and `pwr_req` flop 0 and every other
-  chain bit at random, then lowers `scan_mode` before `rst_n`. Here the
-  random bits leave the controller in a state whose next `pwr_req` flop is
-  1, so one clk edge after `pwr_req` fell the flop sets while the open
-  phase is still 1, and `pwr_req` and all 260 functional clamp enables rise
-  at that edge: the wrong-order exit with both flops at 1 of the next item.
-  The check counts the opening as a fault, and the isolations and releases
-  as 5 for 4. The clamp proof holds on the same netlist: no enable is high
-  while `pwr_req` is low. The random bits fall on the flops by the chain
-  order, so the 1.4 top of runs/027 and the 2.1 top here draw states that
-  do not reach it; the check's verdict depends on the stitch.
-  `make own-checks-1-4` ends with an error.
-- A wrong-order scan exit from a loaded state with both the open phase and
-  the `pwr_req` flop at 1 still keeps the rail requested and the clamps
-  open, onto partitions in shifted states. Only the exit order avoids it.
+- The spare count of both tops stays at nine groups (110 spares), fixed
+  before their layouts, though the specification's rule (Release 1.4,
+  nearest whole group to 1% of the routed top's logic cells) now gives ten:
+  the ECO's flat hold repair raised the logic cells to 11,846 (1.4 top) and
+  11,601 (2.1 top), whose 1% is 118 and 116 spares, against 110 in nine
+  groups and 122 in ten. Nine groups are 0.93% and 0.95%. A tenth group
+  needs an anchor of its own in the top's spare stage, which has one group
+  per unit cluster and partition pin field.
+- The 2.1 top's worst setup path and its worst flat hold path are one
+  path, from `evt_ready` into the register file's read enable: +13.1 ps of
+  setup at SS and +5.3 ps of hold at FF, flat, between the port's budgets
+  of 590 ps and 0 ps. The register file's clock comes 49 ps before the
+  launch reference at SS and 55 ps after it at FF, flat, which leaves the
+  path little room.
+- A wrong-order scan exit leaves the controller running on from the
+  loaded state until `rst_n`: a state with both the open phase and the
+  `pwr_req` flop at 1, or one that sets the flop at the next clk edge,
+  keeps or raises the rail request and opens the clamps with the rail up,
+  onto partitions in shifted states. Only the exit order avoids it.
 - After a rail failure, if `pwr_good` rises again without `rst_n`, the
   clamps open two clk edges later onto partitions whose state is
   undefined, so the system must answer every rail failure with `rst_n`
