@@ -215,6 +215,14 @@ among them::
     build/checks/release_1_4_bad/open_cut/exit_order.log failed as expected: OFF-ON FAIL at 15031.633 ns: 260 of 268 clamps not shut with output 0 when pwr_req fell at 15031.632 ns in the scan exit
     build/checks/grade_950_bad/open_cut/exit_order.log failed as expected: OFF-ON FAIL at 13751.745 ns: 260 of 268 clamps not shut with output 0 when pwr_req fell at 13751.744 ns in the scan exit
 
+Hand-off
+--------
+
+``make handoff`` in the release run's clone, after the own checks and
+their bad inputs::
+
+    handoff: 96 files in build/handoff, 43 of them in build/handoff/grade_950
+
 Spare count
 -----------
 
