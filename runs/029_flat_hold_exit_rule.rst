@@ -54,7 +54,7 @@ The mends (commits 8b5e0ec and 8fb805a)
 
 The new bench on the 1.4 netlists of runs/028 (their hand-off copies)
 passes where the old one fails at 4471.740 ns. With other random draws
-(``--seed`` 1 to 6) it passes every time, and seeds 2 and 6 draw a state
+(random seeds 1 to 6) it passes every time, and seeds 2 and 6 draw a state
 with a run-on release, as in runs/028; seed 2 with the committed patch::
 
     4526.2 ns: scan exit by mode_first, pwr_req fell at 4471.152 ns, clamps shut since 4472.916 ns, run-on releases 1
